@@ -1,0 +1,501 @@
+Mask-test engine plan
+=====================
+
+The mask-test engine (``mte``) checks every acquired record of one
+oscilloscope channel against a display mask. Samples arrive 16 to a clock on
+``clk`` (117.1875 MHz, 8.533 ns), which is the channel's 1.875 GS/s. Each
+display column is reduced to its envelope and compared with the column's
+three spans. Columns that can touch a span are read back from the sample
+buffer, and every line segment of the trace is tested against the span edges.
+Violations are counted per column and region in two counter banks, and each
+record leaves with a pass/fail flag and its totals. The block is hardened
+flat, as one level named ``mte``, on IHP SG13G2, at a long-life grade.
+
+What you see at the ports and registers is specified in *Mask-test engine
+interface*. This document gives the structure, the budgets behind it and the
+floorplan.
+
+Data flow
+---------
+
+A beat enters the input register and is written to the sample buffer at the
+write pointer. The min-max unit reduces it to its minimum and maximum, and
+folds them into the column envelope together with the previous sample and,
+once it arrives, the next column's first sample. The span word of the column
+is read at the column's first beat. When the column is complete, the coarse
+compare tests the envelope against the spans. A column that can hit a region
+is pushed into the refetch queue with everything the refetch needs. A clear
+column is dropped, except the last column of a record, which always enters
+the queue so that the record's result is given in column order.
+
+The refetch pops one entry at a time and reads the column's beats back, one
+beat a clock. Seventeen segment testers test the beat's segments, three
+popcounts count the hits per region, and the column sums follow. The column
+result goes to the record totals and to the counter banks, which add it to the
+column's counts by read-modify-write.
+
+Because the envelope covers exactly the points of the column's segments, and
+consecutive segments share their end points, a column is queued exactly when
+at least one of its segments hits. A clear column therefore has no
+violations and needs no counter update.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - function
+   * - input
+     - ``mte_input``
+     - port register, framing state, cuts, drops, write pointer,
+       backpressure
+   * - sample buffer
+     - ``mte_sample_buffer``
+     - six ``RM_IHPSG13_2P_512x32_c2_bm_bist``, one 192-bit beat per address,
+       port A writes, port B reads
+   * - min-max
+     - ``mte_minmax``
+     - 16-sample minimum and maximum, column envelope, previous and next
+       sample, holding register
+   * - span tables
+     - ``mte_span_table``
+     - two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, even and odd columns
+   * - coarse compare
+     - ``mte_coarse``
+     - envelope against spans, queue push
+   * - refetch queue
+     - ``mte_refetch_queue``
+     - ``QUEUE_DEPTH`` entries of 104 bits
+   * - refetch
+     - ``mte_refetch``
+     - pops entries, reads one beat a clock, carries the previous sample
+   * - segment tester
+     - ``mte_segment_tester`` (x17)
+     - region hits of one segment
+   * - popcount
+     - ``mte_popcount`` (x3)
+     - 17-input population count
+   * - counters
+     - ``mte_counter_bank``
+     - column 0 register, two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with
+       result FIFOs, read-modify-write, clear
+   * - results
+     - ``mte_result``
+     - record totals, pass/fail, record counters
+   * - registers
+     - ``mte_registers``
+     - control and status, memory access, main side of the ring bridge
+   * - ring node
+     - ``mte_ring_node``
+     - ring clock domain, frame forward and answer, ring side of the bridge
+   * - wrappers
+     - ``mte_sram_2p_512x32``, ``mte_sram_1p_512x64``, ``mte_clock_gate``,
+       ``mte_sync``, ``mte_reset_sync``
+     - kit macros and cells, reset and synchronizer structures
+
+Queue depth
+-----------
+
+The refetch reads at most one beat a clock and the input never delivers more,
+so the queue only covers the refetch being busy with a long column while short
+columns keep being decided. The sizing case is a 16-beat column that hits,
+followed by one-beat columns that all hit. From then on the queue holds 17
+entries, with one push and one pop a clock.
+
+``in_ready`` is driven from a flip-flop and a column is pushed four edges
+after its beat is accepted, with one more clock in the holding register at a
+record's end. Six columns can therefore still be pushed after the almost-full
+flag rises. The flag rises at ``QUEUE_DEPTH - 6`` entries and must stay low
+at 17, so the flag level must be at least 18 and ``QUEUE_DEPTH`` at least 24.
+A depth of 23 would raise the flag at exactly 17 and stall the source in the
+sizing case. ``QUEUE_DEPTH`` is 24.
+
+A queue entry holds the column number (10 bits), first beat address (9), beat
+count (5), span edges and enables (51), previous and next sample with their
+valid bits (26), and the hit, record-last and error flags (3): 104 bits.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the clock edge that accepts a record's last beat
+(edge 0). The worst case without queueing is a last column of 16 beats that
+hits, behind a previous column of 16 beats that also hits, so the previous
+column's reads delay the first read by one clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - edge
+   * - beat in the input register
+     - 0
+   * - sample buffer write registered, 16-sample minimum and maximum
+     - 1
+   * - column envelope
+     - 2
+   * - coarse compare
+     - 3
+   * - queue push
+     - 4
+   * - queue pop (the previous column's last read request is registered at 6)
+     - 5 to 6
+   * - 16 read requests, registered beside the macros
+     - 7 to 22
+   * - read data captured beside the macros
+     - 9 to 24
+   * - segment test and popcount, column sum
+     - 25 to 27
+   * - totals, result register, ``res_valid``
+     - 28 to 29
+   * - counter FIFO, read, capture, increment, write
+     - 28 to 36
+
+The result leaves about edge 29, within the 34-edge bound, and does not wait
+for the counters. The measured figure is ``result_latency_clocks`` of the
+workload run. Only a few stages are spare, so any stage added to the refetch
+path needs this table updated first.
+
+Memories and read paths
+-----------------------
+
+At the slow corner the macros give read data 6.4 to 6.7 ns after the clock,
+so with the 1.113 late derate the read takes 7.3 to 7.5 ns of the 8.533 ns
+period. The capture flop's setup and 0.26 ns of uncertainty leave 0.5 to
+0.7 ns. Every read port is therefore captured in flip-flops placed within
+50 um of its ``DOUT`` pins, with no logic between, and each macro's clock pin
+must not arrive later than its capture flops.
+
+Every macro sits behind a wrapper, which registers the request beside the
+macro and captures the read data there. A request presented in cycle k is
+registered at the end of cycle k, latched by the macro at the end of cycle
+k+1, captured at the end of cycle k+2, and is on the wrapper's read data in
+cycle k+3. The read data holds until the next read is captured. Addresses and
+write data are registered without reset. The enable flops are cleared on a
+clock edge by ``mem_rst_n``, which falls a clock before the rest of the main
+domain is reset, so a reset cannot corrupt a word. ``*_MEN`` is the enable
+flop's output gated low while ``scan_en`` is high. ``*_DLY`` is tied to 1, the
+bit masks to all ones, and every BIST input low.
+
+Sample buffer
+~~~~~~~~~~~~~
+
+The buffer holds 512 beats. Pair k of the six macros stores beat bits 64k to
+64k+63, and each macro 32 of them. Port A writes at the write pointer, and
+port B reads only beats that are written and not yet released, so the ports
+never address one word in the same clock. Beats are released in order: every
+beat older than the oldest beat that the queue or the refetch still needs,
+and older than the first beat of the oldest column not yet decided. The
+buffer counts as almost full at 464 beats in use, which leaves room for the
+beats in flight when ``in_ready`` falls.
+
+Span tables
+~~~~~~~~~~~
+
+Column c's span word is in the even table for even c, the odd table for odd
+c, at address c[9:1]. The engine reads it at the column's first beat. Ring
+accesses use the same port while the engine is idle.
+
+Counter banks
+~~~~~~~~~~~~~
+
+Column 0 is kept in a 60-bit register beside the banks, and the banks hold
+columns 1 to 1,023, the even bank the even columns at address c[9:1] and the
+odd bank the odd ones. Without the register, a record with an odd number of
+one-beat columns would give the even bank two columns in a row at every
+record boundary, and back-to-back records of 5 or 1,001 columns would
+overload it for good. With it, two columns of one bank are always at least two
+input beats apart.
+
+Each bank does one read and one write for every column result it takes. A
+read latched at edge t is captured at t+1, the saturating 20-bit increment is
+registered at t+2, and the write is latched at t+3. A free-running phase bit
+gives the even bank its reads on even phases and its writes on odd ones, and
+the odd bank the opposite, so a bank never reads and writes in one clock and
+takes one column every second clock. A read of a column whose update is still
+in flight takes the in-flight value (same-column forwarding). One-column
+records accumulate in the column 0 register, which can add one result a clock.
+
+Column results still reach the counters in bursts, when the queue drains
+after a long column and the columns of one parity are clear. Each bank has an
+8-entry result FIFO, and ``counter_ready`` stops the refetch from starting a
+column while the FIFOs lack room for the results already in flight.
+
+The column 0 register has no reset, like the banks, and its load enable is
+cleared by ``mem_rst_n``, so its count survives a main reset. A counter clear
+writes 0 to all 512 words of both banks and clears the register.
+
+Unit interfaces
+---------------
+
+Every unit of the main domain has ``clk`` and ``rst_n`` (asynchronous, active
+low, from the reset synchronizer's ``rst_n``). Units with macros also take
+``mem_rst_n`` and ``scan_en``. Single-bit names ending in a verb's past tense
+are one-clock pulses. All ports below are driven from flip-flops unless noted.
+
+Input and front end to the refetch queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - signal
+     - from
+     - meaning
+   * - ``push_valid``
+     - coarse
+     - push one entry this cycle
+   * - ``push_column[9:0]``
+     - coarse
+     - column number
+   * - ``push_addr[8:0]``
+     - coarse
+     - sample buffer address of the column's first beat
+   * - ``push_beats[4:0]``
+     - coarse
+     - beats in the column, 1 to 16
+   * - ``push_span[50:0]``
+     - coarse
+     - span word bits 50:0
+   * - ``push_prev[11:0]``, ``push_prev_valid``
+     - coarse
+     - sample before the column; invalid at a record's first column, where
+       segment 0 of the first beat is the point s(a)
+   * - ``push_next[11:0]``, ``push_next_valid``
+     - coarse
+     - next column's first sample; invalid at a record's last column, where
+       segment 16 of the last beat is not tested
+   * - ``push_hit``
+     - coarse
+     - the envelope hits a region; 0 only on a clear last column
+   * - ``push_rec_last``
+     - coarse
+     - the column is the record's last
+   * - ``push_error``
+     - coarse
+     - the record was cut; valid with ``push_rec_last``
+   * - ``queue_almost_full``
+     - queue
+     - at least ``QUEUE_DEPTH - 6`` entries, from a flip-flop
+   * - ``held_valid``
+     - refetch
+     - the queue or the refetch holds a column with beats not yet read
+   * - ``held_addr[8:0]``
+     - refetch
+     - oldest beat address still needed by the queue or the refetch
+
+Refetch to the sample buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - signal
+     - from
+     - meaning
+   * - ``read_en``
+     - refetch
+     - read one beat (request cycle k)
+   * - ``read_addr[8:0]``
+     - refetch
+     - beat address
+   * - ``read_data[191:0]``
+     - buffer
+     - the beat, in cycle k+3, from the capture flops
+
+Refetch to the counter banks and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - signal
+     - from
+     - meaning
+   * - ``col_valid``
+     - refetch
+     - one column result this cycle
+   * - ``col_column[9:0]``
+     - refetch
+     - column number
+   * - ``col_above[8:0]``, ``col_center[8:0]``, ``col_below[8:0]``
+     - refetch
+     - the column's violations, 0 to 272
+   * - ``col_hit``
+     - refetch
+     - the column was read; 0 for a clear last column (all sums 0)
+   * - ``col_rec_last``, ``col_error``
+     - refetch
+     - the record ends with this column, and was cut
+   * - ``counter_ready``
+     - counters
+     - from a flip-flop; while it is 0 the refetch pops no entry. At most 7
+       column results follow a cycle where it is 0.
+
+Registers to the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - signal
+     - from
+     - meaning
+   * - ``run``
+     - registers
+     - ``CTRL.RUN``
+   * - ``abort_pulse``, ``aligned_pulse``
+     - registers
+     - write of ``ABORT`` or of ``ALIGNED`` with ``RUN``, one clock
+   * - ``dropping``
+     - input
+     - the input drops beats
+   * - ``reset_dropped``, ``abort_cut``, ``column_cut``, ``record_cut``
+     - input
+     - events for the sticky status bits, one clock each
+   * - ``input_idle``
+     - input
+     - no record begun and no beat in the front end's registers
+   * - ``front_idle``
+     - coarse
+     - min-max, holding register and coarse compare hold no column
+   * - ``refetch_idle``
+     - refetch
+     - queue empty, no read or column sum in flight
+   * - ``counter_idle``
+     - counters
+     - FIFOs empty, no read-modify-write or clear in flight
+   * - ``span_read``, ``span_write``, ``span_column[9:0]``,
+       ``span_wdata[63:0]``
+     - registers
+     - one span access while idle
+   * - ``span_done``, ``span_rdata[63:0]``
+     - span table
+     - access finished, read data valid with it
+   * - ``count_read``, ``count_clear``, ``count_column[9:0]``
+     - registers
+     - one counter access while idle
+   * - ``count_done``, ``count_rdata[59:0]``
+     - counters
+     - access or clear finished, read data valid with it
+   * - ``records_given[31:0]``, ``records_failed[31:0]``
+     - results
+     - the RECORDS register
+
+The engine is idle when ``run`` is 0 and ``input_idle``, ``front_idle``,
+``refetch_idle`` and ``counter_idle`` are all 1.
+
+Macro wrappers
+~~~~~~~~~~~~~~
+
+``mte_sram_2p_512x32``: ``clk``, ``mem_rst_n``, ``scan_en``, ``write_en``,
+``write_addr[8:0]``, ``write_data[31:0]``, ``read_en``, ``read_addr[8:0]``,
+``read_data[31:0]``.
+
+``mte_sram_1p_512x64``: ``clk``, ``mem_rst_n``, ``scan_en``, ``enable``,
+``write``, ``addr[8:0]``, ``write_data[63:0]``, ``read_data[63:0]``.
+
+Both follow the timing under *Memories and read paths*.
+
+``mte_clock_gate``: ``clk``, ``enable``, ``scan_en``, ``gated_clk``, on
+``sg13g2_slgcp_1``. ``mte_sync``: ``clk``, ``rst_n``, ``d``, ``q``, two
+flip-flops with parameter ``RESET_VALUE``. ``mte_reset_sync``: ``clk``,
+``test_mode``, ``raw_rst_n``, ``mem_rst_n``, ``rst_n``, with parameter
+``SYNC_ASSERT``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 8.533 ns in ``func``, 40 ns in ``shift``
+     - everything but the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns in both modes
+     - ring node, asynchronous to ``clk``
+
+The two domains meet in a four-phase request and acknowledge handshake, with
+two-flop synchronizers on each level. The request fields (command, address,
+data) and response fields (status, data) have no reset, are held while their
+level is high, and are sampled only once the level is seen.
+
+The main reset is synchronized on assertion and release
+(``SYNC_ASSERT = 1``). Two flip-flops without reset sample ``rst_n``. Their
+output is ``mem_rst_n``, which clears the macro enables and the column 0 load
+enable at the next edge. Two more flip-flops give ``rst_n`` of the main
+domain, which resets the rest asynchronously one clock later. The ring reset
+is asserted asynchronously and released through two flip-flops
+(``SYNC_ASSERT = 0``). In ``test_mode`` both synchronizers pass the pins
+through.
+
+The main side of the bridge holds a flag that is cleared by the main reset and
+set once the synchronized request has been seen low. Its inverse is the reset
+indication, which the ring node synchronizes. The main side takes a request
+only while the flag is set, so a short main reset that the ring domain never
+samples still holds the indication until the ring node has withdrawn its
+request. While an access is in progress the main side watches the
+synchronized request. If it falls before the access ends, the access is
+finished without an acknowledge, and the next request is taken only after
+that. The ring node raises a new request only after it has seen the
+acknowledge low.
+
+Modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift`` (both
+at 1, both clocks at 25 MHz). Scan is full, with ten chains: nine on ``clk``
+and one on ``ring_clk``, none crossing domains. Clock gates are
+``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``, on the queue entries, the
+register file, the refetch pipeline and the ring frame registers.
+
+The long-life grade is one script that reads the installed kit at build time.
+It sets a late cell derate of 1.113 (5% on-chip variation and 6% aging), an
+early cell derate of 0.95, net derates of 1.05 and 0.95, in every mode and
+corner, transition limits of 1.0 ns on data and 0.5 ns on clock nets, and a
+non-default rule at twice the kit's width and spacing on Metal4 and Metal5
+for the clock trunks. Setup is signed off at ``slow_1p08V_125C`` and hold at
+``fast_1p32V_m40C``, with 0.26 ns of setup and 0.05 ns of hold uncertainty.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, wider than tall, sized so that the synthesized
+standard cells and the macros fill 53% of the core. The macros cover
+1.504 mm2 (six 685.49 x 219.77 um and four 784.48 x 191.34 um).
+
+* West strip: 40 um of rows between the west core edge and the sample
+  buffer, for the input register bank, with the sample pins along the west
+  edge in bit order. The column has no halo on its west face.
+* Sample column: the six 2P macros stacked at the west in three face-to-face
+  pairs (lower macro MX with pins up, upper macro R0 with pins down), with a
+  65 um channel inside each pair and 10 um between pairs. Pair k stores beat
+  bits 64k to 64k+63. Its capture flops, request registers and tie cells sit
+  in the channel, which opens east into the middle region. The column is
+  6 x 219.77 + 3 x 65 + 2 x 10 = 1,533.6 um tall.
+* Middle region: min-max, coarse compare, queue and refetch beside the
+  channel mouths, the segment testers nearest the read data, and the result
+  logic along the north edge under the ``res_*`` pins.
+* East column, south-east corner: the counter pair against the south edge
+  and the span pair above it, both face-to-face. The span channel is 65 um
+  and the counter channel 120 um, because it holds the capture and write
+  registers of both banks and the read-modify-write loop.
+* North-east: clock entry, ring node, bridge and register file, with the ring
+  pins on the east edge above the east column.
+
+Macro halos are 40 um toward the middle region, and none against the core
+edge, on the sample column's west face, inside a pair, or between the sample
+pairs. Orientation is R0 or MX only.
