@@ -193,7 +193,9 @@ s(a) to s(b) tests these segments:
 * s(b) to s(b+1), unless the column is the last of its record.
 
 The segment that joins two columns is therefore tested by both, each against
-its own spans. Every hit counts one violation of that region for the column.
+its own spans. A span word with CL > CH is allowed. Its center region can
+then make the coarse compare queue a column that has no violation, which
+costs refetch bandwidth but changes no count. Every hit counts one violation of that region for the column.
 The record's totals are the sums of its columns' violations. ``res_pass`` is
 1 when all three totals are 0 and ``res_error`` is 0.
 
@@ -230,20 +232,23 @@ Per-column counters
 
 For each column number (0 to 1,023) and region the engine keeps a 20-bit
 count of violations, summed over all records, that stops at 2^20-1. The
-counters survive a main reset and a ring reset. Counts of a record that a
-main reset interrupts may be partly added. A counter clear sets every count
-to 0.
+counters survive a main reset and a ring reset. A main reset may leave the
+counts of the interrupted record, and of records whose result left in the
+last 32 ``clk`` cycles before the reset, partly added. A counter clear sets
+every count to 0.
 
 Cuts, aborts and discards
 -------------------------
 
-A column of more than 16 beats is cut after its 16th beat. Its later beats
+A column of more than 16 beats is cut after its 16th beat, which is found
+when a 17th beat arrives. Its later beats
 are dropped, and the next beat after the one with ``in_col_last`` starts the
 next column. The joining segment runs from the last kept sample. If a dropped
 beat carries ``in_rec_last``, the record ends with the cut column.
 
 A record of more than 1,024 columns is cut after column 1,023, which becomes
-the record's last column (no joining segment). The result is given at once,
+the record's last column (no joining segment). The cut is made at the beat
+that ends column 1,023 without ``in_rec_last``. The result is given at once,
 and the remaining beats are dropped up to and including the one with
 ``in_rec_last``.
 
@@ -256,7 +261,8 @@ beat, as if that beat had carried ``in_rec_last``. Its result is given with
 including the beat with ``in_rec_last``. A beat accepted in the same clock as
 the abort takes effect belongs to the record before the abort. An abort while
 no record is begun only stops the engine, so a repeated abort never drops a
-good record.
+good record. A record that has been cut is no longer begun while its remaining
+beats are dropped.
 
 After a main reset, the input drops beats up to and including the next beat
 with ``in_rec_last``, unless the start command that follows says that the
@@ -377,7 +383,7 @@ Registers
 ~~~~~~~~~
 
 Registers are 64 bits wide. Control and status registers can be accessed at
-any time.
+any time. A write to a read-only register is ignored and answered with OK.
 
 .. list-table::
    :header-rows: 1

@@ -222,8 +222,12 @@ records accumulate in the column 0 register, which can add one result a clock.
 
 Column results still reach the counters in bursts, when the queue drains
 after a long column and the columns of one parity are clear. Each bank has an
-8-entry result FIFO, and ``counter_ready`` stops the refetch from starting a
-column while the FIFOs lack room for the results already in flight.
+8-entry result FIFO with credit-based backpressure. The refetch holds 8
+credits for each bank, spends one when it starts a hit column of that bank,
+and gets it back when the bank takes the result out of its FIFO. Column 0 and
+clear columns need no credit. A FIFO therefore never overflows, however many
+results are in flight, and the refetch waits only when a bank really has 8
+results outstanding.
 
 The column 0 register has no reset, like the banks, and its load enable is
 cleared by ``mem_rst_n``, so its count survives a main reset. A counter clear
@@ -334,10 +338,10 @@ Refetch to the counter banks and results
    * - ``col_rec_last``, ``col_error``
      - refetch
      - the record ends with this column, and was cut
-   * - ``counter_ready``
+   * - ``even_freed``, ``odd_freed``
      - counters
-     - from a flip-flop; while it is 0 the refetch pops no entry. At most 7
-       column results follow a cycle where it is 0.
+     - the bank took one result out of its FIFO, one clock each; the
+       refetch's credit for that bank returns
 
 Registers to the units
 ~~~~~~~~~~~~~~~~~~~~~~
