@@ -358,6 +358,7 @@ Commands
 Commands 2 to 5 are memory commands. They are done only while the engine is
 idle; otherwise the answer is BUSY and nothing is done. A column address of
 1,024 or more, or an unmapped register, gives ERROR and nothing is done.
+ERROR is given before BUSY.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ any time. A write to a read-only register is ignored and answered with OK.
 
 ABORT_CUT is set when an abort ends a begun record. RESET_DROP is set when a
 beat is dropped after a main reset. A write of ABORT with RUN = 1 aborts and
-leaves the engine stopped. After ABORT, a write of RUN = 1 restarts the
+leaves the engine stopped, and ALIGNED takes effect only without ABORT. After ABORT, a write of RUN = 1 restarts the
 engine, and any drop still in progress continues.
 
 Handshake and access timing
@@ -458,7 +459,7 @@ A main reset alone
 The main domain's reset state reaches the ring domain through a synchronizer,
 and is held until the main domain has seen the node's request low after the
 reset, so a short main reset cannot leave the handshake waiting. A request
-completed within 4 ``ring_clk`` cycles after the main reset ends may be
+completed within 6 ``ring_clk`` cycles after the main reset ends may be
 answered with RESET or done; the order is free.
 
 Ring reset
@@ -466,7 +467,9 @@ Ring reset
 
 A ring reset alone drops the frame that the node is receiving or sending,
 keeps ``ring_out_valid`` low while ``ring_rst_n`` is low, and leaves the main
-domain running. The node ignores ring bytes at the first two ``ring_clk``
+domain running. Bytes that arrive after the ring reset and before the next
+byte with ``ring_in_sof`` belong to no frame that the node knows, and are
+forwarded. The node ignores ring bytes at the first two ``ring_clk``
 edges after ``ring_rst_n`` rises and takes them from the third. A request cut
 by a ring reset may or may not have been done, so every ring access must be
 safe to repeat. The main domain finishes the cut access without acknowledging
