@@ -267,8 +267,10 @@ beats are dropped.
 After a main reset, the input drops beats up to and including the next beat
 with ``in_rec_last``, unless the start command that follows says that the
 source is at a record boundary (``ALIGNED``). Dropped beats give no result,
-touch no memory, and set a sticky status bit. While beats are being dropped
-``in_ready`` stays high, even with the engine stopped.
+touch no memory, and set a sticky status bit. The drop after a reset starts
+once the engine is started. While an abort or a record cut drops beats,
+``in_ready`` stays high, even with the engine stopped. ``ALIGNED`` takes
+effect from the clock after the register write.
 
 Engine states
 -------------

@@ -21,9 +21,10 @@ Data flow
 A beat enters the input register and is written to the sample buffer at the
 write pointer. The min-max unit reduces it to its minimum and maximum, and
 folds them into the column envelope together with the previous sample and,
-once it arrives, the next column's first sample. The span word of the column
-is read at the column's first beat. When the column is complete, the coarse
-compare tests the envelope against the spans. A column that can hit a region
+once it arrives, the next column's first sample. The span word of a column
+is read ahead, as soon as the column before it ends, so that it is ready when
+the column completes. When the column is complete, the coarse compare tests
+the envelope against the spans. A column that can hit a region
 is pushed into the refetch queue with everything the refetch needs. A clear
 column is dropped, except the last column of a record, which always enters
 the queue so that the record's result is given in column order.
@@ -60,13 +61,13 @@ Units
    * - min-max
      - ``mte_minmax``
      - 16-sample minimum and maximum, column envelope, previous and next
-       sample, holding register
+       sample
    * - span tables
      - ``mte_span_table``
      - two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, even and odd columns
    * - coarse compare
      - ``mte_coarse``
-     - envelope against spans, queue push
+     - envelope against spans, holding register, queue push
    * - refetch queue
      - ``mte_refetch_queue``
      - ``QUEUE_DEPTH`` entries of 104 bits
@@ -148,10 +149,16 @@ column's reads delay the first read by one clock.
      - 7 to 22
    * - read data captured beside the macros
      - 9 to 24
-   * - segment test and popcount, column sum
-     - 25 to 27
+   * - transport register
+     - 25
+   * - segment test
+     - 26
+   * - popcount
+     - 27
+   * - column sum and ``col_valid``
+     - 28
    * - totals, result register, ``res_valid``
-     - 28 to 29
+     - 29
    * - counter FIFO, read, capture, increment, write
      - 28 to 36
 
@@ -197,8 +204,9 @@ Span tables
 ~~~~~~~~~~~
 
 Column c's span word is in the even table for even c, the odd table for odd
-c, at address c[9:1]. The engine reads it at the column's first beat. Ring
-accesses use the same port while the engine is idle.
+c, at address c[9:1]. The engine reads the next column's word as soon as a
+column ends, and after a reset. Ring accesses use the same port while the
+engine is idle, and the engine's last read is repeated after each of them.
 
 Counter banks
 ~~~~~~~~~~~~~
