@@ -244,8 +244,8 @@ module mte_refetch #(
             even_credits <= CREDITS;
             odd_credits <= CREDITS;
         end else begin
-            assert (!(even_freed && even_credits == CREDITS));
-            assert (!(odd_freed && odd_credits == CREDITS));
+            assert ((even_freed && even_credits == CREDITS) !== 1'b1);
+            assert ((odd_freed && odd_credits == CREDITS) !== 1'b1);
             if (spend_even && !even_freed) begin
                 even_credits <= even_credits - 4'd1;
             end else if (even_freed && !spend_even) begin

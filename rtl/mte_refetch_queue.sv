@@ -123,8 +123,8 @@ module mte_refetch_queue #(
             head_valid <= 1'b0;
             queue_almost_full <= 1'b0;
         end else begin
-            assert (!(push_valid && !pop && count == FULL_COUNT));
-            assert (!(pop && count == '0));
+            assert ((push_valid && !pop && count == FULL_COUNT) !== 1'b1);
+            assert ((pop && count == '0) !== 1'b1);
             count <= count_next;
             head_valid <= (count_next != '0);
             queue_almost_full <= (count_next >= ALMOST_FULL_COUNT);
