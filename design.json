@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.533, "target_ns": 8.533},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.533,
+      "target_ns": 8.533
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mte_tb",
-    "files": ["tb/mte_tb.sv"],
+    "files": [
+      "tb/mte_ring_master.sv",
+      "tb/mte_tb_model.sv",
+      "tb/mte_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=cases",
+      "+test=saturation",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=framing",
+      "+test=ring"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mte_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mte_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mte_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
