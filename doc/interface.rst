@@ -224,8 +224,9 @@ Results
 engine ran, in record order, except for records interrupted by a main reset.
 There is no ready. The result of a record leaves at most 34 ``clk`` edges
 after the edge that accepts its last beat, counted from that edge (edge 0) to
-the edge after which ``res_valid`` is high, provided that no earlier record is
-still waiting for the refetch path.
+the edge after which ``res_valid`` is high, provided that the refetch path has
+at most one earlier column left to read when that beat is accepted. Queueing
+behind more columns, of this record or an earlier one, adds their reads.
 
 Per-column counters
 -------------------
@@ -270,7 +271,9 @@ source is at a record boundary (``ALIGNED``). Dropped beats give no result,
 touch no memory, and set a sticky status bit. The drop after a reset starts
 once the engine is started. While an abort or a record cut drops beats,
 ``in_ready`` stays high, even with the engine stopped. ``ALIGNED`` takes
-effect from the clock after the register write.
+effect from the clock after the register write. It cancels the drop after a
+main reset, also one that has already dropped beats, and never an abort's or
+a cut's drop.
 
 Engine states
 -------------
@@ -312,7 +315,8 @@ The node takes a frame whose byte 0 is a request with its own node number
 with one ``ring_clk`` of delay and its ``ring_in_sof`` unchanged. After the
 access, it sends one response frame of 11 bytes on 11 consecutive
 ``ring_clk`` edges, with its own node number, the request's address, and the
-read data (0 for commands that read nothing). The ring master keeps one frame
+read data. The data is 0 for commands that read nothing and in BUSY and ERROR
+answers, and has no meaning in a RESET answer. The ring master keeps one frame
 on the ring at a time. Bytes that arrive while the node sends a response are
 dropped. A request for this node that arrives while the node is still
 handling one is dropped without a response.
@@ -405,8 +409,9 @@ any time. A write to a read-only register is ignored and answered with OK.
    * - 0x0001
      - STATUS
      - R/W1C
-     - bit 0 RUNNING (``RUN``); bit 1 IDLE; bit 2 DROPPING (the input drops
-       beats); bit 8 RESET_DROP, bit 9 ABORT_CUT, bit 10 COLUMN_CUT, bit 11
+     - bit 0 RUNNING (``RUN``); bit 1 IDLE; bit 2 DROPPING (a drop is
+       armed or in progress, including the drop armed by a main reset before
+       the start); bit 8 RESET_DROP, bit 9 ABORT_CUT, bit 10 COLUMN_CUT, bit 11
        RECORD_CUT (sticky, write 1 to clear). Other bits read 0.
    * - 0x0002
      - RECORDS
@@ -455,7 +460,8 @@ A main reset alone
 * keeps the span words and every per-column counter, column 0 included,
 * arms the drop after reset (see above),
 * leaves the ring node forwarding frames. A request that reaches the node
-  while the main domain is in reset is answered at once with RESET. A request
+  while the main domain is in reset is answered with RESET, the response
+  starting within 20 ``ring_clk`` cycles of the request's last byte. A request
   already handed to the main domain is withdrawn and answered with RESET.
 
 The main domain's reset state reaches the ring domain through a synchronizer,

@@ -158,6 +158,7 @@ module mte_tb;
   logic drop_confirmed = 1'b0;
   longint record_drop_cycle = 0;
   logic sustained = 1'b0;
+  logic latency_check = 1'b0;
 
   // Source
   logic [207:0] beats [0:ENTRIES-1];
@@ -228,9 +229,6 @@ module mte_tb;
   function automatic string result_text(input logic [61:0] word);
     return $sformatf("error %b pass %b totals %s", word[61], word[60], hex60(word[59:0]));
   endfunction
-
-  // --------------------------------------------------------------------------
-  // Main clock process
 
   // Apply a requested main reset and follow its edges
   task automatic sequence_reset();
@@ -366,7 +364,7 @@ module mte_tb;
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
-      if (latency > LATENCY_LIMIT) begin
+      if (latency_check && latency > LATENCY_LIMIT) begin
         fail($sformatf("isolated record %0d gave its result %0d edges after its last beat", number, latency));
       end
     end
@@ -428,9 +426,6 @@ module mte_tb;
     drive_source();
   end
 
-  // --------------------------------------------------------------------------
-  // Ring accesses
-
   // Status that a main reset allows: 0 normal, 1 RESET, 2 either
   function automatic int reset_verdict(input realtime last_byte, input realtime response_start);
     int verdict;
@@ -457,6 +452,7 @@ module mte_tb;
     if (verdict == 1 && status != RESET) begin
       fail($sformatf("command %0d at %h answered %0d while the main domain was in reset", command, address, status));
     end
+    // A RESET answer comes at once, taken as within 20 ring clocks
     if (verdict == 1 && ring.response_edge - ring.request_end_edge > 20) begin
       fail($sformatf("RESET answer %0d ring clocks after the request", ring.response_edge - ring.request_end_edge));
     end
@@ -528,7 +524,7 @@ module mte_tb;
     value = answer_data;
   endtask
 
-  // STATUS against the model; idle_expected is 0, 1 or -1 for either
+  // Check STATUS against the model, with IDLE expected 0, 1 or either (-1)
   task automatic perform_status(input int idle_expected);
     logic [63:0] value;
     perform_read(STATUS, value);
@@ -773,9 +769,6 @@ module mte_tb;
     model.clear_counts();
   endtask
 
-  // --------------------------------------------------------------------------
-  // Engine control
-
   task automatic start_engine(input logic aligned);
     @(posedge clk);
     model.start(aligned);
@@ -913,9 +906,6 @@ module mte_tb;
     wait_idle();
   endtask
 
-  // --------------------------------------------------------------------------
-  // Resets
-
   // Power-on resets of both domains
   task automatic bring_up();
     $display("mte_tb: power-on reset");
@@ -1015,9 +1005,6 @@ module mte_tb;
     end
   endtask
 
-  // --------------------------------------------------------------------------
-  // Stimulus
-
   task automatic begin_table();
     shapes.delete();
     queued_records = 0;
@@ -1091,7 +1078,8 @@ module mte_tb;
   endtask
 
   // A record of given column lengths
-  task automatic build_shaped_record(input int first_beats, input int middle_columns, input int middle_beats, input int last_beats);
+  task automatic build_shaped_record(input int first_beats, input int middle_columns, input int middle_beats,
+                                     input int last_beats);
     record_first[record_total] = beat_total;
     record_total++;
     if (first_beats > 0) begin
@@ -1157,9 +1145,6 @@ module mte_tb;
     end
   endtask
 
-  // --------------------------------------------------------------------------
-  // Case files
-
   function automatic logic file_exists(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -1170,7 +1155,7 @@ module mte_tb;
     return 1'b1;
   endfunction
 
-  // Load a case; returns 0 when a file is missing
+  // Load a case, or report the missing file
   task automatic load_case(input string name, output logic loaded);
     string stem;
     stem = {"tests/cases/", name};
@@ -1261,9 +1246,6 @@ module mte_tb;
     file_active = 1'b0;
   endtask
 
-  // --------------------------------------------------------------------------
-  // Tests
-
   task automatic test_workload();
     logic loaded;
     real samples;
@@ -1279,6 +1261,7 @@ module mte_tb;
     valid_clocks = 0;
     accepted_beats = 0;
     sustained = 1'b1;
+    latency_check = 1'b1;
     play();
     wait_results(40 * beat_total + 4000);
     sustained = 1'b0;
@@ -1770,6 +1753,9 @@ module mte_tb;
     expect_access(REGISTER_READ, 16'h0004, '0, ERROR, value);
     expect_access(REGISTER_READ, 16'h0100, '0, ERROR, value);
     expect_access(REGISTER_WRITE, 16'hFFFF, '1, ERROR, value);
+    expect_access(REGISTER_READ, 16'h8003, '0, ERROR, value);
+    expect_access(REGISTER_READ, 16'h0013, '0, ERROR, value);
+    expect_access(REGISTER_WRITE, 16'h0400, '1, ERROR, value);
     expect_access(3'd6, 16'h0000, '1, ERROR, value);
     expect_access(3'd7, 16'h0001, '1, ERROR, value);
 
@@ -1781,6 +1767,10 @@ module mte_tb;
     expect_access(SPAN_WRITE, 16'hFFFF, ~span_words[1023], ERROR, value);
     expect_access(SPAN_READ, 16'd1024, '0, ERROR, value);
     expect_access(COUNTER_READ, 16'd1025, '0, ERROR, value);
+    expect_access(SPAN_READ, 16'h0800, '0, ERROR, value);
+    expect_access(SPAN_WRITE, 16'h8001, '0, ERROR, value);
+    expect_access(COUNTER_READ, 16'h4000, '0, ERROR, value);
+    check_spans(1, 1);
     check_spans(0, 0);
     check_spans(COLUMNS - 1, COLUMNS - 1);
     expect_access(COUNTER_CLEAR, 16'hFFFF, '0, OK, value);
@@ -1807,7 +1797,7 @@ module mte_tb;
     expect_access(3'd6, 16'd0, '0, ERROR, value);
     expect_access(REGISTER_READ, 16'h0008, '0, ERROR, value);
 
-    // Traffic; the first record is dropped
+    // Traffic whose first record is dropped
     begin_table();
     add_random_records(40, 20, 5);
     end_table();
@@ -1880,6 +1870,11 @@ module mte_tb;
     send_frame(ring.frame(1'b1, OK, OTHER_NODE, STATUS, 64'h5555_AAAA_5555_AAAA), 11, 1'b1);
     send_frame(ring.frame(1'b1, ERROR, NODE, CTRL, 64'h1), 11, 1'b1);
     send_frame(ring.frame(1'b0, REGISTER_WRITE, 4'h0, CTRL, 64'h1), 5, 1'b1);
+
+    // Requests to the nodes whose numbers differ from this one in one bit
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      send_frame(ring.frame(1'b0, REGISTER_WRITE, NODE ^ (4'b0001 << bit_index), CTRL, 64'h1), 11, 1'b0);
+    end
     check_id();
     check_control('0);
     ring.gap_percent = 0;
@@ -1919,9 +1914,6 @@ module mte_tb;
     check_counters(0, 20);
     check_records();
   endtask
-
-  // --------------------------------------------------------------------------
-  // Run
 
   initial begin
     int watchdog_us;

@@ -5,7 +5,12 @@ module mte_tb_model;
 
   localparam int COLUMNS = 1024;
   localparam int COUNT_LIMIT = 1048575;
+
+  // The counter write-back trails a record's result, so a main reset may cut it.
+  // A record's counts are taken as certain only 64 clocks after its result.
   localparam int COMMIT_DELAY = 64;
+
+  // A record begun after 40 idle clocks with no result outstanding is isolated
   localparam int ISOLATION_CLOCKS = 40;
 
   localparam int DROP_NONE = 0;
@@ -323,7 +328,7 @@ module mte_tb_model;
     end
   endtask
 
-  // Bounds of a counter word, low bound in the first word
+  // Saturate three counts into a counter word
   function automatic logic [59:0] saturated(input int above, input int center, input int below);
     int values [0:2];
     logic [59:0] word;
@@ -339,6 +344,7 @@ module mte_tb_model;
     return word;
   endfunction
 
+  // Low and high bounds of a counter word
   function automatic logic [59:0] low_word(input int number);
     return saturated(low_count[number][0], low_count[number][1], low_count[number][2]);
   endfunction
