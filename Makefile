@@ -1,0 +1,127 @@
+# Mask-test engine build
+
+NUM_CORES ?= 6
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mte/base
+STAMPS = $(FLOW_WORK)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)"
+ORFS_RUN = $(ORFS) run
+
+# Stage keys
+# A stage reruns when the digest of its inputs changes, and the key of each
+# stage takes in the key of the stage before it.
+digest = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
+settings = $(shell awk '/^## /{keep = ($$0 == "## $(1)")} keep' flow/config.mk | sha256sum | cut -c1-16)
+key = $(shell echo '$(1)' | sha256sum | cut -c1-16)
+
+SYNTH_INPUTS = $(RTL_FILES) constraints/mte_func.sdc constraints/long_life.tcl flow/layer_rc.tcl
+FLOORPLAN_INPUTS = flow/dimensions.tcl flow/outline.tcl flow/post_floorplan.tcl flow/pins.tcl \
+  flow/tracks.tcl flow/route_layers.tcl $(wildcard flow/scan_replace.tcl)
+GLOBAL_PLACE_INPUTS = flow/post_place_skip_io.tcl $(wildcard flow/scan_stitch.tcl)
+
+SYNTH_KEY := $(call key,$(RTL_FILES) $(call digest,$(SYNTH_INPUTS)) $(call settings,Design) $(call settings,Synthesis))
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call digest,$(FLOORPLAN_INPUTS)) $(call settings,Floorplan))
+MACRO_KEY := $(call key,$(FLOORPLAN_KEY) $(call digest,flow/macros.tcl))
+ROWS_KEY := $(call key,$(MACRO_KEY) $(call digest,flow/rows.tcl))
+PDN_KEY := $(call key,$(ROWS_KEY) $(call digest,flow/pdn.tcl flow/supply_check.tcl))
+GLOBAL_PLACE_KEY := $(call key,$(PDN_KEY) $(call digest,$(GLOBAL_PLACE_INPUTS)) $(call settings,Placement))
+PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY))
+TIMING_KEY := $(call key,$(PLACE_KEY) $(call digest,flow/timing_report.tcl))
+
+.PHONY: synth floorplan global-place place check-floorplan check-floorplan-bad check-constraints ci-flow
+
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+	$(ORFS_RUN) RUN_SCRIPT=flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
+floorplan: $(STAMPS)/pdn-$(PDN_KEY)
+
+global-place: $(STAMPS)/global-place-$(GLOBAL_PLACE_KEY)
+
+place: $(STAMPS)/timing-$(TIMING_KEY)
+
+# Synthesis
+$(STAMPS)/synth-$(SYNTH_KEY):
+	@test -n "$(RTL_FILES)" || (echo "No RTL files found in rtl/" && exit 1)
+	@mkdir -p $(STAMPS) && rm -f $(STAMPS)/synth-*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@touch $@
+
+# Outline, tracks, pins and scan flops
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
+	@rm -f $(STAMPS)/floorplan-*
+	$(ORFS) do-2_1_floorplan
+	@touch $@
+
+# Macros
+$(STAMPS)/macro-$(MACRO_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	@rm -f $(STAMPS)/macro-*
+	$(ORFS) do-2_2_floorplan_macro
+	@touch $@
+
+# Rows and keep-outs
+$(STAMPS)/rows-$(ROWS_KEY): | $(STAMPS)/macro-$(MACRO_KEY)
+	@rm -f $(STAMPS)/rows-*
+	$(ORFS) do-2_3_floorplan_tapcell
+	@touch $@
+
+# Power grid
+$(STAMPS)/pdn-$(PDN_KEY): | $(STAMPS)/rows-$(ROWS_KEY)
+	@rm -f $(STAMPS)/pdn-*
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	@touch $@
+
+# Global placement with scan stitching
+$(STAMPS)/global-place-$(GLOBAL_PLACE_KEY): | $(STAMPS)/pdn-$(PDN_KEY)
+	@rm -f $(STAMPS)/global-place-*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+# Repair and detailed placement
+$(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/global-place-$(GLOBAL_PLACE_KEY)
+	@rm -f $(STAMPS)/place-*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $@
+
+# Timing at placement
+$(STAMPS)/timing-$(TIMING_KEY): | $(STAMPS)/place-$(PLACE_KEY)
+	@rm -f $(STAMPS)/timing-*
+	$(ORFS_RUN) RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_place
+	@touch $@
+
+# Floorplan check on the placed design
+CHECK_DB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+check-floorplan: global-place
+	$(ORFS_RUN) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(CHECK_DB)
+
+# Floorplan check on a sample macro turned R180, which must fail
+check-floorplan-bad: global-place
+	@mkdir -p $(FLOW_WORK)/bad
+	printf '%s\n' \
+	  'read_db $(CHECK_DB)' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match RM_IHPSG13_2P* [[$$inst getMaster] getName]]} break' \
+	  '}' \
+	  'set location [$$inst getLocation]' \
+	  '$$inst setPlacementStatus PLACED' \
+	  '$$inst setOrient R180' \
+	  '$$inst setLocation {*}$$location' \
+	  '$$inst setPlacementStatus FIRM' \
+	  'puts "turned [$$inst getName] to [$$inst getOrient]"' \
+	  'write_db $(FLOW_WORK)/bad/turned.odb' \
+	  | openroad -no_splash -no_init
+	@if $(ORFS_RUN) RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DB=$(FLOW_WORK)/bad/turned.odb; then \
+	  echo "check-floorplan-bad: the check passed a macro turned R180"; exit 1; \
+	else echo "check-floorplan-bad: the check failed on the turned macro, as it must"; fi
+
+# Constraint check on the placed design
+check-constraints: global-place
+	$(ORFS_RUN) RUN_SCRIPT=flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints
+
+# Flow through global placement for continuous integration
+ci-flow: check-floorplan check-constraints
