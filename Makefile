@@ -32,6 +32,60 @@ PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY))
 TIMING_KEY := $(call key,$(PLACE_KEY) $(call digest,flow/timing_report.tcl))
 
 .PHONY: synth floorplan global-place place check-floorplan check-floorplan-bad check-constraints ci-flow
+.PHONY: ci model-test fourstate fourstate-bad bench mutants coverage early picture
+
+# Tests of continuous integration
+ci: model-test fourstate fourstate-bad bench mutants ci-flow check-floorplan-bad early
+
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_MODELS = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIGNOFF = signoff run signoff/mte.toml
+PLACED_GP_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Four-state reset check in Icarus
+build/fourstate/sim: $(DESIGN_FILES) tb/mte_fourstate_tb.sv
+	@mkdir -p build/fourstate
+	iverilog -g2012 -o $@ -s mte_fourstate_tb $(DESIGN_FILES) tb/mte_fourstate_tb.sv $(SIM_MODELS) \
+	  2> build/fourstate/compile.log || (cat build/fourstate/compile.log && exit 1)
+
+fourstate: build/fourstate/sim
+	vvp -n build/fourstate/sim | tee build/fourstate/run.log
+	@grep -q "^FOURSTATE PASS" build/fourstate/run.log
+
+# The same check without a reset, which must fail
+fourstate-bad: build/fourstate/sim
+	vvp -n build/fourstate/sim +no_reset | tee build/fourstate/run_bad.log
+	@if grep -q "^FOURSTATE FAIL" build/fourstate/run_bad.log; then \
+	  echo "fourstate-bad: the check failed without a reset, as it must"; \
+	else echo "fourstate-bad: the check passed without a reset"; exit 1; fi
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j 6 --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage -j 6 --out build/signoff/coverage
+
+# Sign-off's early checks on the globally placed database
+early: global-place
+	$(SIGNOFF) --early $(PLACED_GP_DB) --out build/signoff/early
+
+# Layout picture of the placed database
+PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE ?= build/pictures/layout_place.png
+picture:
+	@mkdir -p $(dir $(PICTURE))
+	PICTURE_DB=$(PICTURE_DB) PICTURE_TSV=$(PICTURE:.png=.tsv) openroad -no_splash -no_init -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE:.png=.tsv) $(PICTURE)
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 	$(ORFS_RUN) RUN_SCRIPT=flow/outline.tcl RUN_LOG_NAME_STEM=outline

@@ -1,0 +1,71 @@
+# Mask-test engine
+
+The mask-test engine (`mte`) is the waveform mask-test block of an
+oscilloscope acquisition ASIC. It takes 16 twelve-bit samples per clock at
+117.1875 MHz, reduces every display column to its envelope, reads back the
+columns that can touch the mask, tests every line segment of the trace against
+the column's three spans, and gives a pass/fail result with violation totals
+for each record. Per-column counters and the mask are reached through a
+byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
+SRAM macros, at a long-life grade (aging derate, transition limits and a
+double-width clock trunk rule).
+
+![Placed mte](runs/layout_place.png)
+
+## Targets and results
+
+Figures come from commit `(see runs/index.rst)` unless a row says otherwise.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| samples per clock, any hit rate | 16 | 16.00 | bench `workload` |
+| record result latency | at most 34 clocks | 29 clocks | bench `workload` |
+| setup slack, slow corner, with derates | at least 0 | not yet | |
+| hold slack, fast corner | at least 0 | not yet | |
+| main clock insertion delay | at most 3.0 ns | not yet | |
+| main clock skew | at most 0.6 ns | not yet | |
+| transition, data and clock | 1.0 ns and 0.5 ns | not yet | |
+| trunk segments on Metal4/Metal5 at double width | all | not yet | |
+| static IR drop per rail | at most 3% | not yet | |
+| placed cells (estimate) | about 29,000 | not yet | |
+| DRC and LVS | clean | not yet | |
+
+The block is not signed off. Open items are listed in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review table |
+| `rtl/` | SystemVerilog, one module per file, top `mte` |
+| `tb/` | the self-checking testbench and the four-state reset check |
+| `model/` | the Python reference model and its tests |
+| `tests/cases/` | test cases written by `tests/cases/generate.py` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the long-life grade |
+| `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan |
+| `scripts/` | the floorplan check |
+| `signoff/` | sign-off configuration, the specification's limits and open items |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+You need the installed `signoff` command (the project's sign-off), Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5,
+Icarus Verilog, Python 3.11 with pytest, and the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`. Only a `SIGNOFF PASS` from `signoff` counts as signed
+off.
+
+## Use
+
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the
+model's tests, the four-state reset check, `signoff run --only
+lock,design,bench,mutants`, the flow through global placement with its
+constraint and floorplan checks, and `signoff run --early` on the placed
+database.
+
+| command | does |
+|---|---|
+| `make ci` | everything CI runs |
+| `make synth`, `make floorplan`, `make place` | the flow up to that stage, under `build/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make fourstate` | Icarus four-state check of the control outputs after reset |
