@@ -225,7 +225,9 @@ engine ran, in record order, except for records interrupted by a main reset.
 There is no ready. The result of a record leaves at most 34 ``clk`` edges
 after the edge that accepts its last beat, counted from that edge (edge 0) to
 the edge after which ``res_valid`` is high, provided that the refetch path has
-at most one earlier column left to read when that beat is accepted. Queueing
+at most one earlier column left to read when that beat is accepted. For a
+record cut after column 1,023 the bound counts from the beat that makes the
+cut. Queueing
 behind more columns, of this record or an earlier one, adds their reads.
 
 Per-column counters
@@ -283,7 +285,8 @@ in progress is completed, and ``in_ready`` then falls at the record boundary.
 A record whose first beat is accepted before ``in_ready`` falls is completed.
 The engine is idle when ``RUN`` is 0, no record is begun, and every column
 has left the pipeline, including the counter write-back. ``STATUS.IDLE``
-shows it. Dropping beats does not keep the engine from being idle.
+shows it. Once it reads 1, the engine stays idle, and memory commands are
+done, until ``RUN`` is set again. Dropping beats does not keep the engine from being idle.
 
 Register ring
 -------------

@@ -487,7 +487,17 @@ Floorplan
 
 The die is a 1.5:1 rectangle, wider than tall, sized so that the synthesized
 standard cells and the macros fill 53% of the core. The macros cover
-1.504 mm2 (six 685.49 x 219.77 um and four 784.48 x 191.34 um).
+1.504 mm2 (six 685.49 x 219.77 um and four 784.48 x 191.34 um). The
+floorplan script derives the outline from the synthesis report, leaving out
+the buffers that ABC inserted, which the flow removes.
+
+The current RTL synthesizes to 473,693 um2 in 23,733 cells (run 001). The
+core must then hold (0.474 + 1.504) / 0.53 = 3.733 mm2, which at 1.5:1 and on
+the row and site grid is 2,370.24 x 1,580.04 um. With a 10 um margin on each
+side the die is 2,390.40 x 1,602.72 um (3.831 mm2). The sample column, 1,535.21
+um tall once its channels are snapped to rows, fits the core height with
+44.8 um to spare, so R8 holds. The script stops the flow if the column does
+not fit. The outline is fixed from the synthesis of the frozen RTL.
 
 * West strip: 40 um of rows between the west core edge and the sample
   buffer, for the input register bank, with the sample pins along the west

@@ -177,12 +177,15 @@ module mte_tb;
   logic offer_taken = 1'b0;
   longint accepted_beats = 0;
   longint valid_clocks = 0;
+  realtime record_end_time = 0.0;
 
   // Results
   logic [61:0] held_result = '0;
   longint results_seen = 0;
   int isolated_results = 0;
   longint worst_latency = 0;
+  int last_result_number = 0;
+  longint last_result_latency = 0;
 
   // Case files
   logic [63:0] span_words [0:COLUMNS-1];
@@ -293,6 +296,9 @@ module mte_tb;
     drop_before = model.drop_state;
     model.accept_beat(in_data, in_col_last, in_rec_last, cycle);
     accepted_beats++;
+    if (in_rec_last) begin
+      record_end_time = $realtime - period_ns / 2.0;
+    end
     if (model.drop_state == model.DROP_RECORD && drop_before != model.DROP_RECORD) begin
       record_drop_cycle = cycle;
     end
@@ -337,6 +343,8 @@ module mte_tb;
       return;
     end
     model.take_result(cycle, expected, number, last_cycle, isolated);
+    last_result_number = number;
+    last_result_latency = cycle - last_cycle;
 
     // Against the case file, or the model alone
     if (file_active) begin
@@ -830,6 +838,101 @@ module mte_tb;
              results_seen - results_before);
   endtask
 
+  // Cut a record at column 1,023 with the source paused, then abort while its rest is dropped
+  task automatic cut_then_abort(input int record, input int cut_beats);
+    int cut_end;
+    longint results_before;
+    cut_end = record_first[record] + COLUMNS - 1 + cut_beats;
+    clear_sticky(4'hF);
+    $display("mte_tb: record cut where column 1023 ends on its beat %0d, source paused", cut_beats);
+    set_limit(cut_end);
+    wait_source(8000);
+    wait_clocks(60);
+    if (model.expected.size() > 0 || last_result_number != model.record_number) begin
+      fail("no result of the record cut at column 1023 while the source paused");
+    end else if (last_result_latency > LATENCY_LIMIT) begin
+      fail($sformatf("record cut at column 1023 gave its result %0d edges after the cut", last_result_latency));
+    end else begin
+      $display("mte_tb: result %0d edges after the cut", last_result_latency);
+    end
+    check_status(-1);
+
+    // Abort after one more dropped beat
+    set_limit(cut_end + 1);
+    wait_source(400);
+    results_before = results_seen;
+    $display("mte_tb: abort while the rest of the cut record is dropped");
+    abort_engine(1'b1);
+    check_status(-1);
+    set_limit(record_first[record + 1]);
+    wait_source(4000);
+    wait_clocks(40);
+    if (results_seen != results_before) begin
+      fail("abort while a cut record was dropped gave a result");
+    end
+    check_status(1);
+
+    // Next record after a restart
+    start_engine(1'b0);
+    set_limit(record_first[record + 2]);
+    wait_results(8000);
+    check_status(0);
+  endtask
+
+  // Play the table's record with a stop inside it, and time one read after its last beat
+  task automatic timed_read(input real offset, input logic [2:0] command, input logic [15:0] address, output real actual,
+                            output logic [2:0] status, output logic [63:0] value);
+    longint earliest;
+    longint target;
+    realtime reference;
+    realtime edge_time;
+    realtime last_beat;
+    realtime release_time;
+    real error;
+    real best_error;
+
+    // Begin the record and stop the engine inside it
+    start_engine(1'b0);
+    play();
+    set_limit(1);
+    wait_source(400);
+    stop_engine();
+
+    // Pick the ring edge whose phase to the main clock comes nearest the offset
+    @(negedge ring_clk);
+    @(posedge clk);
+    reference = $realtime;
+    earliest = ring.edges + 13 + longint'($ceil((offset + real'(beat_total) + 2.0) * period_ns / RING_PERIOD));
+    target = earliest;
+    release_time = 0.0;
+    best_error = 1.0e9;
+    for (longint candidate = earliest; candidate < earliest + 16; candidate++) begin
+      edge_time = ring.last_edge_time + real'(candidate - ring.edges) * RING_PERIOD;
+      last_beat = reference + $floor((edge_time - offset * period_ns - reference) / period_ns + 0.5) * period_ns;
+      error = (edge_time - last_beat) / period_ns - offset;
+      if (error < 0.0) begin
+        error = -error;
+      end
+      if (error < best_error) begin
+        best_error = error;
+        target = candidate;
+        release_time = last_beat - real'(beat_total - 1) * period_ns;
+      end
+    end
+
+    // Release the source so that its last beat comes the offset before the request's last byte
+    fork
+      access_at(target, command, address, status, value);
+      begin
+        #(release_time - $realtime - period_ns / 2.0);
+        @(posedge clk);
+        source_limit = beat_total;
+      end
+    join
+    actual = (ring.request_end_time - record_end_time) / period_ns;
+    wait_results(4000);
+  endtask
+
   // Play the table from its start
   task automatic play();
     @(posedge clk);
@@ -1091,6 +1194,30 @@ module mte_tb;
     add_column(last_beats, 1'b1, 0);
   endtask
 
+  // A record that runs on after its column 1,023 ends without in_rec_last
+  task automatic build_cut_record(input int cut_beats, input int tail_columns);
+    record_first[record_total] = beat_total;
+    record_total++;
+    for (int index = 0; index < COLUMNS - 1; index++) begin
+      add_column(1, 1'b0, 0);
+    end
+    add_column(cut_beats, 1'b0, 0);
+    for (int index = 0; index < tail_columns; index++) begin
+      add_column(2, index == tail_columns - 1, 0);
+    end
+  endtask
+
+  // A one-beat column, a long column, then one-beat columns to the record's end
+  task automatic build_backlog_record(input int long_beats, input int short_columns);
+    record_first[record_total] = beat_total;
+    record_total++;
+    add_column(1, 1'b0, 0);
+    add_column(long_beats, 1'b0, 0);
+    for (int index = 0; index < short_columns; index++) begin
+      add_column(1, index == short_columns - 1, 0);
+    end
+  endtask
+
   // Build the table from the queued shapes
   task automatic build_table();
     logic [127:0] shape;
@@ -1098,13 +1225,16 @@ module mte_tb;
     record_total = 0;
     while (shapes.size() > 0) begin
       shape = shapes.pop_front();
-      if (shape[127:96] == 0) begin
-        build_shaped_record(int'(shape[95:64]), int'(shape[63:32]), int'(shape[31:16]), int'(shape[15:0]));
-      end else begin
-        for (int index = 0; index < int'(shape[95:64]); index++) begin
-          build_record(random_below(4) == 0 ? 1 : 1 + random_below(int'(shape[63:32])), int'(shape[31:0]));
+      case (int'(shape[127:96]))
+        0: build_shaped_record(int'(shape[95:64]), int'(shape[63:32]), int'(shape[31:16]), int'(shape[15:0]));
+        1: begin
+          for (int index = 0; index < int'(shape[95:64]); index++) begin
+            build_record(random_below(4) == 0 ? 1 : 1 + random_below(int'(shape[63:32])), int'(shape[31:0]));
+          end
         end
-      end
+        2: build_cut_record(int'(shape[95:64]), int'(shape[63:32]));
+        default: build_backlog_record(int'(shape[95:64]), int'(shape[63:32]));
+      endcase
     end
     beats[beat_total] = BEAT_END;
   endtask
@@ -1119,6 +1249,18 @@ module mte_tb;
   task automatic add_random_records(input int count, input int max_columns, input int idle_percent);
     shapes.push_back({32'd1, 32'(count), 32'(max_columns), 32'(idle_percent)});
     queued_records += count;
+  endtask
+
+  // Queue a record cut at column 1,023, followed by columns of two beats
+  task automatic add_cut_record(input int cut_beats, input int tail_columns);
+    shapes.push_back({32'd2, 32'(cut_beats), 32'(tail_columns), 32'd0});
+    queued_records++;
+  endtask
+
+  // Queue a record that ends in a long column and one-beat columns
+  task automatic add_backlog_record(input int long_beats, input int short_columns);
+    shapes.push_back({32'd3, 32'(long_beats), 32'(short_columns), 32'd0});
+    queued_records++;
   endtask
 
   // Random span word, some columns clear
@@ -1313,6 +1455,7 @@ module mte_tb;
     run_case("one_beat_last", 1'b0);
     run_case("one_column", 1'b0);
     run_case("overlong", 1'b0);
+    run_case("inverted_center", 1'b0);
     check_status(1);
     clear_sticky(4'hF);
     check_status(1);
@@ -1602,6 +1745,8 @@ module mte_tb;
     int stop_record;
     int shaped_first;
     int shaped_last;
+    int plain_cut_record;
+    int long_cut_record;
     bring_up();
     make_spans(COLUMNS);
     load_spans(0, COLUMNS - 1);
@@ -1646,6 +1791,11 @@ module mte_tb;
     add_shaped_record(1, 1023, 1, 17);
     shaped_last = queued_records;
     add_shaped_record(0, 1025, 1, 1);
+    plain_cut_record = queued_records;
+    add_cut_record(1, 3);
+    add_random_records(1, 10, 0);
+    long_cut_record = queued_records;
+    add_cut_record(18, 3);
     add_random_records(8, 10, 0);
     end_table();
     start_engine(1'b1);
@@ -1721,6 +1871,12 @@ module mte_tb;
       check_status(0);
       clear_sticky(4'hF);
     end
+
+    // Record cuts at column 1,023 with the source paused, then an abort during the drop
+    set_limit(record_first[plain_cut_record]);
+    wait_results(20000);
+    cut_then_abort(plain_cut_record, 1);
+    cut_then_abort(long_cut_record, 18);
     set_limit(beat_total);
     wait_results(20000);
     stop_engine();
@@ -1728,6 +1884,123 @@ module mte_tb;
     check_counters(0, 63);
     check_counters(1000, COLUMNS - 1);
     check_records();
+  endtask
+
+  // Counter reads in half clocks and STATUS reads in whole clocks across the counter write-back of the table's record
+  task automatic sweep_write_back(input int column, input int first_offset, input int last_offset);
+    // Allow a STATUS read and a counter read to find the engine idle a few clocks apart
+    localparam real MARGIN = 3.0;
+    logic [63:0] value;
+    logic [2:0] status;
+    real offset;
+    real actual;
+    real count_offsets [$];
+    logic count_done [$];
+    real idle_offsets [$];
+    logic idle_seen [$];
+    real first_done;
+    real first_idle;
+    $display("mte_tb: counter %0d and STATUS read from %0d to %0d clocks after the last beat", column, first_offset, last_offset);
+    for (int half = 2 * first_offset; half <= 2 * last_offset; half++) begin
+      offset = real'(half) / 2.0;
+
+      // Counter read, BUSY or the final count
+      timed_read(offset, COUNTER_READ, 16'(column), actual, status, value);
+      if (status == OK && value != {4'h0, model.high_word(column)}) begin
+        fail($sformatf("counter %0d read %0.2f clocks after the last beat gives %s, final count %s", column, actual,
+                       hex60(value[59:0]), hex60(model.high_word(column))));
+      end else if (status != OK && status != BUSY) begin
+        fail($sformatf("counter read %0.2f clocks after the last beat answered %0d", actual, status));
+      end
+      count_offsets.push_back(actual);
+      count_done.push_back(status == OK);
+
+      // STATUS read with RUNNING 0
+      if (half % 2 == 0) begin
+        timed_read(offset, REGISTER_READ, STATUS, actual, status, value);
+        if (status != OK || value[0]) begin
+          fail($sformatf("STATUS read %0.2f clocks after the last beat answered %0d with %h", actual, status, value));
+        end
+        idle_offsets.push_back(actual);
+        idle_seen.push_back(status == OK && value[1]);
+      end
+      if (half % 20 == 0) begin
+        $display("mte_tb: offset %0.1f, counter read %s, IDLE %b", offset, count_done[$] ? "done" : "busy", idle_seen[$]);
+      end
+    end
+
+    // Find the first done read and the first IDLE
+    first_done = 1.0e9;
+    first_idle = 1.0e9;
+    foreach (count_done[index]) begin
+      if (count_done[index] && count_offsets[index] < first_done) begin
+        first_done = count_offsets[index];
+      end
+    end
+    foreach (idle_seen[index]) begin
+      if (idle_seen[index] && idle_offsets[index] < first_idle) begin
+        first_idle = idle_offsets[index];
+      end
+    end
+    $display("mte_tb: first counter read done at %0.2f clocks, first IDLE at %0.2f clocks", first_done, first_idle);
+    if (count_done[0] || idle_seen[0] || !count_done[$] || !idle_seen[$]) begin
+      fail("the sweep does not reach from a busy engine to an idle one");
+    end
+
+    // Once done or idle, the engine stays so
+    foreach (count_done[index]) begin
+      if (!count_done[index] && count_offsets[index] >= first_done + MARGIN) begin
+        fail($sformatf("counter read BUSY at %0.2f clocks, after one done at %0.2f", count_offsets[index], first_done));
+      end
+      if (!count_done[index] && count_offsets[index] >= first_idle + MARGIN) begin
+        fail($sformatf("counter read BUSY at %0.2f clocks, after IDLE was seen at %0.2f", count_offsets[index], first_idle));
+      end
+    end
+    foreach (idle_seen[index]) begin
+      if (!idle_seen[index] && idle_offsets[index] >= first_idle + MARGIN) begin
+        fail($sformatf("IDLE 0 at %0.2f clocks, after IDLE was seen at %0.2f", idle_offsets[index], first_idle));
+      end
+      if (!idle_seen[index] && idle_offsets[index] >= first_done + MARGIN) begin
+        fail($sformatf("IDLE 0 at %0.2f clocks, after a counter read was done at %0.2f", idle_offsets[index], first_done));
+      end
+    end
+  endtask
+
+  // Memory commands around the end of the counter write-back
+  task automatic write_back_sweeps();
+    logic [63:0] all_hit;
+    logic [63:0] clear;
+    all_hit = {13'h1ABC, 3'b111, 12'd4095, 12'd4095, 12'd0, 12'd0};
+
+    // Backlog in the even bank, a 16-beat hit column followed by one-beat columns where even ones hit
+    for (int column = 0; column <= 40; column++) begin
+      clear = random_span();
+      clear[50:48] = 3'b000;
+      span_words[column] = (column == 1 || (column != 0 && column % 2 == 0)) ? all_hit : clear;
+    end
+    load_spans(0, 40);
+    begin_table();
+    add_backlog_record(16, 39);
+    end_table();
+    sweep_write_back(40, -4, 40);
+
+    // Lone hit column at the record's end, into an idle bank of either parity
+    // Its result waits in the bank's FIFO for the bank's read phase with no read-modify-write in flight.
+    for (int column = 0; column <= 8; column++) begin
+      clear = random_span();
+      clear[50:48] = 3'b000;
+      span_words[column] = clear;
+    end
+    for (int column = 7; column <= 8; column++) begin
+      span_words[column] = all_hit;
+      load_spans(0, 8);
+      begin_table();
+      add_backlog_record(1, column - 1);
+      end_table();
+      sweep_write_back(column, -4, 24);
+      span_words[column] = clear;
+    end
+    check_counters(0, 40);
   endtask
 
   task automatic test_ring();
@@ -1912,6 +2185,8 @@ module mte_tb;
     ring.expect_silence(200);
     check_control('0);
     check_counters(0, 20);
+    check_records();
+    write_back_sweeps();
     check_records();
   endtask
 

@@ -384,6 +384,137 @@ def overlong_case():
     return case
 
 
+# A segment hits an inverted center only when it runs from the low band
+# straight to the high band, so a trace that always passes through the
+# middle band is read back without a single hit.
+class Bands:
+
+    def __init__(self, generator, span):
+        self.generator = generator
+        self.low = (1000, span.center_high)
+        self.middle = (span.center_high + 1, span.center_low - 1)
+        self.high = (span.center_low, 1700)
+
+    def pick(self, band):
+        # Touch the band edges
+        first, last = band
+        if self.generator.random() < 0.3:
+            return self.generator.choice([first, last])
+        return self.generator.randint(first, last)
+
+    def staircase(self, beats):
+        # Alternate the middle band with an outer band
+        count = 16 * beats
+        samples = []
+        for index in range(count):
+            if index % 2 == 0 or index == count - 1:
+                samples.append(self.pick(self.middle))
+            else:
+                samples.append(self.pick(self.generator.choice([self.low, self.high])))
+
+        # Reach both outer bands
+        outer = [self.low, self.high]
+        self.generator.shuffle(outer)
+        samples[1] = self.pick(outer[0])
+        samples[3] = self.pick(outer[1])
+        return [samples[index:index + 16] for index in range(0, count, 16)]
+
+    def flat_middle(self, beats):
+        return [[self.pick(self.middle) for _ in range(16)] for _ in range(beats)]
+
+
+def inverted_center_case():
+    generator = random.Random(15)
+    spans = tame_spans(generator)
+    trace = Trace(generator, 1000, 1700)
+
+    # Invert the center of some columns inside the clear band
+    widths = {0: 200, 3: 120, 4: 300, 9: 60, 12: 2, 13: 150, 31: 40}
+    for column, width in widths.items():
+        center_high = generator.randint(1150, 1300)
+        spans[column] = span_word(
+            above=generator.randint(2600, 3000),
+            center_low=center_high + width,
+            center_high=center_high,
+            below=generator.randint(700, 999),
+            spare=generator.getrandbits(13),
+        )
+    case = Case("inverted_center", spans)
+
+    def build(plan, passed=None):
+        # Make the planned columns
+        columns = []
+        for number, (kind, beats) in enumerate(plan):
+            bands = Bands(generator, case.span(number))
+            if kind in ("stair", "jump"):
+                column = bands.staircase(beats)
+            elif kind == "join" or (kind == "quiet" and number in widths):
+                column = bands.flat_middle(beats)
+            else:
+                column = trace.column(case.span(number), beats, kind == "loud")
+            columns.append(column)
+
+            # Jump from the low band straight to the high band once
+            if kind == "jump":
+                column[0][5] = bands.pick(bands.low)
+                column[0][6] = bands.pick(bands.high)
+
+        # Bring the envelope of a middle column to both outer bands through its neighbours
+        for number, (kind, _) in enumerate(plan):
+            if kind == "join":
+                bands = Bands(generator, case.span(number))
+                columns[number - 1][-1][-1] = bands.pick(bands.low)
+                columns[number + 1][0][0] = bands.pick(bands.high)
+        case.record(columns)
+
+        # Hold the record to its plan
+        result = case.model.results[-1]
+        if passed is not None and result.passed != passed:
+            raise SystemExit(f"inverted_center: record {len(case.model.results)} does not end as planned")
+        for column, (kind, _) in zip(result.columns, plan):
+            read_clear = column.hit and column.violations == (0, 0, 0)
+            if kind in ("stair", "join") and not read_clear:
+                raise SystemExit(f"inverted_center: column {column.column} is not read back clear")
+            if kind == "jump" and column.center != 1:
+                raise SystemExit(f"inverted_center: column {column.column} does not hit its center once")
+
+    def quiet(count, beats=1):
+        return [("quiet", beats)] * count
+
+    # Read back a clear column ahead of the record's last
+    build([("stair", 1), ("quiet", 1)], passed=True)
+    build([("stair", 1), ("quiet", 2), ("quiet", 1)], passed=True)
+    build(quiet(3) + [("stair", 1), ("stair", 16), ("quiet", 3)], passed=True)
+    build(quiet(9, 2) + [("join", 1), ("quiet", 2), ("quiet", 1)], passed=True)
+    build(quiet(12) + [("stair", 2), ("stair", 1), ("quiet", 1)], passed=True)
+    build(quiet(31) + [("stair", 4), ("quiet", 1)], passed=True)
+
+    # Read back every inverted column in one record
+    plan = [("stair" if number in widths else "quiet", generator.randint(1, 16)) for number in range(41)]
+    build(plan, passed=True)
+
+    # End on an inverted column
+    build([("stair", 1)], passed=True)
+    build(quiet(3) + [("stair", 1)], passed=True)
+
+    # Fail beside a clear read-back column
+    build([("jump", 1), ("quiet", 1)], passed=False)
+    build([("stair", 1), ("quiet", 1), ("loud", 1)], passed=False)
+    build([("stair", 1), ("loud", 16)], passed=False)
+    build(quiet(9) + [("join", 1), ("loud", 1), ("quiet", 1)], passed=False)
+
+    # Mix inverted and hit columns at random
+    for _ in range(30):
+        plan = []
+        for number in range(generator.randint(2, 20)):
+            if number in widths:
+                plan.append((generator.choice(["stair", "stair", "quiet"]), generator.randint(1, 4)))
+            else:
+                plan.append(("loud" if generator.random() < 0.1 else "quiet", generator.randint(1, 4)))
+        build(plan)
+    return case
+
+
 def random_case(seed):
     generator = random.Random(seed)
     low = generator.randint(1200, 1800)
@@ -493,6 +624,7 @@ def main():
         one_beat_last_case,
         one_column_case,
         overlong_case,
+        inverted_center_case,
         lambda: random_case(1),
         lambda: random_case(2),
         lambda: random_case(3),
