@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. The record of a run gives its commit, the tool lines that mattered,
+the diagnosis and what followed. Figures are at the slow corner
+(``slow_1p08V_125C``) for setup and the fast corner (``fast_1p32V_m40C``) for
+hold, with the long-life derates and the specification's uncertainty. Before
+the clock tree, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 10 10 10 8 16
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - standard-cell area (um2)
+   * - 001
+     - ``2acdc02``
+     - detailed placement
+     - +0.205
+     - 0.000
+     - -0.289
+     - not routed
+     - not routed
+     - 674,545 placed
