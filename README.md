@@ -10,24 +10,27 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Placed mte](runs/layout_place.png)
+![Placed mte](runs/001_layout_place.png)
 
 ## Targets and results
 
-Figures come from commit `(see runs/index.rst)` unless a row says otherwise.
+Figures come from commit `fe5584a` (bench, mutants, coverage) and from run 001 at commit
+`2acdc02` (placement, ideal clocks). Nothing has been routed yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | bench `workload` |
 | record result latency | at most 34 clocks | 29 clocks | bench `workload` |
-| setup slack, slow corner, with derates | at least 0 | not yet | |
-| hold slack, fast corner | at least 0 | not yet | |
+| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off `mutants` |
+| RTL lines and branches covered | 90% | 99.7% and 98.7% | sign-off `coverage` |
+| setup slack, slow corner, with derates | at least 0 | +0.205 ns at placement, ideal clocks | run 001 |
+| hold slack, fast corner | at least 0 | -0.289 ns at placement, before hold repair | run 001 |
 | main clock insertion delay | at most 3.0 ns | not yet | |
 | main clock skew | at most 0.6 ns | not yet | |
 | transition, data and clock | 1.0 ns and 0.5 ns | not yet | |
 | trunk segments on Metal4/Metal5 at double width | all | not yet | |
 | static IR drop per rail | at most 3% | not yet | |
-| placed cells (estimate) | about 29,000 | not yet | |
+| placed cells (estimate) | about 29,000 | 37,317, of which 8,527 tie cells | run 001 |
 | DRC and LVS | clean | not yet | |
 
 The block is not signed off. Open items are listed in `signoff/pending`.
