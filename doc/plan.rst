@@ -521,3 +521,30 @@ not fit. The outline is fixed from the synthesis of the frozen RTL.
 Macro halos are 40 um toward the middle region, and none against the core
 edge, on the sample column's west face, inside a pair, or between the sample
 pairs. Orientation is R0 or MX only.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows and TopMetal1 straps across the
+whole core, 2.2 um wide at a 75.6 um pitch, which are the block's supply pins.
+Over the SRAMs, Metal5 straps 2 um wide at a 25 um pitch cross the macros'
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps
+above. ``VDDARRAY!`` is on ``VDD``. TopMetal2 is left to the chip, and signals
+use Metal1 to Metal5. The flow stops when an SRAM supply pin has no via to the
+grid. Static IR drop must stay within 3% on each rail, fed at the points where
+the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+
+Clock trunks
+------------
+
+The ``clk`` trunk is a chain of placed buffers from the north-east corner
+along the north of the middle region to three branch buffers: at the east
+mouth of the middle sample channel, at the centre of the middle region, and at
+the east column. It is routed on Metal4 and Metal5 at twice the kit's width
+and spacing, and does not cross an SRAM. The tree below each branch buffer is
+built by the tool with at most 8 sinks to a buffer, because the kit's Liberty
+limits every cell to a fanout of 8. The ``ring_clk`` trunk from its east pin to
+its first branch obeys the same rule. Insertion delay must stay within 3.0 ns
+and skew within 0.6 ns over every ``clk`` sink, SRAM clock pins included, at
+the slow corner with derates. An SRAM's clock may lead its capture flops inside
+that window, never trail them.
