@@ -35,7 +35,17 @@ TIMING_KEY := $(call key,$(PLACE_KEY) $(call digest,flow/timing_report.tcl))
 .PHONY: ci model-test fourstate fourstate-bad bench mutants coverage early picture
 
 # Tests of continuous integration
-ci: model-test fourstate fourstate-bad bench mutants ci-flow check-floorplan-bad early
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS = model-test fourstate fourstate-bad bench mutants ci-flow check-floorplan-bad early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
