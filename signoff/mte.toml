@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/mte/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/mte/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mte/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mte/base/6_final.gds"
 
@@ -29,3 +29,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flops and stitched into ten chains after synthesis"
+
+# Handshake levels between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack", "u_registers.main_reset", "u_ring_node.req"]
+reason = "request, acknowledge and reset indication of the ring bridge, each through two flip-flops"
+
+# Request and response fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_body", "u_ring_node.req_command"]
+reason = "request fields are held while the request is high and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_status", "u_registers.ack_rdata"]
+to = ["u_ring_node.frame_status", "u_ring_node.frame_body"]
+reason = "response fields are held while the acknowledge is high and taken once the synchronized acknowledge is seen"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.gen_sync_assert.stage"]
+modes = ["func"]
+reason = "main reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.gen_async_assert.stage"]
+modes = ["func"]
+reason = "ring reset, asserted at once and released through two flip-flops"
