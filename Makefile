@@ -36,7 +36,7 @@ TIMING_KEY := $(call key,$(PLACE_KEY) $(call digest,flow/timing_report.tcl))
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model-test fourstate fourstate-bad bench mutants ci-flow check-floorplan-bad early
+CI_STEPS = model-test fourstate fourstate-bad bench mutants ci-flow check-floorplan-bad early ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -189,3 +189,26 @@ check-constraints: global-place
 
 # Flow through global placement for continuous integration
 ci-flow: check-floorplan check-constraints
+
+# Scan shift simulation of a placed or final database
+SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_SIMULATOR ?= verilator
+SCAN_SEED ?= 1
+SCAN_BREAK_CHAIN ?= 4
+SCAN_SHIFT = python3 scripts/scan_shift.py --database $(SCAN_DB) --chains $(SCAN_CHAINS) \
+  --simulator $(SCAN_SIMULATOR) --seed $(SCAN_SEED)
+
+.PHONY: scan-shift scan-shift-bad ci-scan
+
+scan-shift:
+	$(SCAN_SHIFT) --work build/scan_sim/shift
+
+# The same shift with two scan inputs swapped in one chain, which must fail
+scan-shift-bad:
+	$(SCAN_SHIFT) --work build/scan_sim/shift_bad --break-chain $(SCAN_BREAK_CHAIN)
+
+# Both on the globally placed database, where the chains are first stitched
+ci-scan: global-place
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(PLACED_GP_DB)
+	$(MAKE) --no-print-directory scan-shift-bad SCAN_DB=$(PLACED_GP_DB)

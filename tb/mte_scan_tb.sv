@@ -7,22 +7,26 @@ module mte_scan_tb;
     // Chain table from the flow
     `include "mte_scan_chains.svh"
 
+    // Shift at 25 MHz
     localparam realtime PERIOD = 40.0;
     localparam int REPORT_LIMIT = 4;
 
-    logic                   clk = 1'b0;
-    logic                   ring_clk = 1'b0;
-    logic [CHAIN_COUNT-1:0] main_scan_in = '0;
-    logic [CHAIN_COUNT-1:0] ring_scan_in = '0;
-    logic [CHAIN_COUNT-1:0] scan_in;
-    logic [CHAIN_COUNT-1:0] scan_out;
+    logic                    clk;
+    logic                    ring_clk;
+    logic [CHAIN_COUNT-1:0]  main_scan_in = '0;
+    logic [CHAIN_COUNT-1:0]  ring_scan_in = '0;
+    logic [CHAIN_COUNT-1:0]  scan_in;
+    logic [CHAIN_COUNT-1:0]  scan_out;
     logic [SHIFT_CYCLES-1:0] pattern [CHAIN_COUNT];
-    int                     compared [CHAIN_COUNT];
-    int                     mismatches [CHAIN_COUNT];
-    int                     unknowns [CHAIN_COUNT];
-    int                     flop_errors [CHAIN_COUNT];
-    int                     first_wrong_position [CHAIN_COUNT];
-    int                     failed_chains;
+    int                      compared [CHAIN_COUNT];
+    int                      mismatches [CHAIN_COUNT];
+    int                      unknowns [CHAIN_COUNT];
+    int                      flop_errors [CHAIN_COUNT];
+    int                      first_wrong_position [CHAIN_COUNT];
+    int                      failed_chains;
+    bit                      pattern_ready = 1'b0;
+    bit                      main_done = 1'b0;
+    bit                      ring_done = 1'b0;
 
     mte dut (
         .clk            (clk),
@@ -56,9 +60,13 @@ module mte_scan_tb;
     // Run both clocks at 25 MHz
     // The ring clock starts a quarter period late, so that the two domains
     // never share an edge.
-    always #(PERIOD / 2) clk = ~clk;
+    initial begin
+        clk = 1'b0;
+        forever #(PERIOD / 2) clk = ~clk;
+    end
 
     initial begin
+        ring_clk = 1'b0;
         #(PERIOD / 4);
         forever #(PERIOD / 2) ring_clk = ~ring_clk;
     end
@@ -80,18 +88,21 @@ module mte_scan_tb;
         return value;
     endfunction
 
-    // Compare one flop with the bit shifted into it
-    task automatic check_flop(input int chain, input int position, input int delay, input int cycle,
-                              input logic value);
-        if (cycle >= delay) begin
-            if (value !== pattern[chain][cycle - delay]) begin
+    // Compare every flop of a chain with the bit shifted into it
+    task automatic check_flops(input int chain, input int cycle);
+        int flop;
+        int delay;
+        for (int position = 0; position < chain_length(chain); position++) begin
+            flop = chain_first(chain) + position;
+            delay = flop_delay[flop];
+            if (cycle >= delay && flop_values[flop] !== pattern[chain][cycle - delay]) begin
                 flop_errors[chain]++;
                 if (position < first_wrong_position[chain]) begin
                     first_wrong_position[chain] = position;
                 end
                 if (flop_errors[chain] <= REPORT_LIMIT) begin
                     $display("scan shift: chain %0d flop %0d holds %b at cycle %0d, expected %b",
-                             chain, position, value, cycle, pattern[chain][cycle - delay]);
+                             chain, position, flop_values[flop], cycle, pattern[chain][cycle - delay]);
                 end
             end
         end
@@ -99,7 +110,7 @@ module mte_scan_tb;
 
     // Compare a chain output with its input one chain delay earlier
     task automatic check_output(input int chain, input int cycle);
-        int  delay;
+        int   delay;
         logic expected;
         delay = chain_delay(chain);
         if (cycle >= delay) begin
@@ -120,6 +131,8 @@ module mte_scan_tb;
     // Shift every chain of one clock domain
     task automatic shift_domain(input bit ring);
         for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+
+            // Wait for the domain's rising edge
             if (ring) begin
                 @(posedge ring_clk);
             end else begin
@@ -142,7 +155,7 @@ module mte_scan_tb;
             for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
                 if (chain_on_ring(chain) == ring) begin
                     check_output(chain, cycle);
-                    check_chain_flops(chain, cycle);
+                    check_flops(chain, cycle);
                 end
             end
 
@@ -153,6 +166,20 @@ module mte_scan_tb;
         end
     endtask
 
+    // Shift the main-clock chains
+    initial begin
+        wait (pattern_ready);
+        shift_domain(1'b0);
+        main_done = 1'b1;
+    end
+
+    // Shift the ring-clock chain
+    initial begin
+        wait (pattern_ready);
+        shift_domain(1'b1);
+        ring_done = 1'b1;
+    end
+
     // Stop a hung simulation
     initial begin
         #(PERIOD * (SHIFT_CYCLES + 16));
@@ -162,7 +189,7 @@ module mte_scan_tb;
 
     initial begin
         logic [31:0] state;
-        int seed;
+        int          seed;
 
         // Fill every chain's pattern from the seed
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -184,22 +211,20 @@ module mte_scan_tb;
                  CHAIN_COUNT, SHIFT_CYCLES, seed);
 
         // Shift both domains at once
-        fork
-            shift_domain(1'b0);
-            shift_domain(1'b1);
-        join
+        pattern_ready = 1'b1;
+        wait (main_done && ring_done);
 
         // Report each chain
         failed_chains = 0;
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
             if (mismatches[chain] == 0 && unknowns[chain] == 0 && flop_errors[chain] == 0
                 && compared[chain] > 0) begin
-                $display("chain %0d %s length %0d delay %0d compared %0d mismatches 0 unknown 0 flop_errors 0 PASS",
+                $display("chain %0d %0s length %0d delay %0d compared %0d mismatches 0 unknown 0 flop_errors 0 PASS",
                          chain, chain_on_ring(chain) ? "ring_clk" : "clk", chain_length(chain),
                          chain_delay(chain), compared[chain]);
             end else begin
                 failed_chains++;
-                $display("chain %0d %s length %0d delay %0d compared %0d mismatches %0d unknown %0d flop_errors %0d first_wrong_flop %0d FAIL",
+                $display("chain %0d %0s length %0d delay %0d compared %0d mismatches %0d unknown %0d flop_errors %0d first_wrong_flop %0d FAIL",
                          chain, chain_on_ring(chain) ? "ring_clk" : "clk", chain_length(chain),
                          chain_delay(chain), compared[chain], mismatches[chain], unknowns[chain],
                          flop_errors[chain], first_wrong_position[chain]);

@@ -14,7 +14,7 @@ module sg13g2_slgcp_1 (
     // simulation takes this one in place of the Liberty function.
     always_latch begin
         if (!CLK) begin
-            enable_latched <= GATE | SCE;
+            enable_latched = GATE | SCE;
         end
     end
 
