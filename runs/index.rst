@@ -30,3 +30,12 @@ the clock tree, clocks are ideal.
      - not routed
      - not routed
      - 674,545 placed
+   * - 002
+     - ``6bfc00b``
+     - sign-off logic checks on run 001
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - run 001's
