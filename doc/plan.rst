@@ -532,7 +532,12 @@ Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps
 above. ``VDDARRAY!`` is on ``VDD``. TopMetal2 is left to the chip, and signals
 use Metal1 to Metal5. The flow stops when an SRAM supply pin has no via to the
 grid. Static IR drop must stay within 3% on each rail, fed at the points where
-the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+the chip's TopMetal2 straps cross the block's TopMetal1 straps. The chip's
+TopMetal2 straps are taken to run east to west, VDD and VSS alternating every
+100 um, so each rail has a TopMetal2 strap every 200 um. Each rail's
+TopMetal1 straps stand 75.6 um apart, which gives 256 feed points per rail on
+the current outline. ``scripts/power_sources.tcl`` writes them into
+``signoff/power_sources.toml`` from the placed database.
 
 Clock trunks
 ------------

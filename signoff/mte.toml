@@ -1,6 +1,6 @@
 # Mask-test engine sign-off
 
-include = "signoff/mte.limits.toml"
+include = ["signoff/mte.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
