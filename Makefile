@@ -31,8 +31,17 @@ GLOBAL_PLACE_KEY := $(call key,$(PDN_KEY) $(call digest,$(GLOBAL_PLACE_INPUTS)) 
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY))
 TIMING_KEY := $(call key,$(PLACE_KEY) $(call digest,flow/timing_report.tcl))
 
+CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/stage_timing.tcl flow/dimensions.tcl
+GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/stage_timing.tcl
+FINISH_INPUTS = flow/final_timing.tcl flow/stage_timing.tcl
+
+CTS_KEY := $(call key,$(PLACE_KEY) $(call digest,$(CTS_INPUTS)) $(call settings,Clock tree))
+GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) $(call digest,$(GLOBAL_ROUTE_INPUTS)) $(call settings,Routing))
+ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY))
+FINISH_KEY := $(call key,$(ROUTE_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
+
 .PHONY: synth floorplan global-place place check-floorplan check-floorplan-bad check-constraints ci-flow
-.PHONY: ci model-test fourstate fourstate-bad bench mutants coverage early picture
+.PHONY: ci model-test fourstate fourstate-bad bench mutants coverage early picture power-sources
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
@@ -88,6 +97,11 @@ coverage:
 # Sign-off's early checks on the globally placed database
 early: global-place
 	$(SIGNOFF) --early $(PLACED_GP_DB) --out build/signoff/early
+
+# Supply feed points for the IR drop check, from the placed database
+power-sources: place
+	SOURCES_DB=$(FLOW_RESULTS)/3_place.odb SOURCES_TOML=signoff/power_sources.toml \
+	  openroad -no_splash -no_init -exit scripts/power_sources.tcl
 
 # Layout picture of the placed database
 PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -212,3 +226,116 @@ scan-shift-bad:
 ci-scan: global-place
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(PLACED_GP_DB)
 	$(MAKE) --no-print-directory scan-shift-bad SCAN_DB=$(PLACED_GP_DB)
+
+# Clock tree, routing and layout
+.PHONY: cts global-route route finish gds signoff
+.PHONY: trunk-report trunk-report-bad clock-report clock-report-bad
+
+cts: $(STAMPS)/cts-$(CTS_KEY)
+
+global-route: $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
+
+route: $(STAMPS)/route-$(ROUTE_KEY)
+
+finish: $(STAMPS)/finish-$(FINISH_KEY)
+
+gds: finish
+
+# Trunks, trees, balance and repair
+$(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/place-$(PLACE_KEY)
+	@rm -f $(STAMPS)/cts-*
+	$(ORFS) do-4_1_cts do-4_cts
+	@touch $@
+
+# Global routing, repair and antennas
+$(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
+	@rm -f $(STAMPS)/global-route-*
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+# Detailed routing, antennas and fill
+$(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
+	@rm -f $(STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Extraction, final timing and GDS
+$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	@rm -f $(STAMPS)/finish-*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	$(ORFS) elapsed
+	@touch $@
+
+# Sign-off on the rebuilt layout
+signoff: finish trunk-report clock-report
+	$(SIGNOFF) --out build/signoff/full
+
+# Trunk wiring on the routed database
+# A via stack may land on the lower layers within this distance of a pin.
+TRUNK_REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
+TRUNK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/trunk_report.tcl TRUNK_REPORT_ESCAPE=1.0
+
+trunk-report: finish
+	$(TRUNK_REPORT) RUN_LOG_NAME_STEM=trunk_report TRUNK_REPORT_DB=$(TRUNK_REPORT_DB)
+
+# The same report with the first trunk net rewired on Metal3 at the kit's width, which must fail
+trunk-report-bad: finish
+	@mkdir -p $(FLOW_WORK)/bad
+	printf '%s\n' \
+	  'read_db $(TRUNK_REPORT_DB)' \
+	  'set net [[ord::get_db_block] findNet clk_trunk_0_net]' \
+	  'set layer [[[ord::get_db] getTech] findLayer Metal3]' \
+	  'set driver [[$$net getFirstOutput] getBBox]' \
+	  'set load [[lindex [lsearch -all -inline -not [$$net getITerms] [$$net getFirstOutput]] 0] getBBox]' \
+	  'odb::dbWire_destroy [$$net getWire]' \
+	  'set encoder [odb::dbWireEncoder]' \
+	  '$$encoder begin [odb::dbWire_create $$net]' \
+	  '$$encoder newPath $$layer ROUTED' \
+	  '$$encoder addPoint [$$driver xMin] [$$driver yMin]' \
+	  '$$encoder addPoint [$$load xMin] [$$driver yMin]' \
+	  '$$encoder end' \
+	  'puts "rewired [$$net getName] on Metal3"' \
+	  'write_db $(FLOW_WORK)/bad/trunk.odb' \
+	  | openroad -no_splash -no_init
+	@if $(TRUNK_REPORT) RUN_LOG_NAME_STEM=trunk_report_bad TRUNK_REPORT_DB=$(FLOW_WORK)/bad/trunk.odb; then \
+	  echo "trunk-report-bad: the report passed a trunk net on Metal3"; exit 1; \
+	else echo "trunk-report-bad: the report failed on the trunk net on Metal3, as it must"; fi
+
+# Clock insertion delay and skew against the specification's limits
+CLOCK_REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_REPORT_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+CLOCK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
+  CLOCK_REPORT_MAX_DELAY=3.0 CLOCK_REPORT_MAX_SKEW=0.6
+
+clock-report: finish
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report CLOCK_REPORT_DB=$(CLOCK_REPORT_DB)
+
+# The same report with one register clocked through eight delay cells, which must fail
+clock-report-bad: finish
+	@mkdir -p $(FLOW_WORK)/bad
+	printf '%s\n' \
+	  'read_db $(CLOCK_REPORT_DB)' \
+	  'set block [ord::get_db_block]' \
+	  'set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  if {[string match sg13g2_sdfrbpq* [[$$inst getMaster] getName]]} break' \
+	  '}' \
+	  'set pin [$$inst findITerm CLK]' \
+	  'set net [$$pin getNet]' \
+	  '$$pin disconnect' \
+	  'for {set index 0} {$$index < 8} {incr index} {' \
+	  '  set delay [odb::dbInst_create $$block $$master clock_delay_$$index]' \
+	  '  $$delay setLocation {*}[$$inst getLocation]' \
+	  '  $$delay setPlacementStatus PLACED' \
+	  '  [$$delay findITerm A] connect $$net' \
+	  '  set net [odb::dbNet_create $$block clock_delay_net_$$index]' \
+	  '  [$$delay findITerm X] connect $$net' \
+	  '}' \
+	  '$$pin connect $$net' \
+	  'puts "delayed the clock of [$$inst getName] by eight delay cells"' \
+	  'write_db $(FLOW_WORK)/bad/clock.odb' \
+	  | openroad -no_splash -no_init
+	@if $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_bad CLOCK_REPORT_DB=$(FLOW_WORK)/bad/clock.odb; then \
+	  echo "clock-report-bad: the report passed a register clocked eight delay cells late"; exit 1; \
+	else echo "clock-report-bad: the report failed on the late register, as it must"; fi

@@ -56,3 +56,61 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/post_place_skip_io.tcl
 
 # Target density
 export PLACE_DENSITY = 0.50
+
+## Clock tree
+# Hooks
+export PRE_CTS_TCL = flow/trunk.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Trunks
+# Trunk buffers stand at most a span apart and an inset inside the core's edge.
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_SPAN = 800
+export CLOCK_TRUNK_INSET = 15
+
+# Balance
+# Padding buffers in front of the taps, clock gates, register trees and
+# macros bring every group to the latest one, and the macros this much ahead.
+export CLOCK_PAD_BUFFER = sg13g2_buf_8
+export CLOCK_TRUNK_STEP = 0.12
+export CLOCK_PAD_STEP = 0.1
+export CLOCK_MACRO_LEAD = 0.15
+export CLOCK_BALANCE_ROUNDS = 6
+
+# Global routes for the balance
+# The groups are measured on a quick global route, which may still overflow.
+export CLOCK_BALANCE_ROUTE_ITERATIONS = 10
+
+# Trees
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+
+# Repair after the tree
+# The constraints are read again once the tree is built, so the tree step's
+# own repair is skipped and the hook repairs instead.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.05
+
+## Routing
+# Hooks
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+
+# Layers
+# Clock nets take Metal4 and Metal5 only. The SRAMs keep the share of Metal4
+# that their strips and supply pins leave, less a margin, and none within an
+# edge distance of their top and bottom.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.1 Metal5 0.05
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5
+export ROUTING_MACRO_MARGIN = 0.1
+export ROUTING_MACRO_EDGE = 8.0
+
+# Fill
+# Decap cells break the kit's Metal1 rules, so the gaps take plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+## Finish
+# Hooks
+export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

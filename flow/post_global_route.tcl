@@ -1,0 +1,8 @@
+# Global routing results
+
+route_restore
+
+# Report
+estimate_parasitics -global_routing
+set timing_stage global_route
+source [file join [file dirname [info script]] stage_timing.tcl]

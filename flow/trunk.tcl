@@ -1,0 +1,178 @@
+# Clock trunks
+
+source [file join [file dirname [info script]] dimensions.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Name the site for the slot procedures
+# The flow clears the site's name after the floorplan stage.
+set ::env(PLACE_SITE) [[[lindex [$block getRows] 0] getSite] getName]
+
+# Trunk settings
+set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set ::trunk_span [floorplan_dbu $::env(CLOCK_TRUNK_SPAN)]
+set ::trunk_nets {}
+
+# Add a trunk buffer at a point and return the net that it drives
+proc trunk_buffer {name input_net point output_name} {
+  set block [ord::get_db_block]
+  lassign $point x y
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  $buffer setLocation [expr {$x - [$::trunk_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  lappend ::trunk_nets [$input_net getName]
+  set output_net [odb::dbNet_create $block $output_name]
+  $output_net setSigType CLOCK
+  [$buffer findITerm X] connect $output_net
+  puts [format "trunk: %-24s at %8.2f %8.2f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  return $output_net
+}
+
+# Lay buffers along a path so that no gap exceeds the span
+# The path is a list of points, and the last buffer stands on its end under the given name.
+proc trunk_run {prefix input_net points last_name} {
+  set lengths {}
+  set total 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend lengths $length
+    incr total $length
+  }
+  set count [expr {max(1, int(ceil(double($total) / $::trunk_span)))}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+
+    # Walk the path to this buffer's distance
+    set distance [expr {$total * $step / $count}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] length $lengths {
+      if {$distance <= $length} {
+        break
+      }
+      set distance [expr {$distance - $length}]
+    }
+    set fraction [expr {$length > 0 ? double($distance) / $length : 1.0}]
+    set point [list [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction)}] \
+      [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction)}]]
+
+    if {$step == $count} {
+      set name $last_name
+    } else {
+      set name ${prefix}_[incr ::trunk_index($prefix)]
+    }
+    set net [trunk_buffer $name $net $point ${name}_net]
+  }
+  return $net
+}
+
+# Move each sink onto the nearest tap
+# Taps are given as net and point, and distance is measured along x and y.
+proc trunk_sinks {sinks taps} {
+  set counts {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set best ""
+    foreach {tap_net point} $taps {
+      set distance [expr {abs($sink_x - [lindex $point 0]) + abs($sink_y - [lindex $point 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $tap_net
+        set best_distance $distance
+      }
+    }
+    $sink disconnect
+    $sink connect $best
+    dict incr counts [$best getName]
+  }
+  dict for {name count} $counts {
+    puts "trunk: $name takes $count clock pins"
+  }
+}
+
+# Estimate clock wires on Metal4
+# Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter
+# of the flow's estimate for clock wires.
+set_wire_rc -clock -layer Metal4
+
+# Floorplan points
+lassign [floorplan_master_size $::floorplan(sample_master)] sample_width sample_height
+lassign [floorplan_master_size $::floorplan(east_master)] east_width east_height
+set sample_slots [floorplan_sample_slots [$core xMin] [$core yMin]]
+set east_slots [floorplan_east_slots [$core xMin] [$core yMin] [$core xMax]]
+set halo [floorplan_dbu $::floorplan(halo)]
+set inset [floorplan_dbu $::env(CLOCK_TRUNK_INSET)]
+set middle_west [expr {[lindex $sample_slots 0 0] + $sample_width + $halo}]
+set middle_east [expr {[lindex $east_slots 0 0] - $halo}]
+set trunk_y [expr {[$core yMax] - $inset}]
+
+# Branch points
+# The west branch stands in the mouth of the middle sample channel, between
+# the column's east face and the edge of its keep-out, where cells may go.
+set channel_bottom [expr {[lindex $sample_slots 2 1] + $sample_height}]
+set channel_top [lindex $sample_slots 3 1]
+set west_point [list [expr {$middle_west - $halo / 2}] [expr {($channel_bottom + $channel_top) / 2}]]
+set middle_point [list [expr {($middle_west + $middle_east) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set east_top [expr {[lindex $east_slots end 1] + $east_height}]
+set east_point [list [expr {[lindex $east_slots 0 0] + $east_width / 2}] [expr {$east_top + $halo + $inset}]]
+
+# Turns of the clk trunk along the north of the middle region
+set clock_pin [[$block findBTerm clk] getBBox]
+set root_point [list [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] $trunk_y]
+set east_turn [list [lindex $east_point 0] $trunk_y]
+set middle_turn [list [lindex $middle_point 0] $trunk_y]
+set west_turn [list [expr {$middle_west + $inset}] $trunk_y]
+
+# Lay the clk trunk from the pin to the three branch buffers
+set clock_net [[$block findBTerm clk] getNet]
+set clock_sinks [$clock_net getITerms]
+set root_net [trunk_buffer clk_trunk_0 $clock_net $root_point clk_trunk_0_net]
+set east_net [trunk_run clk_trunk $root_net [list $root_point $east_turn] clk_trunk_turn_east]
+set middle_net [trunk_run clk_trunk $east_net [list $east_turn $middle_turn] clk_trunk_turn_middle]
+set west_net [trunk_run clk_trunk $middle_net [list $middle_turn $west_turn] clk_trunk_turn_west]
+set east_tap [trunk_run clk_trunk_east $east_net [list $east_turn $east_point] clk_branch_east]
+set middle_tap [trunk_run clk_trunk_middle $middle_net [list $middle_turn $middle_point] clk_branch_middle]
+set west_tap [trunk_run clk_trunk_west $west_net [list $west_turn [list [lindex $west_turn 0] [lindex $west_point 1]] \
+  $west_point] clk_branch_west]
+trunk_sinks $clock_sinks [list $west_tap $west_point $middle_tap $middle_point $east_tap $east_point]
+
+# Lay the ring_clk trunk from its pin to the middle of its sinks
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_pin [[$block findBTerm ring_clk] getBBox]
+set ring_sinks [$ring_net getITerms]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach sink $ring_sinks {
+  lassign [$sink getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+set ring_point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set ring_root [list [expr {[$core xMax] - $inset}] [expr {([$ring_pin yMin] + [$ring_pin yMax]) / 2}]]
+set ring_root_net [trunk_buffer ring_clk_trunk_0 $ring_net $ring_root ring_clk_trunk_0_net]
+set ring_tap [trunk_run ring_clk_trunk $ring_root_net [list $ring_root $ring_point] ring_clk_branch_node]
+trunk_sinks $ring_sinks [list $ring_tap $ring_point]
+
+# Route the trunks at double width and spacing
+foreach name $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts "trunk: [llength $::trunk_nets] trunk nets on the rule clock_trunk"
+
+# Legalize the trunk buffers
+detailed_placement
+
+# Build the trees below the taps and behind the clock gates
+# The tree builder rebuffers any clock net that it is given, so only the
+# taps and the gated clocks are listed, and the trunks are left as laid.
+set tree_nets [list [$west_tap getName] [$middle_tap getName] [$east_tap getName] [$ring_tap getName]]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    lappend tree_nets [[$gated getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tree_nets]]
+puts "trunk: trees on [llength $tree_nets] nets"
