@@ -39,3 +39,12 @@ the clock tree, clocks are ideal.
      - not routed
      - not routed
      - run 001's
+   * - 003
+     - ``cf48e50``
+     - detailed routing, not converged
+     - +0.004 at global route
+     - 0.000
+     - +0.031
+     - 0
+     - 206 to 456
+     - not measured
