@@ -14,8 +14,10 @@ double-width clock trunk rule).
 
 ## Targets and results
 
-Figures come from commit `fe5584a` (bench, mutants, coverage) and from run 001 at commit
-`2acdc02` (placement, ideal clocks). Nothing has been routed yet.
+Figures come from commit `fe5584a` (bench, mutants, coverage), from run 001
+at commit `2acdc02` (placement, ideal clocks), and from the development runs of
+run 003 (clock tree and global routing). Detailed routing has not converged,
+so there is no GDS and no full sign-off run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,13 +27,15 @@ Figures come from commit `fe5584a` (bench, mutants, coverage) and from run 001 a
 | RTL lines and branches covered | 90% | 99.7% and 98.7% | sign-off `coverage` |
 | setup slack, slow corner, with derates | at least 0 | +0.205 ns at placement, ideal clocks | run 001 |
 | hold slack, fast corner | at least 0 | -0.289 ns at placement, before hold repair | run 001 |
-| main clock insertion delay | at most 3.0 ns | not yet | |
-| main clock skew | at most 0.6 ns | not yet | |
+| main clock insertion delay | at most 3.0 ns | 2.90 ns after the tree, not yet routed | run 003 |
+| main clock skew | at most 0.6 ns | 0.67 ns after the tree (fails) | run 003 |
 | transition, data and clock | 1.0 ns and 0.5 ns | not yet | |
 | trunk segments on Metal4/Metal5 at double width | all | not yet | |
 | static IR drop per rail | at most 3% | not yet | |
 | placed cells (estimate) | about 29,000 | 37,317, of which 8,527 tie cells | run 001 |
-| DRC and LVS | clean | not yet | |
+| DRC and LVS | clean | not yet; detailed routing has not converged | run 003 |
+| scan shift through ten chains | every chain | passes on the placed netlist | `make scan-shift` |
+| control outputs known after reset | all | passes (Icarus, four-state) | `make fourstate` |
 
 The block is not signed off. Open items are listed in `signoff/pending`.
 
