@@ -67,8 +67,8 @@ off.
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's tests, the four-state reset check, `signoff run --only
 lock,design,bench,mutants`, the flow through global placement with its
-constraint and floorplan checks, and `signoff run --early` on the placed
-database.
+constraint and floorplan checks, `signoff run --early` on the placed
+database, and the scan shift simulation with its broken-chain twin.
 
 | command | does |
 |---|---|
@@ -76,3 +76,6 @@ database.
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage, under `build/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | Icarus four-state check of the control outputs after reset |
+| `make scan-shift` | shifts a pattern through the ten scan chains of the placed netlist |
+| `make cts`, `make global-route`, `make route`, `make finish` | the later stages of the flow |
+| `make signoff` | rebuilds to GDS and runs the whole sign-off with the trunk and clock reports |
