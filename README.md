@@ -79,3 +79,18 @@ database, and the scan shift simulation with its broken-chain twin.
 | `make scan-shift` | shifts a pattern through the ten scan chains of the placed netlist |
 | `make cts`, `make global-route`, `make route`, `make finish` | the later stages of the flow |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off with the trunk and clock reports |
+
+## Open items and known weaknesses
+
+- Main clock skew is 0.67 ns after the tree, over the 0.6 ns limit (run 003).
+- Detailed routing has not converged: shorts to the supply straps over the
+  sample SRAMs remain (run 003). There is no GDS, DRC, LVS, IR drop or full
+  sign-off run yet.
+- The placed design has 8,527 tie cells, one per tied pin (run 001).
+- The specification's limits set the planned size to 58,000 cells, twice the
+  requirements' estimate (`signoff/pending`, row `limits_cells`).
+- The immediate assertion in `mte_span_table` fires before reset has acted
+  when a simulation starts from random or all-ones values. Runs that start
+  from zeros, as the sign-off bench does, are not affected.
+- The bench never fills the sample buffer far enough to lower `in_ready`, does
+  not test the RECORDS counters wrapping at 2^32, and uses one node number.
