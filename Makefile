@@ -31,8 +31,9 @@ GLOBAL_PLACE_KEY := $(call key,$(PDN_KEY) $(call digest,$(GLOBAL_PLACE_INPUTS)) 
 PLACE_KEY := $(call key,$(GLOBAL_PLACE_KEY))
 TIMING_KEY := $(call key,$(PLACE_KEY) $(call digest,flow/timing_report.tcl))
 
-CTS_INPUTS = flow/trunk.tcl flow/post_cts.tcl flow/stage_timing.tcl flow/dimensions.tcl
-GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/stage_timing.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/route_setup.tcl \
+  flow/stage_timing.tcl flow/dimensions.tcl
+GLOBAL_ROUTE_INPUTS = flow/global_route.tcl flow/post_global_route.tcl flow/route_setup.tcl flow/stage_timing.tcl
 FINISH_INPUTS = flow/final_timing.tcl flow/stage_timing.tcl
 
 CTS_KEY := $(call key,$(PLACE_KEY) $(call digest,$(CTS_INPUTS)) $(call settings,Clock tree))
@@ -45,7 +46,7 @@ FINISH_KEY := $(call key,$(ROUTE_KEY) $(call digest,$(FINISH_INPUTS)) $(call set
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model-test fourstate fourstate-bad bench mutants ci-flow check-floorplan-bad early ci-scan
+CI_STEPS = model-test fourstate fourstate-bad bench mutants coverage ci-flow check-floorplan-bad early ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -268,8 +269,35 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	@touch $@
 
 # Sign-off on the rebuilt layout
-signoff: finish trunk-report clock-report
-	$(SIGNOFF) --out build/signoff/full
+# The whole sign-off in both modes, then the project's own checks on the final
+# netlist and database, each with its failing twin. Every step runs even after
+# a failure, and the summary gives the verdict, the figures and each step.
+# SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_STEPS = signoff-full scan-shift-final scan-shift-final-bad fourstate fourstate-bad \
+  trunk-report trunk-report-bad clock-report clock-report-bad
+.PHONY: signoff-full scan-shift-final scan-shift-final-bad
+signoff: finish
+	@mkdir -p build/signoff
+	@passed=0; failed=0; : > build/signoff/steps.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "pass $$step" >> build/signoff/steps.txt; \
+	  else failed=$$((failed + 1)); echo "fail $$step" >> build/signoff/steps.txt; echo "signoff: make $$step failed"; fi; \
+	done; \
+	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps.txt \
+	  --clock $(FLOW_WORK)/reports/ihp-sg13g2/mte/base/clock_report.rpt \
+	  --trunk $(FLOW_WORK)/reports/ihp-sg13g2/mte/base/trunk_report.rpt \
+	  --out build/signoff/summary.txt; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+signoff-full: finish
+	$(SIGNOFF) --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+scan-shift-final: finish
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+scan-shift-final-bad: finish
+	$(MAKE) --no-print-directory scan-shift-bad SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
 # Trunk wiring on the routed database
 # A via stack may land on the lower layers within this distance of a pin.

@@ -10,6 +10,11 @@ set_timing_derate -early -net_delay 0.95
 set_max_transition 1.0 [current_design]
 set_max_transition 0.5 -clock_path [all_clocks]
 
+# Fanout limit
+# The kit's cells drive at most 8 loads; stated here, the flow's repair holds
+# every net to it.
+set_max_fanout 8 [current_design]
+
 # Read a layer's minimum width and spacing from the kit's technology LEF
 proc long_life_layer_rule {lef layer} {
   set width ""

@@ -57,15 +57,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/post_place_skip_io.tcl
 # Target density
 export PLACE_DENSITY = 0.50
 
+# Repair margins
+# Detailed routing lengthens the estimated wires, so slew and capacitance are
+# repaired with a margin, here and at the later stages.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 ## Clock tree
 # Hooks
-export PRE_CTS_TCL = flow/trunk.tcl
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
+
+# Gaps
+# Spaces narrower than this between stacked macros take no cells.
+export CLOCK_TREE_GAP = 20
 
 # Trunks
 # Trunk buffers stand at most a span apart and an inset inside the core's edge.
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
-export CLOCK_TRUNK_SPAN = 800
+export CLOCK_TRUNK_DIODE = sg13g2_antennanp
+export CLOCK_TRUNK_SPAN = 1600
 export CLOCK_TRUNK_INSET = 15
 
 # Balance
@@ -73,18 +84,25 @@ export CLOCK_TRUNK_INSET = 15
 # macros bring every group to the latest one, and the macros this much ahead.
 export CLOCK_PAD_BUFFER = sg13g2_buf_8
 export CLOCK_TRUNK_STEP = 0.12
-export CLOCK_PAD_STEP = 0.1
+export CLOCK_PAD_STEP = 0.105
 export CLOCK_MACRO_LEAD = 0.15
-export CLOCK_BALANCE_ROUNDS = 6
+export CLOCK_BALANCE_ROUNDS = 8
+
+# Lift
+# Clock gates that arrive this much after the median group move up the tree.
+export CLOCK_LIFT_MARGIN = 0.15
+export CLOCK_LIFT_ROUNDS = 3
 
 # Global routes for the balance
-# The groups are measured on a quick global route, which may still overflow.
-export CLOCK_BALANCE_ROUTE_ITERATIONS = 10
+# The groups are measured on global routes with as many congestion
+# iterations as the routing stage's own, since quicker routes detour where
+# they overflow and misplace the groups by up to half a nanosecond.
+export CLOCK_BALANCE_ROUTE_ITERATIONS = 30
 
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 300
 
 # Repair after the tree
 # The constraints are read again once the tree is built, so the tree step's
@@ -92,6 +110,9 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired with a margin, since routed timing read worse than the
+# global-route estimate in the development runs.
+export SETUP_SLACK_MARGIN = 0.2
 
 ## Routing
 # Hooks
@@ -99,11 +120,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 
 # Layers
-# Clock nets take Metal4 and Metal5 only. The SRAMs keep the share of Metal4
-# that their strips and supply pins leave, less a margin, and none within an
-# edge distance of their top and bottom.
+# The SRAMs keep the share of Metal4 that their strips and supply pins leave,
+# less a margin, and none within an edge distance beyond their top and bottom.
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.1 Metal5 0.05
-export CLOCK_ROUTING_LAYERS = Metal4-Metal5
 export ROUTING_MACRO_MARGIN = 0.1
 export ROUTING_MACRO_EDGE = 8.0
 

@@ -1,9 +1,14 @@
 # Floorplan dimensions and macro slots
 
 # Outline
+# The core is fixed from the frozen RTL's synthesis: 473,692.7 um2 of
+# standard cells and 1,504,310.4 um2 of macros at 53% utilization and 1.5:1
+# give 2,370.24 x 1,580.04 um, whole sites and rows.
 set ::floorplan(utilization) 0.53
 set ::floorplan(aspect) 1.5
 set ::floorplan(margin) 10.0
+set ::floorplan(core_width) 2370.24
+set ::floorplan(core_height) 1580.04
 
 # Sample column
 set ::floorplan(sample_master) RM_IHPSG13_2P_512x32_c2_bm_bist

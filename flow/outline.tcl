@@ -49,12 +49,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Size the core
+# The outline is fixed at the frozen RTL's: its synthesis at the starting
+# utilization and aspect ratio gave this core, which holds on whatever this
+# synthesis gives. The size that this synthesis would give is reported beside it.
 lassign [floorplan_grid] site_width row_height
 set core_area [expr {($cell_area + $macro_area) / $::floorplan(utilization)}]
-set core_height [expr {sqrt($core_area / $::floorplan(aspect)) * $microns}]
-set core_height [expr {int(ceil($core_height / $row_height)) * $row_height}]
-set core_width [expr {$core_height * $::floorplan(aspect)}]
-set core_width [expr {int(ceil($core_width / $site_width)) * $site_width}]
+set derived_height [expr {sqrt($core_area / $::floorplan(aspect)) * $microns}]
+set derived_height [expr {int(ceil($derived_height / $row_height)) * $row_height}]
+set derived_width [expr {$derived_height * $::floorplan(aspect)}]
+set derived_width [expr {int(ceil($derived_width / $site_width)) * $site_width}]
+set core_width [floorplan_dbu $::floorplan(core_width)]
+set core_height [floorplan_dbu $::floorplan(core_height)]
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+  error "outline: the fixed core is not a whole number of sites and rows"
+}
+if {$derived_width != $core_width || $derived_height != $core_height} {
+  puts [format "outline: WARNING this synthesis would give a core of %.3f x %.3f um, and the fixed core stands" \
+    [expr {double($derived_width) / $microns}] [expr {double($derived_height) / $microns}]]
+}
 
 # Place the core on the site grid
 # The floorplan snaps the core corner to whole sites and rows from the die corner.
@@ -97,8 +109,10 @@ set summary [list \
   [format "standard cells   %8d  %12.1f um2 (without %d ABC buffers of %.1f um2)" \
     $cell_count $cell_area $buffer_count $buffer_area] \
   [format "macros           %8d  %12.1f um2" $macro_count $macro_area] \
-  [format "core             %.3f x %.3f um, utilization %.4f" [expr {double($core_width) / $microns}] \
+  [format "core             %.3f x %.3f um (fixed), utilization %.4f" [expr {double($core_width) / $microns}] \
     [expr {double($core_height) / $microns}] $utilization] \
+  [format "derived core     %.3f x %.3f um from this synthesis" [expr {double($derived_width) / $microns}] \
+    [expr {double($derived_height) / $microns}]] \
   [format "core area        %s" $::env(CORE_AREA)] \
   [format "die area         %s" $::env(DIE_AREA)] \
   [format "sample column    %.2f um of %.2f um core height" [expr {double($column_top - $margin_y) / $microns}] \

@@ -10,6 +10,11 @@ set core [$block getCoreArea]
 # edges on Metal4, which keeps them off the crowded Metal2.
 set ::pin_layers {west Metal3 east Metal3 south Metal4 north Metal4}
 
+# The clock pins take the trunk rule's layers, since their trunks start at the
+# pin: clk on the north edge is on Metal4 anyway, and ring_clk on the east
+# edge goes on Metal5.
+set ::pin_layer_override {ring_clk Metal5}
+
 # Place pins evenly between two points along one die edge
 proc place_pins_along {names edge from to} {
   set block [ord::get_db_block]
@@ -26,7 +31,11 @@ proc place_pins_along {names edge from to} {
       north {set location [list $along [expr {[$die yMax] / double($microns)}]]}
     }
     set size [expr {$edge in {west east} ? {1.0 0.2} : {0.2 1.0}}]
-    place_pin -pin_name $name -layer [dict get $::pin_layers $edge] -location $location -pin_size $size \
+    set layer [dict get $::pin_layers $edge]
+    if {[dict exists $::pin_layer_override $name]} {
+      set layer [dict get $::pin_layer_override $name]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary
     incr index
   }

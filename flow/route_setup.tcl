@@ -14,11 +14,6 @@ proc route_setup {} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  # Route clock nets on Metal4 and Metal5
-  # The trunks must stay on these layers, and the global router sets layers
-  # for all clock nets together.
-  set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
-
   set ::route_masters {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -5,16 +5,15 @@ source [file join [file dirname [info script]] dimensions.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Name the site for the slot procedures
-# The flow clears the site's name after the floorplan stage.
-set ::env(PLACE_SITE) [[[lindex [$block getRows] 0] getSite] getName]
-
 # Trunk settings
 set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set ::trunk_diode [[ord::get_db] findMaster $::env(CLOCK_TRUNK_DIODE)]
 set ::trunk_span [floorplan_dbu $::env(CLOCK_TRUNK_SPAN)]
 set ::trunk_nets {}
 
 # Add a trunk buffer at a point and return the net that it drives
+# A diode beside each input keeps the long trunk wires within the antenna
+# rule, since a diode that the router adds later reroutes the net off the trunk's layers.
 proc trunk_buffer {name input_net point output_name} {
   set block [ord::get_db_block]
   lassign $point x y
@@ -22,6 +21,10 @@ proc trunk_buffer {name input_net point output_name} {
   $buffer setLocation [expr {$x - [$::trunk_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input_net
+  set diode [odb::dbInst_create $block $::trunk_diode diode_$name]
+  $diode setLocation [expr {$x + [$::trunk_master getWidth] / 2}] $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $input_net
   lappend ::trunk_nets [$input_net getName]
   set output_net [odb::dbNet_create $block $output_name]
   $output_net setSigType CLOCK
@@ -160,8 +163,16 @@ foreach name $::trunk_nets {
 }
 puts "trunk: [llength $::trunk_nets] trunk nets on the rule clock_trunk"
 
-# Legalize the trunk buffers
+# Legalize the trunk buffers and hold them
+# The tree builder moves the driver of each net that it builds to the middle
+# of the sinks unless the driver is fixed.
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^(ring_)?clk_(trunk|branch)_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+global_connect
 
 # Build the trees below the taps and behind the clock gates
 # The tree builder rebuffers any clock net that it is given, so only the

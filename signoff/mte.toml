@@ -4,10 +4,14 @@ include = ["signoff/mte.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# Flow folder; another one for a trial: signoff run ... -D work=build/trial
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/mte/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mte/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mte/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/mte/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/mte/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/mte/base/6_final.gds"
 
 [[mode]]
 name = "func"
