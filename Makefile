@@ -39,7 +39,8 @@ FINISH_INPUTS = flow/final_timing.tcl flow/stage_timing.tcl
 CTS_KEY := $(call key,$(PLACE_KEY) $(call digest,$(CTS_INPUTS)) $(call settings,Clock tree))
 GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) $(call digest,$(GLOBAL_ROUTE_INPUTS)) $(call settings,Routing))
 ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY))
-FINISH_KEY := $(call key,$(ROUTE_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
+ECO_KEY := $(call key,$(ROUTE_KEY) $(call digest,flow/eco.tcl) $(call settings,Repair after routing))
+FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 
 .PHONY: synth floorplan global-place place check-floorplan check-floorplan-bad check-constraints ci-flow
 .PHONY: ci model-test fourstate fourstate-bad bench mutants coverage early picture power-sources
@@ -103,6 +104,17 @@ early: global-place
 power-sources: place
 	SOURCES_DB=$(FLOW_RESULTS)/3_place.odb SOURCES_TOML=signoff/power_sources.toml \
 	  openroad -no_splash -no_init -exit scripts/power_sources.tcl
+
+# Congestion picture from the global-route guides
+CONGESTION_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CONGESTION_PICTURE ?= build/pictures/congestion_grt.png
+.PHONY: congestion-picture
+congestion-picture:
+	@mkdir -p $(dir $(CONGESTION_PICTURE))
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_TSV=$(CONGESTION_PICTURE:.png=.tsv) \
+	  openroad -no_splash -no_init -exit scripts/congestion_dump.tcl
+	python3 scripts/congestion_picture.py $(CONGESTION_PICTURE:.png=.tsv) $(CONGESTION_PICTURE) \
+	  --adjustments "$$(awk '/^export ROUTING_LAYER_ADJUSTMENTS/ {$$1 = $$2 = $$3 = ""; print}' flow/config.mk)"
 
 # Layout picture of the placed database
 PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -236,7 +248,7 @@ cts: $(STAMPS)/cts-$(CTS_KEY)
 
 global-route: $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
 
-route: $(STAMPS)/route-$(ROUTE_KEY)
+route: $(STAMPS)/eco-$(ECO_KEY)
 
 finish: $(STAMPS)/finish-$(FINISH_KEY)
 
@@ -254,14 +266,26 @@ $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	$(ORFS) do-5_1_grt
 	@touch $@
 
-# Detailed routing, antennas and fill
+# Detailed routing and antennas
+# The router's database is kept as it is for the repair after routing.
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
 	@rm -f $(STAMPS)/route-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	@touch $@
+
+# Repair after routing, then fill
+# The repair reads the router's database and writes the one that fill reads.
+$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	@rm -f $(STAMPS)/eco-*
+	test -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb || \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+	$(ORFS_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # Extraction, final timing and GDS
-$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	@rm -f $(STAMPS)/finish-*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
@@ -276,7 +300,7 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 SIGNOFF_FLAGS ?=
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-full scan-shift-final scan-shift-final-bad fourstate fourstate-bad \
-  trunk-report trunk-report-bad clock-report clock-report-bad
+  trunk-report trunk-report-bad clock-report clock-report-bad pictures
 .PHONY: signoff-full scan-shift-final scan-shift-final-bad
 signoff: finish
 	@mkdir -p build/signoff
@@ -294,6 +318,11 @@ signoff: finish
 	test $$failed -eq 0
 signoff-full: finish
 	$(SIGNOFF) --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+# Pictures of the final layout and of the global route's congestion
+.PHONY: pictures
+pictures: finish
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(FINAL_DB) PICTURE=build/pictures/layout_final.png
+	$(MAKE) --no-print-directory congestion-picture
 scan-shift-final: finish
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 scan-shift-final-bad: finish

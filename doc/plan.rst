@@ -487,17 +487,22 @@ Floorplan
 
 The die is a 1.5:1 rectangle, wider than tall, sized so that the synthesized
 standard cells and the macros fill 53% of the core. The macros cover
-1.504 mm2 (six 685.49 x 219.77 um and four 784.48 x 191.34 um). The
-floorplan script derives the outline from the synthesis report, leaving out
-the buffers that ABC inserted, which the flow removes.
+1.504 mm2 (six 685.49 x 219.77 um and four 784.48 x 191.34 um). Standard-cell
+area leaves out the buffers that ABC inserted, which the flow removes.
 
-The current RTL synthesizes to 473,693 um2 in 23,733 cells (run 001). The
-core must then hold (0.474 + 1.504) / 0.53 = 3.733 mm2, which at 1.5:1 and on
-the row and site grid is 2,370.24 x 1,580.04 um. With a 10 um margin on each
-side the die is 2,390.40 x 1,602.72 um (3.831 mm2). The sample column, 1,535.21
-um tall once its channels are snapped to rows, fits the core height with
-44.8 um to spare, so R8 holds. The script stops the flow if the column does
-not fit. The outline is fixed from the synthesis of the frozen RTL.
+The frozen RTL (see the README, section RTL freeze) synthesizes to
+473,692.7 um2 in 23,733 cells. The core must then hold (0.474 + 1.504) / 0.53
+= 3.733 mm2, which at 1.5:1 and on the row and site grid is
+2,370.24 x 1,580.04 um. With a 10 um margin on each side the die is
+2,390.40 x 1,602.72 um, 3,831,141.9 um2 (3.831 mm2). The sample column,
+1,535.21 um tall once its channels are snapped to rows, fits the core height
+with 44.8 um to spare, so R8 holds.
+
+This outline is fixed in the floorplan script (``flow/dimensions.tcl``,
+``core_width`` and ``core_height``). The script still derives the outline from
+each synthesis report and prints it beside the fixed one, with a warning when
+the two differ, and stops the flow if the sample column or the east column
+does not fit.
 
 * West strip: 40 um of rows between the west core edge and the sample
   buffer, for the input register bank, with the sample pins along the west
@@ -520,7 +525,11 @@ not fit. The outline is fixed from the synthesis of the frozen RTL.
 
 Macro halos are 40 um toward the middle region, and none against the core
 edge, on the sample column's west face, inside a pair, or between the sample
-pairs. Orientation is R0 or MX only.
+pairs. Orientation is R0 or MX only. Besides the halos, rows stop 2 um short
+of every macro on every side: a row that ends on a macro's edge puts its
+Metal1 rail on the macro's own Metal1, and cells beside the edge break the
+kit's well and implant spacing to the macro's devices (NW.b1 asks for
+1.8 um).
 
 Power grid
 ----------
@@ -553,3 +562,26 @@ its first branch obeys the same rule. Insertion delay must stay within 3.0 ns
 and skew within 0.6 ns over every ``clk`` sink, SRAM clock pins included, at
 the slow corner with derates. An SRAM's clock may lead its capture flops inside
 that window, never trail them.
+
+The tool balances each tree that it builds, but not the trees against each
+other: a gated branch, an SRAM clock pin and a tap's ungated registers start
+at different depths. After the trees are built, the tree step balances them
+on global routes:
+
+* Groups. Every clock sink below the branch buffers falls in one group: the
+  registers behind one clock gate, one SRAM clock pin, or one subtree of a
+  tap's ungated registers (the leaves below one buffer). A group's roots are
+  the tree pins that lead only to its sinks, so padding in front of them
+  delays no other group.
+* Lift. A clock gate or register subtree that arrives more than 0.15 ns after
+  the median group moves one level up its tree, where the parent net has room
+  under the fanout limit, for up to three rounds.
+* Pad. The latest group sets the target. Each tap is first padded by the lag
+  of its latest group, and then each group by its own lag, in buffers of about
+  0.1 ns, until no group lags by a buffer. SRAM clock pins are held 0.15 ns
+  ahead of the registers, so that an SRAM never trails its capture flops.
+* Fanout. Tree nets that the tool left with more than 8 loads are split by
+  position behind new buffers before the balance.
+
+The groups are measured on global routes with the routing stage's own
+congestion iterations, since a quicker route detours where it overflows.

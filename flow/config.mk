@@ -130,6 +130,18 @@ export ROUTING_MACRO_EDGE = 8.0
 # Decap cells break the kit's Metal1 rules, so the gaps take plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+## Repair after routing
+# The extraction rules are nominal only: the slow corner takes their
+# capacitance times 1.12 and the fast corner times 0.88.
+export ECO_SLOW_CAP_SCALE = 1.12
+export ECO_FAST_CAP_SCALE = 0.88
+
+# Margins
+# Hold is repaired with more margin here than before routing, since this is
+# the last repair.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.08
+
 ## Finish
 # Hooks
 export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

@@ -25,6 +25,12 @@ set ::floorplan(east_gap) 10.0
 # Keep-outs
 set ::floorplan(halo) 40.0
 
+# Row keep-out
+# Rows stop this far from every macro on every side, so that the cells' wells,
+# implants and row rails keep the kit's spacing to the macros' own (the widest
+# rule met there, NW.b1, asks for 1.8 um).
+set ::floorplan(row_keepout) 2.0
+
 # Convert microns to database units
 proc floorplan_dbu {microns} {
   return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]

@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] dimensions.tcl]
 set block [ord::get_db_block]
 set halo [floorplan_dbu $::floorplan(halo)]
 
-# Remove the rows under the macros
+# Remove the rows under the macros and a row keep-out around them
 # The halos are one-sided, so they are placement blockages rather than cut rows.
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x $::floorplan(row_keepout) -halo_width_y $::floorplan(row_keepout)
 
 # Keep cells off the sample column's east face
 foreach inst [floorplan_macros $::floorplan(sample_master)] {
@@ -55,7 +55,8 @@ foreach item [lsort -integer -index 0 $wanted] {
   for {set index 0} {$index < [llength $rows]} {incr index} {
     lassign [lindex $rows $index] middle used
     set distance [expr {abs($middle - $height)}]
-    if {$used + $width <= $strip_right && ($best < 0 || $distance < $best_distance)} {
+    set row_right [expr {min($strip_right, [[[lindex $rows $index 2] getBBox] xMax])}]
+    if {$used + $width <= $row_right && ($best < 0 || $distance < $best_distance)} {
       set best $index
       set best_distance $distance
     }

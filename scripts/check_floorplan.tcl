@@ -167,12 +167,15 @@ if {![catch {check_placement}]} {
 }
 
 # West strip rows
-# The column has no keep-out on its west face, so rows run from the core edge up to it.
+# The column has no keep-out on its west face beyond the row keep-out, so rows
+# run from the core edge up to the row keep-out in front of it.
 set strip_right [lindex $sample_slots 0 0]
+set row_keepout [floorplan_dbu $::floorplan(row_keepout)]
 set strip_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] == [$core xMin] && [$box xMax] == $strip_right} {
+  if {[$box xMin] == [$core xMin] && [$box xMax] <= $strip_right - $row_keepout
+      && [$box xMax] > $strip_right - $row_keepout - $site_width} {
     incr strip_rows
   }
 }
