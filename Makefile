@@ -276,11 +276,16 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
 
 # Repair after routing, then fill
 # The repair reads the router's database and writes the one that fill reads.
+# Should the repair stop, the router's database goes on unrepaired, so that
+# the layout still reaches sign-off, and eco_failed.txt says so.
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
-	@rm -f $(STAMPS)/eco-*
+	@rm -f $(STAMPS)/eco-* $(FLOW_RESULTS)/eco_failed.txt
 	test -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb || \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb
-	$(ORFS_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_RUN) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco || \
+	  (echo "eco: FAILED, the repair after routing stopped; the router's database goes on unrepaired" \
+	    | tee $(FLOW_RESULTS)/eco_failed.txt && \
+	   cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_route.odb)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
@@ -313,7 +318,7 @@ signoff: finish
 	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps.txt \
 	  --clock $(FLOW_WORK)/reports/ihp-sg13g2/mte/base/clock_report.rpt \
 	  --trunk $(FLOW_WORK)/reports/ihp-sg13g2/mte/base/trunk_report.rpt \
-	  --out build/signoff/summary.txt; \
+	  --eco-failed $(FLOW_RESULTS)/eco_failed.txt --out build/signoff/summary.txt; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 signoff-full: finish

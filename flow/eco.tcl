@@ -3,10 +3,10 @@
 # Detailed routing lengthens wires and moves the clock arrivals from their
 # global-route estimates, so the routed design misses hold, setup, slew and
 # capacitance limits that the earlier stages had met. This stage extracts the
-# routed wires, repairs at both corners with margins, legalizes, rips up the
-# wires of every net whose pins were added, removed or moved, and routes the
-# design again incrementally. It reads the routed database as the router left
-# it and writes the one that the fill step reads.
+# routed wires, repairs at both corners with margins, legalizes the new and
+# resized cells, routes the changed nets again globally and then the whole
+# design in detail. It reads the routed database as the router left it and
+# writes the one that the fill step reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -89,7 +89,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Rip up the wires of the nets whose pins changed or moved
+# Count the nets whose pins changed or moved
+# The global router routes them again incrementally. The detailed router then
+# routes every net afresh from the global routes, since it stops on reading
+# the routed wires of the SRAM pins back (DRT-1010, non-orthogonal wire).
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -112,17 +115,17 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
+puts "eco: [dict size $changed] nets changed"
+global_route -end_incremental -allow_congestion
+route_restore
 set ripped 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr ripped
   }
 }
-puts "eco: [dict size $changed] nets changed, $ripped routed nets ripped up"
-global_route -end_incremental -allow_congestion
-route_restore
+puts "eco: wires of $ripped nets removed for detailed routing"
 
 # Route again
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]

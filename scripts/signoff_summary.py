@@ -24,6 +24,17 @@ FIGURES = [
     "clock_slew_ps",
     "bench_samples_per_clock",
     "bench_result_latency_clocks",
+    "utilisation_pct",
+    "placed_cells",
+    "cell_area_um2",
+    "macro_area_um2",
+    "core_area_um2",
+    "die_area_um2",
+    "wire_length_um",
+    "router_violations",
+    "power_mw",
+    "ir_drop_pct",
+    "ir_drop_mv",
 ]
 
 
@@ -41,8 +52,8 @@ def read_report(path, lines):
         if name in figures:
             lines.append(f"  {name} = {figures[name]}")
     for name in sorted(figures):
-        if name.startswith(("setup_slack_", "hold_slack_", "ir_", "core_", "die_", "utilization",
-                            "cells", "drc_", "lvs_", "antenna")) and name not in FIGURES:
+        if name.startswith(("setup_slack_", "hold_slack_", "ir_", "core_", "die_", "drc_", "lvs_",
+                            "antenna")) and name not in FIGURES:
             lines.append(f"  {name} = {figures[name]}")
     lines.append("checks:")
     for name, check in report.get("checks", {}).items():
@@ -80,9 +91,12 @@ def main():
     parser.add_argument("--clock", required=True)
     parser.add_argument("--trunk", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco-failed", default="", help="file that the flow writes when the repair after routing stops")
     args = parser.parse_args()
 
     lines = []
+    if args.eco_failed and Path(args.eco_failed).exists():
+        lines.append("repair after routing: " + Path(args.eco_failed).read_text().strip())
     whole = read_report(args.report, lines)
     whole &= read_lines(args.clock, "clock report", ("PASS", "FAIL", "insertion", "skew", "mean", "earliest", "latest"),
                         lines)
