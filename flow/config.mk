@@ -142,6 +142,11 @@ export ECO_FAST_CAP_SCALE = 0.88
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
 
+# Detailed routing
+# In the development runs the last few markers stood from the 25th iteration
+# to the 64th, so the routing after the repair stops at the 40th.
+export ECO_ROUTE_END_ITERATION = 40
+
 ## Finish
 # Hooks
 export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

@@ -131,7 +131,7 @@ puts "eco: wires of $ripped nets removed for detailed routing"
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route {*}$arguments
 if {[repair_antennas]} {
   detailed_route {*}$arguments
