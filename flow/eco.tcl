@@ -118,6 +118,7 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed] nets changed"
 global_route -end_incremental -allow_congestion
 route_restore
+source [file join [file dirname [info script]] trunk_guides.tcl]
 set ripped 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -142,7 +143,9 @@ if {![design_is_routed]} {
 }
 global_connect
 
+# Write the database before the extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # Report on the new wires
 eco_extract 5_2_route_eco_after
 eco_report "after the repair"
-write_db $::env(RESULTS_DIR)/5_2_route.odb
