@@ -96,14 +96,18 @@ First review
      - high
      - No halo on the column's west face.
      - placed design, CI floorplan check
-     - holds; input register in the strip (run 001)
+     - holds; input register in the strip (run 001). Since run 004 the rows
+       stop 2 um short of every macro (row keep-out for the kit's well and
+       implant spacing), and the strip's 359 rows still take all 195 input
+       flip-flops
    * - R10
      - Both banks' read-modify-write loops do not fit a 70 to 80 um channel
        lined with about 700 pins.
      - medium
      - A 120 um counter channel.
      - channel density and counter loop timing at placement
-     - placed (run 001); routed timing of the loop not yet judged
+     - routed (run 004); the five worst setup paths end in the min-max
+       trees, and the loops' own slack has not been read out yet
 
 Second review
 -------------

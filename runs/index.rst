@@ -48,3 +48,12 @@ the clock tree, clocks are ideal.
      - 0
      - 206 to 456
      - not measured
+   * - 004
+     - ``80d0b65``, repair ``e5cadc0``, sign-off ``e4f706b``
+     - GDS and the whole sign-off, both modes
+     - -0.889 (sign-off)
+     - -6.383
+     - +0.042 (sign-off)
+     - 0
+     - 35,526 (sign-off)
+     - 831,006 placed, final

@@ -23,11 +23,15 @@ CHAIN_HEADER = "# chain order clock edge instance"
 CHAIN_CLOCKS = ("clk", "ring_clk")
 THREADS = 3
 
-# Accept one warning of the kit's SRAM model
-# Its behavioral core truncates a width, and the waiver is kept to that file
-# so that every other warning stops the build.
+# Accept one warning of the kit's SRAM model and one of the clock tree
+# The SRAM's behavioral core truncates a width. The tree builder's dummy loads
+# (clkload*, inverters and buffers that balance a tree net) leave their output
+# unconnected in the netlist after the tree, which the netlist writer leaves
+# out. Each waiver is kept to its file and message, so that every other
+# warning stops the build.
 VERILATOR_WAIVERS = """`verilator_config
 lint_off -rule WIDTHTRUNC -file "*/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+lint_off -rule PINMISSING -file "*/mte*.v" -match "Instance has missing pin: *"
 """
 
 INSTANCE_PATTERN = re.compile(r"^ ([A-Za-z_]\w*) (\\\S+ |[A-Za-z_][\w$]*) \((.*?)\);$", re.M | re.S)

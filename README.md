@@ -10,34 +10,65 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Placed mte](runs/001_layout_place.png)
+![Final layout, run 004](runs/004_layout_final.png)
+
+## Status
+
+The block is not signed off. Run 004 took a clean clone through every stage
+to GDS and ran the whole sign-off in both modes at every corner: the verdict
+is `SIGNOFF FAIL`: 22 checks pass, and routing, antenna, drc, lvs, slack,
+clocks and electrical fail. Every miss stands in `signoff/pending` with its figure and
+cause, and the record is `runs/004_first_full_pass.rst`.
 
 ## Targets and results
 
-Figures come from commit `fe5584a` (bench, mutants, coverage), from run 001
-at commit `2acdc02` (placement, ideal clocks), and from the development runs of
-run 003 (clock tree and global routing). Detailed routing has not converged,
-so there is no GDS and no full sign-off run yet.
+Figures come from run 004 (commits `80d0b65` to routing and `e4f706b` from
+the repair after routing on; sign-off of the final layout)
+unless the row names another run. The bench figures are sign-off's own, from
+the same run.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| samples per clock, any hit rate | 16 | 16.00 | bench `workload` |
-| record result latency | at most 34 clocks | 29 clocks | bench `workload` |
+| samples per clock, any hit rate | 16 | 16.00 | sign-off `bench` (`workload`) |
+| record result latency | at most 34 clocks | 29 clocks | sign-off `bench` (`workload`) |
 | mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off `mutants` |
-| RTL lines and branches covered | 90% | 99.7% and 98.7% | sign-off `coverage` |
-| setup slack, slow corner, with derates | at least 0 | +0.205 ns at placement, ideal clocks | run 001 |
-| hold slack, fast corner | at least 0 | -0.289 ns at placement, before hold repair | run 001 |
-| main clock insertion delay | at most 3.0 ns | 2.90 ns after the tree, not yet routed | run 003 |
-| main clock skew | at most 0.6 ns | 0.67 ns after the tree (fails) | run 003 |
-| transition, data and clock | 1.0 ns and 0.5 ns | not yet | |
-| trunk segments on Metal4/Metal5 at double width | all | not yet | |
-| static IR drop per rail | at most 3% | not yet | |
-| placed cells (estimate) | about 29,000 | 37,317, of which 8,527 tie cells | run 001 |
-| DRC and LVS | clean | not yet; detailed routing has not converged | run 003 |
-| scan shift through ten chains | every chain | passes on the placed netlist | `make scan-shift` |
+| RTL lines and branches covered | 90% | 99.65% and 98.68% | sign-off `coverage` |
+| bench on the synthesized and final netlists | every run, every start | passes (20 of 20) | sign-off `gatesim` |
+| setup slack, `func` | at least 0 | -0.889 ns at slow (12 endpoints), +2.714 ns typ, +3.260 ns fast | sign-off `slack` |
+| setup slack, `shift` | at least 0 | +2.513 ns slow, +4.821 ns typ, +6.102 ns fast | sign-off `slack` |
+| hold slack, `func` | at least 0 | +0.098 ns slow, +0.079 ns typ, +0.042 ns fast | sign-off `slack` |
+| hold slack, `shift` | at least 0 | +0.098 ns slow, +0.079 ns typ, +0.042 ns fast | sign-off `slack` |
+| main clock insertion delay | at most 3.0 ns | 2.126 ns | `make clock-report`, final layout |
+| main clock skew | at most 0.6 ns | 0.608 ns (fails; sign-off's own clock skew figure is 0.570 ns) | `make clock-report`, final layout |
+| transition, data | 1.0 ns | 15 pins over at slow, worst 1.389 ns | sign-off `electrical` |
+| transition, clock pins at typical | 150 ps (sign-off) | 278 ps at 2 of 6,664 pins | sign-off `clocks` |
+| trunk segments on Metal4/Metal5 at double width and spacing | all | 27 off the rule, 483.3 um, against 4,527.5 um on it | `make trunk-report` |
+| static IR drop per rail | at most 3% | VDD 0.215%, VSS 0.146% | sign-off `ir` |
+| DRC | clean | 35,526 markers: 35,521 minimum area (M2.d, M3.d, M4.d), 3 M2.a, 2 M2.b | sign-off `drc` |
+| LVS | clean | 2 supply shorts (from 3 routing shorts to the Metal5 straps over the SRAMs) | sign-off `lvs` |
+| antennas | none | 1 net, ratio 293.6 against 200 | sign-off `antenna` |
+| placed cells (estimate) | about 29,000 | 43,890 placed (23,731 synthesized; tie, clock, padding, repair and hold cells come on top) | sign-off `placement` |
+| power, workload at 8.533 ns, typical corner | | 50.04 mW (clock 30.47 mW) | sign-off `power` |
+| scan shift through ten chains | every chain | passes on the final netlist (after a lint waiver, see run 004) | `make scan-shift-final` |
 | control outputs known after reset | all | passes (Icarus, four-state) | `make fourstate` |
 
-The block is not signed off. Open items are listed in `signoff/pending`.
+## RTL freeze
+
+The RTL is frozen at commit `b464c33`, its last change, and the freeze was
+declared after run 004, whose clean pass (commit `80d0b65`) built this RTL.
+The pass called for no RTL change: its misses lie in the clock tree, the
+routing beside the SRAMs and the repair after routing. From the freeze on,
+CI runs the coverage check too, and any change to `rtl/` needs a reason from
+a report, a review or a failing test.
+
+The outline derived from the frozen RTL's synthesis (23,733 cells,
+473,692.7 um2 without ABC's buffers, and 1,504,310.4 um2 of macros at 53%
+utilization and 1.5:1) is fixed in `flow/dimensions.tcl`:
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 2,370.24 | 1,580.04 | 3,745,074.0 |
+| die | 2,390.40 | 1,602.72 | 3,831,141.9 |
 
 ## Layout of the repository
 
@@ -45,52 +76,95 @@ The block is not signed off. Open items are listed in `signoff/pending`.
 |---|---|
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the design review table |
 | `rtl/` | SystemVerilog, one module per file, top `mte` |
-| `tb/` | the self-checking testbench and the four-state reset check |
+| `tb/` | the self-checking testbench, the four-state reset check and the scan shift bench |
 | `model/` | the Python reference model and its tests |
 | `tests/cases/` | test cases written by `tests/cases/generate.py` |
 | `constraints/` | SDC for the modes `func` and `shift`, and the long-life grade |
-| `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan |
-| `scripts/` | the floorplan check |
-| `signoff/` | sign-off configuration, the specification's limits and open items |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan, clock trunks and balance, routing, repair after routing |
+| `scripts/` | the project's own checks and reports: floorplan, scan shift, trunk and clock reports, pictures, power sources, the sign-off summary |
+| `signoff/` | sign-off configuration, the specification's limits, open items (`pending`) and the generated power sources |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
 ## Tools
 
-You need the installed `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5,
-Icarus Verilog, Python 3.11 with pytest, and the IHP SG13G2 kit in
-`$PDK_ROOT/ihp-sg13g2`. Only a `SIGNOFF PASS` from `signoff` counts as signed
-off.
+You need the installed `signoff` command (the project's sign-off; only a
+`SIGNOFF PASS` from it counts as signed off), Yosys with `read_slang`,
+OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout with its Python
+module in `$PYTHON_EXE`, Verilator 5, Icarus Verilog, Python 3.11 with
+pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-model's tests, the four-state reset check, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with its
-constraint and floorplan checks, `signoff run --early` on the placed
+model's tests, the four-state reset check and its failing twin,
+`signoff run --only lock,design,bench`, the mutants and coverage checks, the
+flow through global placement with its constraint and floorplan checks (and
+the floorplan check's failing twin), `signoff run --early` on the placed
 database, and the scan shift simulation with its broken-chain twin.
 
 | command | does |
 |---|---|
 | `make ci` | everything CI runs |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage, under `build/` |
+| `make cts`, `make global-route`, `make route`, `make finish` | the later stages; `route` includes the repair after routing and fill, `finish` writes the GDS |
+| `make signoff` | rebuilds to GDS and runs the whole sign-off in both modes, then the project's own checks on the final layout, each with its failing twin, and the pictures; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | Icarus four-state check of the control outputs after reset |
-| `make scan-shift` | shifts a pattern through the ten scan chains of the placed netlist |
-| `make cts`, `make global-route`, `make route`, `make finish` | the later stages of the flow |
-| `make signoff` | rebuilds to GDS and runs the whole sign-off with the trunk and clock reports |
+| `make scan-shift` | shifts a pattern through the ten scan chains of a netlist |
+| `make trunk-report`, `make clock-report` | the trunk rule and the clock insertion delay and skew on the final layout |
+| `make picture`, `make congestion-picture` | the layout and the global-route congestion as PNG |
+
+`make signoff` writes `build/signoff/summary.txt` with the verdict, the
+figures, every failing item and the outcome of each step. A stage runs again
+only when the content of its inputs changes; `NUM_CORES` sets the threads
+(runs repeat exactly only at the same count; run 004 used 8).
+
+## Own checks where sign-off has none
+
+Sign-off does not trace scan chains, judge the trunk rule segment by segment,
+or measure the clock against the specification's insertion delay and skew, so
+the project's own scripts do, each seen to fail on a bad input
+(`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
+`fourstate-bad`, `check-floorplan-bad`). Their results in run 004 are in the
+table above and in `signoff/pending` where they miss.
 
 ## Open items and known weaknesses
 
-- Main clock skew is 0.67 ns after the tree, over the 0.6 ns limit (run 003).
-- Detailed routing has not converged: shorts to the supply straps over the
-  sample SRAMs remain (run 003). There is no GDS, DRC, LVS, IR drop or full
-  sign-off run yet.
-- The placed design has 8,527 tie cells, one per tied pin (run 001).
+Every sign-off miss stands in `signoff/pending` with its figure and cause,
+together with the project's own rows. From run 004:
+
+- Setup at the slow corner, -0.889 ns on 12 endpoints; the five worst
+  reported paths run from the west strip's input register into the min-max
+  trees: the launch clock arrives 0.55 ns after the
+  capture clock, and buf_1 repeaters drive long nets after the repair stage
+  routed every net again.
+- The repair stage after routing wrote its database after the extraction,
+  which dropped the router's patches (9,880 Min_Area routing markers, 35,521
+  minimum-area DRC markers), and lost the trunk guides (347.5 um of the `clk`
+  trunk on Metal3). Both are fixed in `flow/eco.tcl` after run 004 and have
+  not been run yet. The stage routes every net again because the detailed
+  router stops on reading back the routed SRAM pin wires (DRT-1010).
+- Three shorts between signal wires and the Metal5 straps over the SRAMs at
+  their pin edges, which lvs reports as two supply shorts; a few Metal2 width
+  and spacing markers.
+- Clock skew 0.608 ns against 0.6 ns; clock pin slew 278 ps at the typical
+  corner on one leaf net; 15 data pins over 1.0 ns of slew at the slow corner;
+  3 SRAM input pins over their typical-corner limit (the flow repairs at the
+  slow and fast corners only); one antenna net.
+- Trunk jogs of 1.4 to 34 um on Metal2 and Metal3 beside the trunk buffers'
+  pins, past the trunk report's 1 um allowance.
+- The placed design has 43,890 cells against the requirements' estimate of
+  about 29,000: tie cells (one per tied pin), 992 clock padding buffers and
+  842 hold buffers come on top of the 23,731 synthesized cells.
 - The specification's limits set the planned size to 58,000 cells, twice the
   requirements' estimate (`signoff/pending`, row `limits_cells`).
+- The clock report measures on its own nominal extraction; sign-off's slow
+  corner takes 12% more capacitance, and sign-off's own skew figure (0.570
+  ns) is measured differently.
 - The immediate assertion in `mte_span_table` fires before reset has acted
   when a simulation starts from random or all-ones values. Runs that start
   from zeros, as the sign-off bench does, are not affected.
 - The bench never fills the sample buffer far enough to lower `in_ready`, does
   not test the RECORDS counters wrapping at 2^32, and uses one node number.
+- The trunk guide code stands twice, in `flow/post_global_route.tcl` and
+  `flow/trunk_guides.tcl`, until the routing stage is run again.
