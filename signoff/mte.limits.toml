@@ -86,3 +86,8 @@ min = 16.0
 [[goal]]
 figure = "bench_result_latency_clocks"
 max = 34
+
+# Outline fixed at RTL freeze: die 2,390.40 x 1,602.72 um, 1.5:1, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3831142
