@@ -5,6 +5,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 FLOW_WORK = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mte/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mte/base
 STAMPS = $(FLOW_WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(RTL_FILES)"
@@ -20,7 +21,7 @@ key = $(shell echo '$(1)' | sha256sum | cut -c1-16)
 SYNTH_INPUTS = $(RTL_FILES) constraints/mte_func.sdc constraints/long_life.tcl flow/layer_rc.tcl
 FLOORPLAN_INPUTS = flow/dimensions.tcl flow/outline.tcl flow/post_floorplan.tcl flow/pins.tcl \
   flow/tracks.tcl flow/route_layers.tcl $(wildcard flow/scan_replace.tcl)
-GLOBAL_PLACE_INPUTS = flow/post_place_skip_io.tcl $(wildcard flow/scan_stitch.tcl)
+GLOBAL_PLACE_INPUTS = flow/post_place_skip_io.tcl flow/tie_share.tcl $(wildcard flow/scan_stitch.tcl)
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(call digest,$(SYNTH_INPUTS)) $(call settings,Design) $(call settings,Synthesis))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call digest,$(FLOORPLAN_INPUTS)) $(call settings,Floorplan))
@@ -316,8 +317,8 @@ signoff: finish
 	  else failed=$$((failed + 1)); echo "fail $$step" >> build/signoff/steps.txt; echo "signoff: make $$step failed"; fi; \
 	done; \
 	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps.txt \
-	  --clock $(FLOW_WORK)/reports/ihp-sg13g2/mte/base/clock_report.rpt \
-	  --trunk $(FLOW_WORK)/reports/ihp-sg13g2/mte/base/trunk_report.rpt \
+	  --clock $(FLOW_REPORTS)/clock_report.rpt \
+	  --trunk $(FLOW_REPORTS)/trunk_report.rpt \
 	  --eco-failed $(FLOW_RESULTS)/eco_failed.txt --out build/signoff/summary.txt; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -339,7 +340,8 @@ TRUNK_REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
 TRUNK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/trunk_report.tcl TRUNK_REPORT_ESCAPE=1.0
 
 trunk-report: finish
-	$(TRUNK_REPORT) RUN_LOG_NAME_STEM=trunk_report TRUNK_REPORT_DB=$(TRUNK_REPORT_DB)
+	$(TRUNK_REPORT) RUN_LOG_NAME_STEM=trunk_report TRUNK_REPORT_DB=$(TRUNK_REPORT_DB) \
+	  TRUNK_REPORT_FILE=$(FLOW_REPORTS)/trunk_report.rpt
 
 # The same report with the first trunk net rewired on Metal3 at the kit's width, which must fail
 trunk-report-bad: finish
@@ -360,7 +362,8 @@ trunk-report-bad: finish
 	  'puts "rewired [$$net getName] on Metal3"' \
 	  'write_db $(FLOW_WORK)/bad/trunk.odb' \
 	  | openroad -no_splash -no_init
-	@if $(TRUNK_REPORT) RUN_LOG_NAME_STEM=trunk_report_bad TRUNK_REPORT_DB=$(FLOW_WORK)/bad/trunk.odb; then \
+	@if $(TRUNK_REPORT) RUN_LOG_NAME_STEM=trunk_report_bad TRUNK_REPORT_DB=$(FLOW_WORK)/bad/trunk.odb \
+	  TRUNK_REPORT_FILE=$(FLOW_REPORTS)/trunk_report_bad.rpt; then \
 	  echo "trunk-report-bad: the report passed a trunk net on Metal3"; exit 1; \
 	else echo "trunk-report-bad: the report failed on the trunk net on Metal3, as it must"; fi
 
@@ -371,7 +374,8 @@ CLOCK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_SDC=
   CLOCK_REPORT_MAX_DELAY=3.0 CLOCK_REPORT_MAX_SKEW=0.6
 
 clock-report: finish
-	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report CLOCK_REPORT_DB=$(CLOCK_REPORT_DB)
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) \
+	  CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_report.rpt
 
 # The same report with one register clocked through eight delay cells, which must fail
 clock-report-bad: finish
@@ -398,6 +402,13 @@ clock-report-bad: finish
 	  'puts "delayed the clock of [$$inst getName] by eight delay cells"' \
 	  'write_db $(FLOW_WORK)/bad/clock.odb' \
 	  | openroad -no_splash -no_init
-	@if $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_bad CLOCK_REPORT_DB=$(FLOW_WORK)/bad/clock.odb; then \
+	@if $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report_bad CLOCK_REPORT_DB=$(FLOW_WORK)/bad/clock.odb \
+	  CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_report_bad.rpt; then \
 	  echo "clock-report-bad: the report passed a register clocked eight delay cells late"; exit 1; \
 	else echo "clock-report-bad: the report failed on the late register, as it must"; fi
+
+# Placed cells by origin on the final database
+CENSUS_DB ?= $(FINAL_DB)
+.PHONY: cell-census
+cell-census: finish
+	CENSUS_DB=$(CENSUS_DB) openroad -no_splash -no_init -exit scripts/cell_census.tcl | tee build/cell_census.txt

@@ -39,12 +39,20 @@ set_output_delay -max 4.3 {*}$main_clock [get_ports res_*]
 set_output_delay -min 0.0 {*}$main_clock [get_ports res_*]
 
 # Test ports of the main clock
-set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-  scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set test_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay -max 3.8 {*}$main_clock $test_inputs
 set_input_delay -min 0.0 {*}$main_clock $test_inputs
+
+# Test mode and scan enable
+# Both are static in every mode that is signed off, and the tester changes
+# scan_en only between a shift and a capture, with a shift period to settle.
+# The flow, which leaves them free, therefore gives their trees to the 6,664
+# flip-flops the whole main clock period instead of the sample inputs' budget.
+set_input_delay -max 0.0 {*}$main_clock [get_ports {test_mode scan_en}]
+set_input_delay -min 0.0 {*}$main_clock [get_ports {test_mode scan_en}]
 set_output_delay -max 4.3 {*}$main_clock $test_outputs
 set_output_delay -min 0.0 {*}$main_clock $test_outputs
 

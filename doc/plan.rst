@@ -119,6 +119,48 @@ A queue entry holds the column number (10 bits), first beat address (9), beat
 count (5), span edges and enables (51), previous and next sample with their
 valid bits (26), and the hit, record-last and error flags (3): 104 bits.
 
+Size
+----
+
+With ``QUEUE_DEPTH`` at its maximum of 24 the design synthesizes to 23,731
+cells (the sign-off size figure, without ABC's buffers), 2,000 to 5,000 below
+the 25,000 first planned, because the queue and the segment testers map to
+fewer cells than estimated. The specification's limits plan 58,000 cells as a
+ceiling, twice the requirements' estimate of about 29,000 placed cells, since
+synthesis settings alone move the count by half. The design is neither padded
+nor cut toward either figure.
+
+The placed count follows from the synthesized cells and what the flow adds:
+tie cells for the tied reset pins, the clock trunks, trees and padding
+buffers, and the repair's buffers for slew, setup and hold.
+``make cell-census`` counts them by origin on the final database. In run 004,
+which gave every tied pin a tie cell of its own, the 43,890 placed cells were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - cells
+   * - synthesized logic
+     - 23,731
+   * - tie cells
+     - 8,527
+   * - clock tree buffers and dummy loads
+     - 2,148
+   * - clock trunk buffers
+     - 11
+   * - clock padding buffers
+     - 995
+   * - hold buffers
+     - 3,012
+   * - slew, capacitance and setup repair buffers
+     - 5,271
+   * - antenna diodes
+     - 195
+
+The flow now lets loads within one 25 um bin share a tie cell, up to the
+fanout limit of 8, which leaves about 2,350 tie cells.
+
 Pipeline and latency
 --------------------
 
@@ -482,6 +524,134 @@ non-default rule at twice the kit's width and spacing on Metal4 and Metal5
 for the clock trunks. Setup is signed off at ``slow_1p08V_125C`` and hold at
 ``fast_1p32V_m40C``, with 0.26 ns of setup and 0.05 ns of hold uncertainty.
 
+Parasitic estimates
+-------------------
+
+The tree step balances the clock on parasitics that the tool estimates from
+global routes, layer by layer, with the values in ``flow/layer_rc.tcl``, and
+the global routing step times and repairs the design on them. Sign-off extracts the routed layout with
+the kit's OpenRCX pattern rules at nominal, 20 ohm per cut on Via1 to Via4,
+4 ohm on TopVia1 and 2.2 ohm on TopVia2, and scales the capacitance by 1.12 at
+the slow corner and by 0.88 at the fast corner. The flow's values are derived
+so that its estimates follow that extraction.
+
+The figures come from run 004's databases. The global routes after the clock
+tree were estimated, and the detailed router's output, which has the same
+netlist, was extracted as sign-off does and scaled to the slow corner, so
+that every net is compared with itself. The kit's values were off in three
+ways:
+
+* Global routes run longer than the routed wires, by 45% on Metal2, 32% on
+  Metal3, 13% on Metal4 and 8% on Metal5.
+* The routed wires extract at 0.140, 0.167, 0.145 and 0.171 fF/um on Metal2
+  to Metal5 at nominal. The kit gives 0.169, 0.183, 0.166 and 0.086 fF/um,
+  without corner scaling, so Metal5 counts half its capacitance.
+* Metal2 to Metal5 all extract at about 0.44 ohm/um, against the kit's 2.5
+  ohm/um on Metal2 and 0.65 ohm/um on Metal4 and Metal5, and the kit's vias
+  take a tenth of sign-off's cut resistance. Vias carry 80% of a data net's
+  extracted resistance.
+
+The vias therefore take sign-off's cut resistance. The layer resistance is
+fitted per um of routed wire. The layer capacitance is fitted over every net
+except the trunks per um of global route, which folds the detour in, and is
+scaled by 1.12, 1.0 and 0.88 at the slow, typical and fast corners. The wire
+values for placement estimates are fitted the same way on a placement
+estimate of the same database, with the vias included in the resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance (ohm/um)
+     - capacitance, nominal (fF/um)
+   * - Metal2
+     - 0.445
+     - 0.125
+   * - Metal3
+     - 0.445
+     - 0.167
+   * - Metal4
+     - 0.436
+     - 0.146
+   * - Metal5
+     - 0.442
+     - 0.170
+   * - signal wire (placement)
+     - 2.41
+     - 0.167
+   * - clock wire (placement)
+     - 2.15
+     - 0.154
+
+The comparison was made on two sets of global routes: the routes stored in
+the global routing database, where the trunks follow the laid trunk guides,
+and routes made again as the tree step makes them for the balance. The table
+gives the estimate over the extraction at the slow corner on the stored
+routes, where the balance routes give the same capacitance within 1%, and the
+clock arrival error over the 6,696 ``clk`` and ``ring_clk`` sinks on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kit's values
+     - derived values
+   * - data nets (36,920), total capacitance
+     - 0.965
+     - 1.012
+   * - data nets over 5 fF, capacitance error per net (1 sigma)
+     - 23.4%
+     - 21.3%
+   * - SRAM pin nets (3,362), total capacitance
+     - 0.904
+     - 0.997
+   * - clock leaf nets (2,589), total capacitance
+     - 0.949
+     - 0.966
+   * - data nets, Elmore delay to sinks over 10 ps
+     - 1.14
+     - 1.03
+   * - clock leaf nets, Elmore delay to sinks over 10 ps
+     - 1.76
+     - 1.45
+   * - data nets at the fast corner, total capacitance
+     - 1.23
+     - 1.01
+   * - clock arrival error on the balance routes, mean (1 sigma)
+     - +0.402 ns (0.083 ns)
+     - +0.134 ns (0.081 ns)
+   * - clock arrival error on the stored routes, mean (1 sigma)
+     - +0.191 ns (0.059 ns)
+     - +0.372 ns (0.065 ns)
+   * - setup WNS on the balance routes (extracted: -0.831 ns)
+     - -0.23 ns
+     - -0.27 ns
+
+Below the trunks the estimate now follows the extraction stage by stage. The
+error of a clock buffer's delay has fallen from 9.4 to 6.8 ps and that of a
+leaf wire's delay from 7.7 to 5.3 ps (1 sigma, balance routes). Three errors
+remain, and none of them depends on a layer value:
+
+* Trunks. On the balance routes the trunk nets read about 0.19 fF/um of
+  routed trunk with either set of values, while at double width and spacing
+  they extract at about 0.09 fF/um. Their capacitance reads 1.6 times too
+  high, which adds 24 ps at each trunk buffer and makes up most of the
+  remaining 0.13 ns. On the stored routes the trunk guides give every load a
+  run of its own, so the diode beside each trunk buffer doubles the run, and
+  every pin a via stack to Metal5. There the trunks read 3.4 times their
+  extracted capacitance, and the west branch arrives 0.48 ns late against
+  0.25 to 0.33 ns for the other ``clk`` branches.
+* Detours. The spread of 0.08 ns comes mostly from the few clock nets whose
+  global route detours where the detailed router does not. Of 1,478 clock
+  nets over 10 fF, 15 read more than 1.5 times off, and the register file's
+  gated clock net reads 308 fF against 85 fF, which puts its registers
+  0.19 ns late. The 6,372 sinks below none of these nets spread by 0.034 ns.
+* Neighbours. The capacitance of a single net scatters by 21% because its
+  coupling depends on its neighbours. The worst setup path of run 004 runs
+  through Metal4 and Metal5 nets in the middle region that extract 20% to 35%
+  above their estimate, so the estimate still reads setup about 0.56 ns too
+  optimistic and the setup margins of the repairs are still needed.
+
 Floorplan
 ---------
 
@@ -552,9 +722,13 @@ Clock trunks
 ------------
 
 The ``clk`` trunk is a chain of placed buffers from the north-east corner
-along the north of the middle region to three branch buffers: at the east
-mouth of the middle sample channel, at the centre of the middle region, and at
-the east column. It is routed on Metal4 and Metal5 at twice the kit's width
+along the north of the middle region to four branch buffers: at the east
+mouth of the middle sample channel, at the centre of the middle region, at
+the east column, and in the middle of the west strip. The strip's run leaves
+the trunk at its west turn, passes north of the sample column and runs down
+the strip. The strip has its own branch because its input registers lie a
+column's width (about 700 um) west of the channel mouth, and in run 004,
+driven from there, they were the latest group of the tree. It is routed on Metal4 and Metal5 at twice the kit's width
 and spacing, and does not cross an SRAM. The tree below each branch buffer is
 built by the tool with at most 8 sinks to a buffer, because the kit's Liberty
 limits every cell to a fanout of 8. The ``ring_clk`` trunk from its east pin to
@@ -580,6 +754,9 @@ on global routes:
   of its latest group, and then each group by its own lag, in buffers of about
   0.1 ns, until no group lags by a buffer. SRAM clock pins are held 0.15 ns
   ahead of the registers, so that an SRAM never trails its capture flops.
+  A group's pads stand at the middle of its roots, which can lie hundreds of
+  microns apart (run 004 had a pad beside one root drive another 460 um
+  away, at 278 ps of slew at the typical corner).
 * Fanout. Tree nets that the tool left with more than 8 loads are split by
   position behind new buffers before the balance.
 

@@ -90,7 +90,19 @@ proc mean_latency {iterms} {
 proc pad_pins {roots count master prefix} {
   set block [ord::get_db_block]
   set net [[lindex $roots 0] getNet]
-  lassign [[lindex $roots 0] getAvgXY] found x y
+
+  # Stand the pads at the middle of the roots
+  # A group's roots can lie hundreds of microns apart, and a pad beside one of
+  # them left the far ones with a slow clock edge.
+  set sum_x 0
+  set sum_y 0
+  foreach root $roots {
+    lassign [$root getAvgXY] found root_x root_y
+    incr sum_x $root_x
+    incr sum_y $root_y
+  }
+  set x [expr {$sum_x / [llength $roots]}]
+  set y [expr {$sum_y / [llength $roots]}]
   foreach root $roots {
     $root disconnect
   }

@@ -21,8 +21,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Corners
-# Synthesis maps against the slow corner, where setup is signed off.
-export CORNERS = slow fast
+# Synthesis maps against the slow corner, where setup is signed off. The
+# typical corner carries the SRAM input pins' tightest slew limit.
+export CORNERS = slow typ fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 ## Synthesis
@@ -41,6 +42,11 @@ export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/supply_check.tcl
 
+# SRAM pin edges
+# No signal wire runs on Metal5 this close inside an SRAM's pin edge, where
+# the nearest strap stands 1.3 to 5 um from the edge.
+export SRAM_PIN_EDGE_BAND = 8.0
+
 # Synthesis buffers
 # The outline counts the cells without ABC's buffers, which come out here.
 export REMOVE_ABC_BUFFERS = 1
@@ -56,6 +62,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/post_place_skip_io.tcl
 
 # Target density
 export PLACE_DENSITY = 0.50
+
+# Tie cells
+# Loads in one bin share a tie cell, up to the kit's fanout limit.
+export TIE_SHARE_CELLS = sg13g2_tielo L_LO sg13g2_tiehi L_HI
+export TIE_SHARE_BIN = 25
+export TIE_SHARE_FANOUT = 8
 
 # Repair margins
 # Detailed routing lengthens the estimated wires, so slew and capacitance are

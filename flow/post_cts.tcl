@@ -73,7 +73,7 @@ global_route -congestion_iterations $::env(CLOCK_BALANCE_ROUTE_ITERATIONS) -allo
 estimate_parasitics -global_routing
 
 # Balance both clocks
-balance_clock clk {clk_branch_west clk_branch_middle clk_branch_east}
+balance_clock clk {clk_branch_west clk_branch_middle clk_branch_east clk_branch_strip}
 balance_clock ring_clk {ring_clk_branch_node}
 
 # Read the constraints again with the built tree

@@ -8,3 +8,6 @@ if {[file exists $scan_stitch]} {
   global_placement -skip_io -density [place_density_with_lb_addon]
   source $scan_stitch
 }
+
+# Share tie cells among nearby loads
+source [file join [file dirname [info script]] tie_share.tcl]

@@ -93,8 +93,8 @@ proc trunk_sinks {sinks taps} {
 }
 
 # Estimate clock wires on Metal4
-# Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter
-# of the flow's estimate for clock wires.
+# Clock nets are routed on Metal4 and Metal5, whose resistance is about a
+# fifth of the flow's estimate for clock wires, which counts lower-layer vias.
 set_wire_rc -clock -layer Metal4
 
 # Floorplan points
@@ -136,7 +136,15 @@ set east_tap [trunk_run clk_trunk_east $east_net [list $east_turn $east_point] c
 set middle_tap [trunk_run clk_trunk_middle $middle_net [list $middle_turn $middle_point] clk_branch_middle]
 set west_tap [trunk_run clk_trunk_west $west_net [list $west_turn [list [lindex $west_turn 0] [lindex $west_point 1]] \
   $west_point] clk_branch_west]
-trunk_sinks $clock_sinks [list $west_tap $west_point $middle_tap $middle_point $east_tap $east_point]
+
+# Lay a run to the middle of the west strip
+# The strip's input registers lie a column's width west of the west branch,
+# and their leaves arrived last when the west branch drove them.
+set strip_point [list [expr {([$core xMin] + [lindex $sample_slots 0 0]) / 2}] [lindex $west_point 1]]
+set strip_tap [trunk_run clk_trunk_strip $west_net [list $west_turn [list [lindex $strip_point 0] [lindex $west_turn 1]] \
+  $strip_point] clk_branch_strip]
+trunk_sinks $clock_sinks [list $west_tap $west_point $middle_tap $middle_point $east_tap $east_point \
+  $strip_tap $strip_point]
 
 # Lay the ring_clk trunk from its pin to the middle of its sinks
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -177,7 +185,8 @@ global_connect
 # Build the trees below the taps and behind the clock gates
 # The tree builder rebuffers any clock net that it is given, so only the
 # taps and the gated clocks are listed, and the trunks are left as laid.
-set tree_nets [list [$west_tap getName] [$middle_tap getName] [$east_tap getName] [$ring_tap getName]]
+set tree_nets [list [$west_tap getName] [$middle_tap getName] [$east_tap getName] [$strip_tap getName] \
+  [$ring_tap getName]]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {

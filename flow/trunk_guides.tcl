@@ -1,7 +1,4 @@
 # Trunk guides on Metal4 and Metal5
-#
-# The same guides as the global routing stage's (flow/post_global_route.tcl),
-# laid again after the repair's global routes, which drop them.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -79,12 +76,35 @@ foreach net $trunk_nets {
   set driver [expr {[llength [$net getBTerms]] > 0 ? [lindex [$net getBTerms] 0] : [$net getFirstOutput]}]
   lassign [trunk_pin $driver] driver_column driver_row driver_layer
   trunk_stack $net $driver_layer $driver_column $driver_row
+  # Reach each antenna diode from the buffer beside it
+  # A run of its own from the driver doubled the trunk's wire in the
+  # estimates, which then read the trunks late.
+  set buffers {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend buffers $load
+    }
+  }
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
     lassign [trunk_pin $load] column row layer
     trunk_stack $net $layer $column $row
+    if {$load ni $buffers && [llength $buffers] > 0} {
+      set nearest ""
+      foreach buffer $buffers {
+        lassign [trunk_pin $buffer] buffer_column buffer_row
+        set distance [expr {abs($buffer_column - $column) + abs($buffer_row - $row)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set from [list $buffer_column $buffer_row]
+        }
+      }
+      trunk_guide $net Metal5 Metal5 [lindex $from 0] [lindex $from 1] $column [lindex $from 1]
+      trunk_guide $net Metal4 Metal4 $column [lindex $from 1] $column $row
+      continue
+    }
 
     # Choose the order of the two runs
     set across_first [expr {[trunk_crossings $driver_column $driver_row $column $driver_row]

@@ -95,7 +95,7 @@ foreach entry $arrivals {
 }
 
 # Report the spread and the macro pins
-set report $::env(REPORTS_DIR)/clock_report.rpt
+set report $::env(CLOCK_REPORT_FILE)
 set report_file [open $report w]
 set lines [list \
   "clk sinks at slow_1p08V_125C with derates, late arrival of the rising edge" \

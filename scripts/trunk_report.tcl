@@ -74,7 +74,7 @@ proc judge {net layer width spacing box} {
 }
 
 # List every segment of every trunk net
-set report $::env(REPORTS_DIR)/trunk_report.rpt
+set report $::env(TRUNK_REPORT_FILE)
 set report_file [open $report w]
 puts $report_file [format "%-28s %-7s %10s %10s %10s %10s %8s %7s %7s  %s" net layer x1 y1 x2 y2 length width spacing verdict]
 set counts {}
