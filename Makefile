@@ -97,6 +97,111 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage -j 6 --out build/signoff/coverage
 
+# RTL bench with its wrapper
+# The wrapper reaches inside the design (to preset RECORDS, stall the refetch
+# and watch the queue and the sample buffer), so these runs stay out of
+# sign-off's bench and work on the RTL alone.
+BENCH_RTL_WORK ?= build/bench_rtl
+BENCH_RTL_THREADS ?= 4
+BENCH_RTL = $(BENCH_RTL_WORK)/obj/Vmte_tb_rtl
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RTL_MODELS = tb/sg13g2_slgcp_1.sv $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+$(BENCH_RTL): $(DESIGN_FILES) $(BENCH_FILES) tb/mte_tb_rtl.sv tb/sg13g2_slgcp_1.sv
+	@mkdir -p $(BENCH_RTL_WORK)
+	@echo "bench-rtl: compiling the RTL bench with Verilator"
+	@verilator --binary --timing -j $(BENCH_RTL_THREADS) --top-module mte_tb_rtl --Mdir $(BENCH_RTL_WORK)/obj \
+	  +define+FUNCTIONAL --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  $(BENCH_RTL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tb/mte_tb_rtl.sv \
+	  > $(BENCH_RTL_WORK)/compile.log 2>&1 || (cat $(BENCH_RTL_WORK)/compile.log && exit 1)
+
+# One run: $(1) names the log, $(2) gives the plusargs
+# The run passes on a last BENCH PASS line with no failure, assertion or error.
+bench_rtl_run = { $(BENCH_RTL) $(2) +period_ns=8.533 2>&1 | tee $(BENCH_RTL_WORK)/$(1).log; \
+  ! grep -qE "BENCH FAIL|Assertion failed|%Error" $(BENCH_RTL_WORK)/$(1).log && \
+  test "$$(grep '^BENCH' $(BENCH_RTL_WORK)/$(1).log | tail -n 1)" = "BENCH PASS"; }
+
+.PHONY: bench-rtl bench-wrap bench-wrap-bad bench-stall bench-stall-bad bench-backlog bench-backlog-bad
+.PHONY: bench-sustained-bad bench-nodes-bad bench-random-start
+
+bench-rtl: $(BENCH_RTL)
+
+# RECORDS preset near 2^32, then records that pass and fail across the wrap
+bench-wrap: $(BENCH_RTL)
+	@if $(call bench_rtl_run,wrap,+test=wrap); then echo "bench-wrap: PASS"; \
+	else echo "bench-wrap: FAIL"; exit 1; fi
+
+# The same run expecting RECORDS to saturate, which must fail
+bench-wrap-bad: $(BENCH_RTL)
+	@if $(call bench_rtl_run,wrap_bad,+test=wrap +records_saturate); then \
+	  echo "bench-wrap-bad: FAIL, the check passed counts that saturate"; exit 1; \
+	else echo "bench-wrap-bad: PASS, the check failed on counts that saturate, as it must"; fi
+
+# Refetch held until the sample buffer and then the queue lower in_ready
+bench-stall: $(BENCH_RTL)
+	@if $(call bench_rtl_run,stall,+test=stall); then echo "bench-stall: PASS"; \
+	else echo "bench-stall: FAIL"; exit 1; fi
+
+# The same run with the buffer level taken 6 beats too high, which must fail
+bench-stall-bad: $(BENCH_RTL)
+	@if $(call bench_rtl_run,stall_bad,+test=stall +buffer_level=470); then \
+	  echo "bench-stall-bad: FAIL, the in_ready check passed a wrong buffer level"; exit 1; \
+	else echo "bench-stall-bad: PASS, the in_ready check failed on a wrong buffer level, as it must"; fi
+
+# Every sign-off bench run, with the queue and the buffer held below their levels
+bench-backlog: $(BENCH_RTL)
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	  > $(BENCH_RTL_WORK)/plusargs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=backlog_$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-'); \
+	  if $(call bench_rtl_run,$$name,$$plusargs) > /dev/null; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "bench-backlog: $$plusargs $$result, $$(grep '^mte_tb_rtl: worst' $(BENCH_RTL_WORK)/$$name.log | cut -c13-)"; \
+	done < $(BENCH_RTL_WORK)/plusargs.txt; \
+	if [ $$failed -eq 0 ]; then echo "bench-backlog: PASS"; else echo "bench-backlog: FAIL, $$failed runs failed"; exit 1; fi
+
+# The workload with the queue level taken at 12 entries, which must fail
+bench-backlog-bad: $(BENCH_RTL)
+	@if $(call bench_rtl_run,backlog_bad,+test=workload +queue_level=12); then \
+	  echo "bench-backlog-bad: FAIL, the check passed a queue level of 12"; exit 1; \
+	else echo "bench-backlog-bad: PASS, the check failed on a queue level of 12, as it must"; fi
+
+# Back-pressure traffic with the refetch stalled for 300 clocks, which the sustained check must catch
+bench-sustained-bad: $(BENCH_RTL)
+	@if $(call bench_rtl_run,sustained_bad,+test=backpressure +stall_at_beat=300); then \
+	  echo "bench-sustained-bad: FAIL, the sustained check passed a stalled refetch"; exit 1; \
+	else echo "bench-sustained-bad: PASS, the sustained check failed on a stalled refetch, as it must"; fi
+
+# Node numbers with the strap one bit off the ring master's number, which must fail
+bench-nodes-bad: $(BENCH_RTL)
+	@if $(call bench_rtl_run,nodes_bad,+test=nodes +node_flip=2); then \
+	  echo "bench-nodes-bad: FAIL, the node test passed a wrong strap"; exit 1; \
+	else echo "bench-nodes-bad: PASS, the node test failed on a wrong strap, as it must"; fi
+
+# RTL bench from a start of zeros, three random starts and one of all ones
+# Verilator fills every variable without an initial value before the reset
+# acts. Errors do not stop the run, so every assertion that fires is listed.
+RANDOM_START_TEST ?= +test=workload
+bench-random-start: $(BENCH_RTL)
+	@failed=0; fired=""; \
+	for start in 0,1 2,1 2,2 2,3 1,1; do \
+	  fill=$${start%,*}; seed=$${start#*,}; name=random_start_$${fill}_$${seed}; \
+	  if $(call bench_rtl_run,$$name,$(RANDOM_START_TEST) +verilator+rand+reset+$$fill +verilator+seed+$$seed \
+	    +verilator+error+limit+1000) > /dev/null; then result=pass; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "bench-random-start: +verilator+rand+reset+$$fill +verilator+seed+$$seed $$result"; \
+	  grep "Assertion failed" $(BENCH_RTL_WORK)/$$name.log | sed 's/^/  /' | sort -u -k2 | head -n 8; \
+	  fired="$$fired $$(grep -o '[a-z_]*\.sv:[0-9]*: Assertion' $(BENCH_RTL_WORK)/$$name.log | cut -d: -f1-2)"; \
+	done; \
+	fired=$$(echo $$fired | tr ' ' '\n' | sort -u | tr '\n' ' '); \
+	if [ $$failed -eq 0 ]; then echo "bench-random-start: PASS"; \
+	else echo "bench-random-start: FAIL, $$failed of 5 starts failed; assertions fired: $$fired"; exit 1; fi
+
 # Sign-off's early checks on the globally placed database
 early: global-place
 	$(SIGNOFF) --early $(PLACED_GP_DB) --out build/signoff/early
@@ -306,7 +411,7 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 SIGNOFF_FLAGS ?=
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-full scan-shift-final scan-shift-final-bad fourstate fourstate-bad \
-  trunk-report trunk-report-bad clock-report clock-report-bad pictures
+  trunk-report trunk-report-bad clock-report clock-report-bad pictures views views-check views-check-bad
 .PHONY: signoff-full scan-shift-final scan-shift-final-bad
 signoff: finish
 	@mkdir -p build/signoff
@@ -406,6 +511,79 @@ clock-report-bad: finish
 	  CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_report_bad.rpt; then \
 	  echo "clock-report-bad: the report passed a register clocked eight delay cells late"; exit 1; \
 	else echo "clock-report-bad: the report failed on the late register, as it must"; fi
+
+# Hand-off views of the final layout
+# GDS, netlists, abstract, parasitics, timing models and the top's constraints.
+# Each timing model is written in a session with one corner loaded, its setup
+# and hold tables from derated views and its output delays from nominal ones.
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_SDC ?= constraints/mte_func.sdc
+VIEWS_SHIFT_SDC ?= constraints/mte_shift.sdc
+VIEWS_CLOCK_REPORT ?= $(FLOW_REPORTS)/clock_report.rpt
+VIEWS_SIGNOFF ?= build/signoff/full
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC)
+.PHONY: views views-check views-check-bad
+
+views: finish
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/views_gds.py $(VIEWS_GDS) $(VIEWS_DIR)/mte.gds
+	$(VIEWS_ENV) openroad -no_splash -no_init -exit -threads 1 scripts/views_layout.tcl
+	$(VIEWS_ENV) openroad -no_splash -no_init -exit -threads 3 scripts/views_spef.tcl
+	@for tables in checks delays; do \
+	  pids=""; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    echo "views: $$tables tables at $$corner"; \
+	    $(VIEWS_ENV) VIEWS_TABLES=$$tables VIEWS_CORNER=$$corner \
+	      openroad -no_splash -no_init -exit -threads 1 scripts/views_liberty.tcl \
+	      > $(VIEWS_DIR)/liberty_$${tables}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    grep -q "^views_liberty: wrote" $(VIEWS_DIR)/liberty_$${tables}_$$corner.log || \
+	      (tail -n 20 $(VIEWS_DIR)/liberty_$${tables}_$$corner.log; exit 1) || exit 1; \
+	  done; \
+	done
+	for corner in $(VIEWS_CORNERS); do \
+	  python3 scripts/views_liberty_merge.py $(VIEWS_DIR)/checks_$$corner/mte_$$corner.lib \
+	    $(VIEWS_DIR)/delays_$$corner/mte_$$corner.lib $(VIEWS_DIR)/mte_$$corner.lib || exit 1; \
+	done
+	python3 scripts/views_constraints.py --func $(VIEWS_SDC) --shift $(VIEWS_SHIFT_SDC) \
+	  --derates constraints/long_life.tcl --clock-report $(VIEWS_CLOCK_REPORT) --views $(VIEWS_DIR)
+
+# Read-back check of the views against the database and sign-off's flat timing
+# Output ports must agree within the tolerance both ways. Sign-off lists only the
+# worst path at each endpoint, so an input's figure there is an upper bound,
+# and the model may lie below it.
+VIEWS_TOLERANCE = 0.05
+VIEWS_CHECK = python3 scripts/views_check.py --db $(VIEWS_DB) --signoff $(VIEWS_SIGNOFF) \
+  --tolerance $(VIEWS_TOLERANCE) --cells '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib' \
+  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+views-check:
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check
+
+# The same check on two bad copies, which must fail: an abstract without the
+# pin in_valid, and the fast model in place of the slow one
+views-check-bad:
+	@rm -rf $(VIEWS_DIR)/bad && mkdir -p $(VIEWS_DIR)/bad/pin $(VIEWS_DIR)/bad/corner
+	@for copy in pin corner; do \
+	  for file in $(VIEWS_DIR)/mte*; do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$file) $(VIEWS_DIR)/bad/$$copy/; done; \
+	done
+	rm $(VIEWS_DIR)/bad/pin/mte.lef
+	awk '/^  PIN in_valid$$/ {skip = 1} !skip {print} /^  END in_valid$$/ {skip = 0}' $(VIEWS_DIR)/mte.lef \
+	  > $(VIEWS_DIR)/bad/pin/mte.lef
+	@! grep -q "PIN in_valid$$" $(VIEWS_DIR)/bad/pin/mte.lef
+	rm $(VIEWS_DIR)/bad/corner/mte_slow_1p08V_125C.lib
+	cp $(VIEWS_DIR)/mte_fast_1p32V_m40C.lib $(VIEWS_DIR)/bad/corner/mte_slow_1p08V_125C.lib
+	@failed=0; for copy in pin corner; do \
+	  if $(VIEWS_CHECK) --views $(VIEWS_DIR)/bad/$$copy --work $(VIEWS_DIR)/bad/$$copy/check; then \
+	    echo "views-check-bad: the check passed the bad $$copy copy"; failed=1; \
+	  else echo "views-check-bad: the check failed on the bad $$copy copy, as it must"; fi; \
+	done; \
+	test $$failed -eq 0
 
 # Placed cells by origin on the final database
 CENSUS_DB ?= $(FINAL_DB)

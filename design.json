@@ -68,7 +68,9 @@
       "+test=reset_main",
       "+test=reset_ring",
       "+test=framing",
-      "+test=ring"
+      "+test=ring",
+      "+test=nodes",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,6 +36,11 @@ module mte_tb;
   localparam logic [15:0] RECORDS = 16'h0002;
   localparam logic [15:0] ID = 16'h0003;
 
+  // Node number of the ring master and of the design's strap
+  // Both change only while the ring domain is in reset, because the strap is static.
+  logic [3:0] node_id = NODE;
+  logic [3:0] node_strap = NODE;
+
   // Clocks and resets
   real period_ns;
   logic clk = 1'b0;
@@ -108,7 +113,7 @@ module mte_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_sof(ring_out_sof),
     .ring_out_data(ring_out_data),
-    .ring_node_id(NODE),
+    .ring_node_id(node_strap),
     .test_mode(1'b0),
     .scan_en(1'b0),
     .scan_in(10'b0),
@@ -118,7 +123,7 @@ module mte_tb;
   mte_ring_master ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .node_id(NODE),
+    .node_id(node_id),
     .ring_in_valid(ring_in_valid),
     .ring_in_sof(ring_in_sof),
     .ring_in_data(ring_in_data),
@@ -194,6 +199,15 @@ module mte_tb;
   logic file_active = 1'b0;
   int file_result_total = 0;
   int file_result_index = 0;
+
+  // Requests to the RTL wrapper, which reaches inside the design
+  localparam int RTL_PRESET_RECORDS = 1;
+  localparam int RTL_STALL = 2;
+  localparam int RTL_RESUME = 3;
+  int rtl_request = 0;
+  logic [31:0] preset_given = '0;
+  logic [31:0] preset_failed = '0;
+  logic ready_rule_check = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -814,7 +828,7 @@ module mte_tb;
     logic answered;
     longint sent_cycle;
     longint results_before;
-    request = ring.frame(1'b0, REGISTER_WRITE, NODE, CTRL, 64'h3);
+    request = ring.frame(1'b0, REGISTER_WRITE, node_id, CTRL, 64'h3);
     send_bytes({request, 40'h0}, 16'h0001, 10, 1'b0);
     wait_source(4000);
     @(posedge clk);
@@ -1083,7 +1097,7 @@ module mte_tb;
     logic [127:0] bytes;
     logic answered;
     logic [87:0] response;
-    bytes = {1'b0, 3'd0, OTHER_NODE, 8'h00, ring.frame(1'b0, command, NODE, address, data), 24'h0};
+    bytes = {1'b0, 3'd0, OTHER_NODE, 8'h00, ring.frame(1'b0, command, node_id, address, data), 24'h0};
     ring.responses_due++;
     fork
       send_bytes(bytes, 16'h0005, 13, 1'b0);
@@ -1655,7 +1669,7 @@ module mte_tb;
 
     // Ring reset in the middle of a request
     $display("mte_tb: ring reset during a request");
-    send_frame(ring.frame(1'b0, REGISTER_READ, NODE, ID, '0), 6, 1'b0);
+    send_frame(ring.frame(1'b0, REGISTER_READ, node_id, ID, '0), 6, 1'b0);
     ring_reset_hold(2);
     ring_release_with_access(REGISTER_READ, CTRL, '0, status, value);
     if (status != OK || value != 64'h1) begin
@@ -1665,7 +1679,7 @@ module mte_tb;
     // Ring reset while the node sends its response
     $display("mte_tb: ring reset during a response");
     ring.responses_due++;
-    send_frame(ring.frame(1'b0, REGISTER_READ, NODE, ID, '0), 11, 1'b0);
+    send_frame(ring.frame(1'b0, REGISTER_READ, node_id, ID, '0), 11, 1'b0);
     while (ring.response_count < 4 && ring.responses.size() == 0) begin
       @(negedge ring_clk);
     end
@@ -1683,7 +1697,7 @@ module mte_tb;
     check_counters(0, 3);
     $display("mte_tb: ring reset during a counter clear");
     ring.responses_due++;
-    send_frame(ring.frame(1'b0, COUNTER_CLEAR, NODE, 16'h0000, '0), 11, 1'b0);
+    send_frame(ring.frame(1'b0, COUNTER_CLEAR, node_id, 16'h0000, '0), 11, 1'b0);
     repeat (40) @(negedge ring_clk);
     ring_reset_hold(3);
     ring_release_with_access(REGISTER_READ, ID, '0, status, value);
@@ -1697,7 +1711,7 @@ module mte_tb;
     // Span write cut before its last byte is not done
     old_span = model.spans[9];
     new_span = random_span();
-    send_frame(ring.frame(1'b0, SPAN_WRITE, NODE, 16'd9, new_span), 10, 1'b0);
+    send_frame(ring.frame(1'b0, SPAN_WRITE, node_id, 16'd9, new_span), 10, 1'b0);
     ring_reset_hold(2);
     ring_release_with_access(SPAN_READ, 16'd9, '0, status, value);
     if (status != OK || value != old_span) begin
@@ -1706,7 +1720,7 @@ module mte_tb;
 
     // Span write cut after its last byte may be done
     ring.responses_due++;
-    send_frame(ring.frame(1'b0, SPAN_WRITE, NODE, 16'd9, new_span), 11, 1'b0);
+    send_frame(ring.frame(1'b0, SPAN_WRITE, node_id, 16'd9, new_span), 11, 1'b0);
     ring_reset_hold(2);
     ring_release_with_access(SPAN_READ, 16'd9, '0, status, value);
     if (status != OK || (value != old_span && value != new_span)) begin
@@ -1722,7 +1736,7 @@ module mte_tb;
     wait_clocks(400);
     $display("mte_tb: ring reset during traffic with a register write");
     ring.responses_due++;
-    send_frame(ring.frame(1'b0, REGISTER_WRITE, NODE, STATUS, '0), 11, 1'b0);
+    send_frame(ring.frame(1'b0, REGISTER_WRITE, node_id, STATUS, '0), 11, 1'b0);
     ring_reset_hold(1);
     ring_release_with_access(REGISTER_READ, RECORDS, '0, status, value);
     if (status != OK) begin
@@ -2141,12 +2155,12 @@ module mte_tb;
     ring.gap_percent = 30;
     send_frame(ring.frame(1'b0, SPAN_WRITE, 4'hF, 16'h0005, 64'hFEDC_BA98_7654_3210), 11, 1'b1);
     send_frame(ring.frame(1'b1, OK, OTHER_NODE, STATUS, 64'h5555_AAAA_5555_AAAA), 11, 1'b1);
-    send_frame(ring.frame(1'b1, ERROR, NODE, CTRL, 64'h1), 11, 1'b1);
+    send_frame(ring.frame(1'b1, ERROR, node_id, CTRL, 64'h1), 11, 1'b1);
     send_frame(ring.frame(1'b0, REGISTER_WRITE, 4'h0, CTRL, 64'h1), 5, 1'b1);
 
     // Requests to the nodes whose numbers differ from this one in one bit
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      send_frame(ring.frame(1'b0, REGISTER_WRITE, NODE ^ (4'b0001 << bit_index), CTRL, 64'h1), 11, 1'b0);
+      send_frame(ring.frame(1'b0, REGISTER_WRITE, node_id ^ (4'b0001 << bit_index), CTRL, 64'h1), 11, 1'b0);
     end
     check_id();
     check_control('0);
@@ -2154,13 +2168,13 @@ module mte_tb;
     check_spans(5, 5);
 
     // Own request abandoned by a new start of frame
-    send_frame(ring.frame(1'b0, REGISTER_WRITE, NODE, CTRL, 64'h1), 7, 1'b0);
+    send_frame(ring.frame(1'b0, REGISTER_WRITE, node_id, CTRL, 64'h1), 7, 1'b0);
     check_id();
     check_control('0);
 
     // Bytes that arrive during a response are dropped
     ring.responses_due++;
-    send_frame(ring.frame(1'b0, REGISTER_READ, NODE, ID, '0), 11, 1'b0);
+    send_frame(ring.frame(1'b0, REGISTER_READ, node_id, ID, '0), 11, 1'b0);
     while (ring.response_count < 2 && ring.responses.size() == 0) begin
       @(negedge ring_clk);
     end
@@ -2174,9 +2188,9 @@ module mte_tb;
     // Request during a counter clear is dropped
     $display("mte_tb: request while the node handles a counter clear");
     ring.responses_due++;
-    send_frame(ring.frame(1'b0, COUNTER_CLEAR, NODE, 16'h0000, '0), 11, 1'b0);
+    send_frame(ring.frame(1'b0, COUNTER_CLEAR, node_id, 16'h0000, '0), 11, 1'b0);
     repeat (20) @(negedge ring_clk);
-    send_frame(ring.frame(1'b0, REGISTER_WRITE, NODE, CTRL, 64'h1), 11, 1'b0);
+    send_frame(ring.frame(1'b0, REGISTER_WRITE, node_id, CTRL, 64'h1), 11, 1'b0);
     ring.wait_response(1000, answered, response);
     if (!answered || response[86:84] != OK || response[79:64] != 16'h0000) begin
       fail($sformatf("counter clear answered %0d %h", answered, response));
@@ -2190,6 +2204,266 @@ module mte_tb;
     check_records();
   endtask
 
+  // Hand a request to the RTL wrapper and wait until it is served
+  task automatic request_rtl(input int kind);
+    int waited;
+    rtl_request = kind;
+    waited = 0;
+    while (rtl_request != 0 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rtl_request != 0) begin
+      fail($sformatf("request %0d not served; test %s runs only in the RTL bench wrapper", kind, test_name));
+      rtl_request = 0;
+    end
+  endtask
+
+  // Wait until the source has been held off for some clocks in a row
+  task automatic wait_held_off(input int clocks, input int timeout);
+    int held;
+    int waited;
+    held = 0;
+    waited = 0;
+    while (held < clocks && waited < timeout) begin
+      @(negedge clk);
+      held = (in_valid && !in_ready) ? held + 1 : 0;
+      waited++;
+    end
+    if (held < clocks) begin
+      fail($sformatf("in_ready never stayed low for %0d clocks with a beat offered", clocks));
+    end else begin
+      $display("mte_tb: source held off for %0d clocks at beat %0d", clocks, source_index);
+    end
+  endtask
+
+  // Set the node number of the ring master and the strap of the design
+  task automatic set_node(input logic [3:0] number, input logic [3:0] strap);
+    ring_reset_hold(3);
+    node_id = number;
+    node_strap = strap;
+    @(negedge ring_clk);
+    #5;
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  task automatic test_nodes();
+    logic [63:0] value;
+    logic [3:0] number;
+    int flip;
+    if (!$value$plusargs("node_flip=%d", flip)) begin
+      flip = 0;
+    end
+    bring_up();
+    make_spans(16);
+    load_spans(0, 15);
+    clear_counters();
+    begin_table();
+    add_random_records(250, 10, 10);
+    end_table();
+    start_engine(1'b1);
+    play();
+
+    // Every node number once, several bits changing at each step
+    for (int step = 0; step < 16; step++) begin
+      number = 4'(7 * step + 3);
+      set_node(number, number ^ 4'(flip));
+      $display("mte_tb: node number %0d", number);
+      check_id();
+      check_control(64'h1);
+      expect_access(SPAN_READ, 16'(number), '0, BUSY, value);
+
+      // Requests for the numbers one bit away, which would stop or abort the engine
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        send_frame(ring.frame(1'b0, REGISTER_WRITE, number ^ (4'b0001 << bit_index), CTRL, 64'(bit_index[0] ? 2 : 0)),
+                   11, 1'b0);
+      end
+
+      // Responses with this number and another pass through
+      send_frame(ring.frame(1'b1, OK, number, CTRL, 64'h0), 11, 1'b0);
+      send_frame(ring.frame(1'b1, BUSY, number + 4'd1, STATUS, 64'h2), 11, 1'b0);
+      check_control(64'h1);
+    end
+
+    // Traffic finishes under the last number
+    wait_results(80 * beat_total);
+    stop_engine();
+    wait_idle();
+    check_counters(0, 15);
+    check_records();
+    check_spans(0, 15);
+  endtask
+
+  task automatic test_backpressure();
+    logic [63:0] all_hit;
+    int long_record;
+    bring_up();
+    all_hit = {13'h0F0F, 3'b111, 12'd4095, 12'd4095, 12'd0, 12'd0};
+    for (int column = 0; column < 64; column++) begin
+      span_words[column] = all_hit;
+    end
+    load_spans(0, 63);
+    clear_counters();
+
+    // Long hit columns that keep the refetch busy while one-beat hit columns queue behind them
+    begin_table();
+    add_backlog_record(16, 62);
+    add_shaped_record(16, 1, 16, 16);
+    add_backlog_record(16, 62);
+    for (int index = 0; index < 12; index++) begin
+      add_shaped_record(16, 0, 0, 1);
+    end
+    add_shaped_record(16, 30, 1, 1);
+    add_backlog_record(15, 62);
+    for (int index = 0; index < 40; index++) begin
+      add_shaped_record(0, 0, 0, 16);
+    end
+    long_record = queued_records;
+    add_shaped_record(16, 61, 16, 16);
+    add_backlog_record(16, 62);
+    end_table();
+
+    // Sustained traffic up to the long record
+    start_engine(1'b1);
+    $display("mte_tb: %0d beats of hit columns with no idle clock", record_first[long_record]);
+    sustained = 1'b1;
+    play();
+    set_limit(record_first[long_record]);
+    wait_results(8 * beat_total + 4000);
+
+    // Stop while the long record streams, which must still be taken whole
+    set_limit(record_first[long_record + 1]);
+    wait_clocks(20);
+    $display("mte_tb: stop inside a record of %0d hit beats", record_first[long_record + 1] - record_first[long_record]);
+    stop_engine();
+    wait_results(8 * beat_total + 4000);
+    sustained = 1'b0;
+    check_status(-1);
+    wait_idle();
+
+    // The rest after a restart
+    start_engine(1'b0);
+    sustained = 1'b1;
+    set_limit(beat_total);
+    wait_results(8 * beat_total + 4000);
+    sustained = 1'b0;
+    stop_engine();
+    wait_idle();
+    check_counters(0, 63);
+    check_records();
+  endtask
+
+  // Refetch held by the RTL wrapper, so that the queue and the buffer fill
+  task automatic stall_run(input string what);
+    request_rtl(RTL_STALL);
+    ready_rule_check = 1'b1;
+    $display("mte_tb: refetch stalled, %s", what);
+    play();
+    wait_held_off(200, 20000);
+    request_rtl(RTL_RESUME);
+    $display("mte_tb: refetch released");
+    wait_results(40 * beat_total + 4000);
+    ready_rule_check = 1'b0;
+    stop_engine();
+    wait_idle();
+    check_counters(0, 63);
+    check_records();
+  endtask
+
+  task automatic test_stall();
+    logic [63:0] all_hit;
+    logic [63:0] clear;
+    bring_up();
+    all_hit = {13'h0F0F, 3'b111, 12'd4095, 12'd4095, 12'd0, 12'd0};
+
+    // Column 1 hits and waits while clear 16-beat columns fill the sample buffer
+    for (int column = 0; column < 64; column++) begin
+      clear = random_span();
+      clear[50:48] = 3'b000;
+      span_words[column] = (column == 1) ? all_hit : clear;
+    end
+    load_spans(0, 63);
+    clear_counters();
+    begin_table();
+    add_shaped_record(1, 40, 16, 1);
+    add_shaped_record(2, 3, 16, 1);
+    add_random_records(4, 8, 0);
+    end_table();
+    start_engine(1'b1);
+    stall_run("clear columns fill the sample buffer behind column 1");
+
+    // Every column hits, one-beat columns fill the queue
+    for (int column = 0; column < 64; column++) begin
+      span_words[column] = all_hit;
+    end
+    load_spans(0, 63);
+    begin_table();
+    add_shaped_record(1, 60, 1, 1);
+    add_backlog_record(16, 40);
+    add_random_records(4, 8, 0);
+    end_table();
+    start_engine(1'b0);
+    stall_run("one-beat hit columns fill the refetch queue");
+  endtask
+
+  // RECORDS preset near 2^32 by the RTL wrapper, then records that pass and fail
+  task automatic test_wrap();
+    logic [63:0] all_hit;
+    logic [63:0] clear;
+    logic [63:0] value;
+    logic [63:0] previous;
+    logic given_wrapped;
+    logic failed_wrapped;
+    bring_up();
+    all_hit = {13'h0F0F, 3'b111, 12'd4095, 12'd4095, 12'd0, 12'd0};
+    clear = random_span();
+    clear[50:48] = 3'b000;
+    span_words[0] = clear;
+    span_words[1] = all_hit;
+    load_spans(0, 1);
+    clear_counters();
+
+    // One-column records pass, two-column records fail
+    begin_table();
+    add_shaped_record(0, 0, 0, 1);
+    add_shaped_record(3, 0, 0, 2);
+    add_shaped_record(0, 0, 0, 4);
+    add_shaped_record(1, 0, 0, 1);
+    add_shaped_record(2, 0, 0, 1);
+    add_shaped_record(0, 0, 0, 16);
+    add_shaped_record(16, 0, 0, 1);
+    add_shaped_record(0, 0, 0, 1);
+    add_shaped_record(1, 0, 0, 3);
+    add_shaped_record(0, 0, 0, 2);
+    end_table();
+    start_engine(1'b1);
+    preset_given = 32'hFFFF_FFFD;
+    preset_failed = 32'hFFFF_FFFF;
+    request_rtl(RTL_PRESET_RECORDS);
+    check_records();
+    play();
+    previous = {preset_failed, preset_given};
+    given_wrapped = 1'b0;
+    failed_wrapped = 1'b0;
+    for (int record = 0; record < record_total; record++) begin
+      set_limit((record + 1 < record_total) ? record_first[record + 1] : beat_total);
+      wait_results(4000);
+      read_register(RECORDS, value);
+      $display("mte_tb: after record %0d RECORDS given %08h failed %08h", record, value[31:0], value[63:32]);
+      check_records();
+      given_wrapped |= value[31:0] < previous[31:0];
+      failed_wrapped |= value[63:32] < previous[63:32];
+      previous = value;
+    end
+    if (!given_wrapped || !failed_wrapped) begin
+      fail($sformatf("RECORDS did not wrap in both fields, given %b failed %b", given_wrapped, failed_wrapped));
+    end
+    stop_engine();
+    wait_idle();
+    check_counters(0, 1);
+  endtask
+
   initial begin
     int watchdog_us;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2201,7 +2475,7 @@ module mte_tb;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     ring.random_state = 32'h1234_5678 ^ 32'(seed);
     case (test_name)
-      "random", "reset_ring": watchdog_us = 1500;
+      "random", "reset_ring", "wrap": watchdog_us = 1500;
       "reset_main", "saturation": watchdog_us = 3000;
       "framing": watchdog_us = 5000;
       default: watchdog_us = 7000;
@@ -2223,6 +2497,10 @@ module mte_tb;
       "reset_ring": test_reset_ring();
       "framing": test_framing();
       "ring": test_ring();
+      "nodes": test_nodes();
+      "backpressure": test_backpressure();
+      "stall": test_stall();
+      "wrap": test_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clocks(20);

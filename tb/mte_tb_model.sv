@@ -73,6 +73,9 @@ module mte_tb_model;
   int unsigned records_given = 0;
   int unsigned records_failed = 0;
 
+  // Expect RECORDS to stop at 2^32-1 instead of wrapping, which the wrap test must reject
+  logic records_saturate = 1'b0;
+
   result_t expected [$];
   update_t updates [$];
   given_t given [$];
@@ -303,8 +306,10 @@ module mte_tb_model;
     number = entry.number;
     last_cycle = entry.last_cycle;
     isolated = entry.isolated;
-    records_given++;
-    if (!entry.pass) begin
+    if (!(records_saturate && records_given == '1)) begin
+      records_given++;
+    end
+    if (!entry.pass && !(records_saturate && records_failed == '1)) begin
       records_failed++;
     end
     done.number = entry.number;

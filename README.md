@@ -161,10 +161,17 @@ together with the project's own rows. From run 004:
 - The clock report measures on its own nominal extraction; sign-off's slow
   corner takes 12% more capacitance, and sign-off's own skew figure (0.570
   ns) is measured differently.
-- The immediate assertion in `mte_span_table` fires before reset has acted
-  when a simulation starts from random or all-ones values. Runs that start
-  from zeros, as the sign-off bench does, are not affected.
-- The bench never fills the sample buffer far enough to lower `in_ready`, does
-  not test the RECORDS counters wrapping at 2^32, and uses one node number.
-- The trunk guide code stands twice, in `flow/post_global_route.tcl` and
-  `flow/trunk_guides.tcl`, until the routing stage is run again.
+- The immediate assertions in `mte_span_table`, `mte_coarse` and
+  `mte_counter_bank` fire before reset has acted when a simulation starts from
+  random or all-ones values. `make bench-random-start` shows it and fails, so
+  it stays out of `make ci` until the RTL arms these checks only after reset.
+  Runs that start from zeros, as the sign-off bench does, are not affected.
+- No legal traffic lowers `in_ready` for back-pressure, because the refetch
+  reads one beat a clock and never falls behind the source. Over every
+  sign-off bench run the refetch queue holds at most 16 entries against its
+  level of 18, and the sample buffer 21 beats against 464
+  (`make bench-backlog`). Only a stalled refetch reaches either level, so
+  `make bench-stall` forces the stall and checks `in_ready` against both. It
+  and the RECORDS wrap at 2^32 (`make bench-wrap`, from a forced start value)
+  reach inside the design, so they run on the RTL alone and not in sign-off's
+  bench or gate-level runs.
