@@ -1,0 +1,590 @@
+Mask-test engine integration
+============================
+
+The mask-test engine (``mte``) is delivered as one flat hard block on IHP
+SG13G2. It runs on two clocks, ``clk`` at 117.1875 MHz for the sample path
+and ``ring_clk`` at 25 MHz for the register ring, and holds ten SRAM macros
+of its own. Signals are routed on Metal1 to Metal5 and the supply pins are
+TopMetal1 straps, so TopMetal2 over the block is yours. What the block does at
+its ports and registers is specified in *Mask-test engine interface*, and its
+structure and floorplan in *Mask-test engine plan*. This document gives what
+you need to place, supply, clock and constrain the block in the chip.
+
+Every layout figure below was read from the final layout of run 004, and
+every timing and power figure comes from the same run. The block is not
+signed off as of run 004 (see `Status`_). A later run replaces these figures
+only where its record says so.
+
+Outline
+-------
+
+Coordinates are in um from the lower-left corner of the die, with the block
+in orientation R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * -
+     - x from
+     - x to
+     - y from
+     - y to
+   * - die
+     - 0.00
+     - 2,390.40
+     - 0.00
+     - 1,602.72
+   * - core
+     - 10.08
+     - 2,380.32
+     - 11.34
+     - 1,591.38
+
+The six sample buffer macros stand in a column at the west side
+(x = 49.92 to 735.41 um), and the four span and counter macros in a column at
+the south-east (x = 1,595.52 to 2,380.00 um, y = 11.34 to 970.02 um). The
+logic fills the middle region and the north-east corner.
+
+Pin map
+-------
+
+Every signal pin is a 0.2 um wide shape reaching 1.0 um into the die from its
+edge. Pins on the west and east edges are on Metal3 and those on the north and
+south edges on Metal4. The one exception is ``ring_clk``, which is on Metal5
+because the clock trunk behind it starts on that layer. Positions are pin
+centres along the edge. Bus bits run from bit 0 at the lower coordinate to the
+highest bit at the upper one. Pins follow the routing tracks, so the pitch
+within a bus alternates between the two values given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 10 28 18
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+     - pitch (um)
+   * - west
+     - ``in_data[0..31]``
+     - Metal3
+     - y = 14.70 to 227.64
+     - 6.72 and 7.14
+   * - west
+     - ``in_data[32..63]``
+     - Metal3
+     - y = 298.20 to 511.14
+     - 6.72 and 7.14
+   * - west
+     - ``in_data[64..95]``
+     - Metal3
+     - y = 528.78 to 741.72
+     - 6.72 and 7.14
+   * - west
+     - ``in_valid``, ``in_col_last``, ``in_rec_last``, ``in_ready``
+     - Metal3
+     - y = 753.06, 769.02, 784.98, 800.94
+     - 15.96
+   * - west
+     - ``in_data[96..127]``
+     - Metal3
+     - y = 812.28 to 1,025.22
+     - 6.72 and 7.14
+   * - west
+     - ``in_data[128..159]``
+     - Metal3
+     - y = 1,042.86 to 1,255.80
+     - 6.72 and 7.14
+   * - west
+     - ``in_data[160..191]``
+     - Metal3
+     - y = 1,330.14 to 1,543.08
+     - 6.72 and 7.14
+   * - north
+     - ``res_valid``, ``res_pass``, ``res_error``
+     - Metal4
+     - x = 781.44, 793.92, 806.40
+     - 12.48
+   * - north
+     - ``res_above[0..19]``
+     - Metal4
+     - x = 818.88 to 1,054.08
+     - 12.00 and 12.48
+   * - north
+     - ``res_center[0..19]``
+     - Metal4
+     - x = 1,066.56 to 1,301.76
+     - 12.00 and 12.48
+   * - north
+     - ``res_below[0..19]``
+     - Metal4
+     - x = 1,314.24 to 1,549.44
+     - 12.00 and 12.48
+   * - north
+     - ``rst_n``, ``clk``
+     - Metal4
+     - x = 2,335.20, 2,365.44
+     -
+   * - east
+     - ``ring_node_id[0..3]``
+     - Metal3
+     - y = 1,020.60 to 1,082.76
+     - 20.58 and 21.00
+   * - east
+     - ``ring_rst_n``
+     - Metal3
+     - y = 1,103.76
+     -
+   * - east
+     - ``ring_clk``
+     - Metal5
+     - y = 1,124.34
+     -
+   * - east
+     - ``ring_in_valid``, ``ring_in_sof``
+     - Metal3
+     - y = 1,145.34, 1,166.34
+     -
+   * - east
+     - ``ring_in_data[0..7]``
+     - Metal3
+     - y = 1,186.92 to 1,332.66
+     - 20.58 and 21.00
+   * - east
+     - ``ring_out_valid``, ``ring_out_sof``
+     - Metal3
+     - y = 1,353.66, 1,374.24
+     -
+   * - east
+     - ``ring_out_data[0..7]``
+     - Metal3
+     - y = 1,395.24 to 1,540.98
+     - 20.58 and 21.00
+   * - south
+     - ``test_mode``, ``scan_en``
+     - Metal4
+     - x = 792.96, 828.48
+     -
+   * - south
+     - ``scan_in[0..9]``
+     - Metal4
+     - x = 864.00 to 1,183.20
+     - 35.04 and 35.52
+   * - south
+     - ``scan_out[0..9]``
+     - Metal4
+     - x = 1,218.72 to 1,537.92
+     - 35.04 and 35.52
+
+Each 32-bit slice of ``in_data`` sits beside the sample macro that stores it,
+which is why the bus is split in six groups with gaps at the macro channels.
+The block has 309 signal pins.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal1 straps, 2.2 um wide, that run south
+to north across the core (y = 11.1 to 1,591.6 um). Each net has a strap every
+75.6 um, and the two nets alternate 37.8 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - net
+     - first strap x (um)
+     - last strap x (um)
+     - straps
+   * - ``VSS``
+     - 23.68
+     - 2,367.28
+     - 32, full height
+   * - ``VDD``
+     - 61.48
+     - 2,329.48
+     - 31 full height, and one more at x = 15.14 um in the west strip, cut at
+       the three sample pair channels
+
+The SRAM array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block, so
+the block has one supply and one ground.
+
+The block expects your TopMetal2 straps to run east to west over it, ``VDD``
+and ``VSS`` alternating every 100 um, with TopVia2 vias wherever a strap
+crosses a TopMetal1 strap of its own net. In block coordinates the ``VDD``
+straps lie at y = 50 + 200k um and the ``VSS`` straps at y = 150 + 200k um.
+This gives 255 feed points on ``VDD`` and 256 on ``VSS`` (the cut VDD strap
+misses the crossing at y = 250 um).
+
+With these feed points, run 004 gives a static IR drop of 0.215% (2.58 mV) on
+``VDD`` and 0.146% on ``VSS``, against the specification's 3%, at 50.04 mW
+(30.47 mW of it clock) on the workload at the typical corner. The check takes
+every crossing as an ideal source, so the drop in your TopMetal2 grid and in
+the vias at the crossings comes on top. If your straps lie elsewhere or at
+another pitch, the figures do not hold. Change the strap pitch and offsets in
+``scripts/power_sources.tcl``, run ``make power-sources`` and run the
+sign-off's ``ir`` check again.
+
+Routing over the block
+----------------------
+
+The block uses every layer from Metal1 to TopMetal1. Signals stay on Metal1 to Metal5, the power grid adds Metal5 straps over the
+SRAMs and the TopMetal1 straps above, and the clock trunks run on Metal4 and
+Metal5. The LEF abstract therefore obstructs Metal1 to TopMetal1 over the
+whole block, except at the pins, and leaves TopMetal2 open.
+
+You can route TopMetal2 anywhere over the block, for your supply straps and
+for your own signals. Do not route on TopMetal1 or below inside the outline,
+and reach every signal pin from outside the die edge on the pin's own layer.
+The core keeps 10.08 um from the die edge on the west and east and 11.34 um on
+the south and north.
+
+Clocks
+------
+
+``clk`` enters on the north edge near the north-east corner and ``ring_clk``
+on the east edge, above the east macro column. Each pin drives an
+``sg13g2_buf_16`` at the head of a trunk that runs on Metal4 and Metal5 at
+twice the kit's width and spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 10 15 50
+
+   * - clock
+     - edge
+     - layer
+     - period
+     - domain
+   * - ``clk``
+     - north
+     - Metal4
+     - 8.533 ns (``func``), 40 ns (``shift``)
+     - everything but the ring node
+   * - ``ring_clk``
+     - east
+     - Metal5
+     - 40 ns in both modes
+     - ring node, asynchronous to ``clk``
+
+The ``clk`` figures to balance your own registers against are those of the
+clock report of run 004 (``make clock-report``). It measures every ``clk``
+sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
+long-life grade, on its own nominal extraction of the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``clk`` pin to sink, run 004
+     - ns
+   * - earliest sink
+     - 1.518
+   * - mean over all 6,564 sinks
+     - 1.888
+   * - latest sink (insertion delay, limit 3.0)
+     - 2.126
+   * - skew (limit 0.6)
+     - 0.608
+   * - SRAM clock pins
+     - 1.580 to 1.940
+
+Sign-off measures the same tree in its own way, at its slow corner, which
+takes 12% more capacitance, and gives a latency of 2.449 ns and a skew of
+0.570 ns in run 004. The port budgets below count from the mean arrival at the
+block's registers, not from the ``clk`` pin. To line them up, treat the
+``clk`` pin as a clock sink with 1.888 ns of insertion delay when you balance
+the chip's tree. Run 004 has no insertion delay or skew figure for
+``ring_clk``.
+
+Port budgets
+------------
+
+The input delay is the time your logic takes outside the block, after the
+clock edge, to present data at the pin. The output delay is the time your
+logic needs after the pin before the next capturing edge. Both count from the
+clock edge at the mean arrival of the block's registers, at every corner. The
+block was closed with ``sg13g2_buf_4`` driving every input, clocks included,
+and 20 fF on every output, 0.26 ns of setup uncertainty and 0.05 ns of hold
+uncertainty on both clocks.
+
+.. list-table:: Functional mode (``func``), ``test_mode`` and ``scan_en`` at 0
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - ports
+     - clock
+     - input delay max / min (ns)
+     - output delay max / min (ns)
+   * - ``in_valid``, ``in_data``, ``in_col_last``, ``in_rec_last``
+     - ``clk``
+     - 3.8 / 0.0
+     -
+   * - ``in_ready``, ``res_*``
+     - ``clk``
+     -
+     - 4.3 / 0.0
+   * - ``test_mode``, ``scan_en``
+     - ``clk``
+     - 0.0 / 0.0
+     -
+   * - ``scan_in[0..8]``
+     - ``clk``
+     - 3.8 / 0.0
+     -
+   * - ``scan_out[0..8]``
+     - ``clk``
+     -
+     - 4.3 / 0.0
+   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data``,
+       ``ring_node_id``
+     - ``ring_clk``
+     - 16.0 / 0.0
+     -
+   * - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 16.0 / 0.0
+   * - ``scan_in[9]``
+     - ``ring_clk``
+     - 3.8 / 0.0
+     -
+   * - ``scan_out[9]``
+     - ``ring_clk``
+     -
+     - 4.3 / 0.0
+
+.. list-table:: Scan shift mode (``shift``), ``test_mode`` and ``scan_en`` at 1
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - ports
+     - clock
+     - input delay max / min (ns)
+     - output delay max / min (ns)
+   * - ``in_valid``, ``in_data``, ``in_col_last``, ``in_rec_last``,
+       ``scan_in[0..8]``
+     - ``clk``
+     - 16.0 / 0.0
+     -
+   * - ``in_ready``, ``res_*``, ``scan_out[0..8]``
+     - ``clk``
+     -
+     - 16.0 / 0.0
+   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data``,
+       ``ring_node_id``, ``scan_in[9]``
+     - ``ring_clk``
+     - 16.0 / 0.0
+     -
+   * - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data``,
+       ``scan_out[9]``
+     - ``ring_clk``
+     -
+     - 16.0 / 0.0
+
+``rst_n`` and ``ring_rst_n`` have no budget in either mode. They are
+asynchronous, the path from each pin into the block is bounded at 8.533 ns,
+and they have no hold check. Paths between ``clk`` and ``ring_clk`` inside the
+block are bounded at 8.533 ns in both modes and need nothing from you.
+
+Resets
+------
+
+The two resets are asynchronous and active low, and you can assert them alone
+or together. ``clk`` must run while ``rst_n`` is asserted and released, and
+``ring_clk`` while ``ring_rst_n`` is released, because the synchronizers act
+on those edges.
+
+Hold ``rst_n`` low for at least three ``clk`` periods. It is synchronized on
+assertion and release, so a shorter pulse resets the whole main domain or none
+of it. The SRAM enables are cleared at the third ``clk`` edge after ``rst_n``
+falls, which lets a write in progress complete, and the rest of the main
+domain is reset from the fourth. From that edge ``in_ready`` and ``res_valid``
+are low. The main domain leaves reset at the fourth ``clk`` edge after
+``rst_n`` rises.
+
+``ring_rst_n`` is asserted at once and released through two flip-flops. While
+it is low, ``ring_out_valid`` is low. The node ignores ring bytes at the first
+two ``ring_clk`` edges after ``ring_rst_n`` rises and takes them from the
+third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset alone
+     - is cleared or stopped
+     - keeps running or is kept
+   * - ``rst_n``
+     - the engine stops (``RUN`` = 0), STATUS and RECORDS are cleared, a
+       result not yet given is dropped, and the input drops beats up to the
+       next record end once the engine is started again, unless the start
+       sets ``ALIGNED``
+     - span words and every per-column counter are kept. The ring node
+       forwards frames and answers a request for itself with RESET, within
+       20 ``ring_clk`` cycles of its last byte
+   * - ``ring_rst_n``
+     - the frame that the node is receiving or sending is dropped, and a
+       request cut by the reset may or may not have been done
+     - the main domain keeps running, including an engine that is started
+
+Every ring access must therefore be safe to repeat. Neither reset touches the
+span words or the counters, which are held in SRAMs and a register without
+reset. After power-up you must write every span word and send a counter clear
+before the first record. The full rules, including the order of a request
+that meets the end of a main reset, are in *Mask-test engine interface*,
+section *Resets*.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on one ``ring_clk``. Connect
+``ring_out_valid``, ``ring_out_sof`` and ``ring_out_data`` of each node to
+``ring_in_valid``, ``ring_in_sof`` and ``ring_in_data`` of the next, and close
+the chain at the ring master at both ends. Tie ``ring_node_id[3:0]`` of every
+node to its own number, which gives up to 16 nodes on one ring. The pins are
+static in operation and sampled on ``ring_clk``.
+
+A node forwards every byte that is not a request for itself with one
+``ring_clk`` of delay and ``ring_in_sof`` unchanged. It answers a request for
+itself with an 11-byte frame on 11 consecutive ``ring_clk`` edges, about 10
+``ring_clk`` cycles after the request's last byte, and drops the bytes that
+arrive while it sends. The master must keep one frame on the ring at a time.
+A counter clear takes about 520 ``clk`` cycles more, and memory commands are
+answered BUSY unless the engine is idle. The frame format, the commands and
+the registers are in *Mask-test engine interface*, section *Register ring*.
+
+Scan
+----
+
+Scan is full, in ten chains that shift on the rising edge. Chains 0 to 8 are
+on ``clk`` and chain 9 on ``ring_clk``, and no chain crosses between the
+clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below
+are those of the chain list of run 004, with which the shift simulation of the
+final netlist agreed on every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - chain
+     - clock
+     - flip-flops
+     - shift clocks to load
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 727 each
+     - 727
+   * - 1, 3, 5, 7, 8
+     - ``clk``
+     - 728 each
+     - 728
+   * - 9
+     - ``ring_clk``
+     - 116
+     - 116
+
+The chains hold 6,664 flip-flops in all. A full load of the longest chain
+takes 728 shift clocks, 29.1 us at the shift frequency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - state
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 117.1875 MHz, ``ring_clk`` 25 MHz
+   * - shift
+     - 1
+     - 1
+     - both at 25 MHz
+   * - capture
+     - 1
+     - 0
+     -
+
+While ``test_mode`` is 1 the reset synchronizers pass ``rst_n`` and
+``ring_rst_n`` straight to the flip-flops, so hold both high through shift and
+capture unless you mean to reset. ``scan_en`` holds every SRAM enable low,
+which keeps the memories unchanged while shifting, and enables every clock
+gate, so all flip-flops shift. In functional operation tie ``test_mode`` and
+``scan_en`` to 0.
+
+Sign-off holds ``test_mode`` and ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, so it times neither capture nor the switching of ``scan_en``, and
+capture has no signed-off frequency. The flow leaves both pins free and gives
+them the whole ``clk`` period (an input delay of 0.0 ns), since ``scan_en``
+changes only between a shift and a capture. Allow at least one shift period
+for it to settle on either side of a capture. Run 004 still gave both pins
+the 3.8 ns budget of the sample inputs.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout under ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - view
+     - contents
+   * - ``mte.gds``
+     - layout
+   * - Verilog netlist without supply pins
+     - final netlist for simulation and timing
+   * - Verilog netlist with supply pins
+     - final netlist with ``VDD`` and ``VSS`` for LVS at the chip
+   * - LEF abstract
+     - outline, pins, supply straps, and obstructions from Metal1 to
+       TopMetal1
+   * - Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+     - timing model of the block at each corner
+   * - SPEF, one per corner
+     - parasitics of the final layout, for flat timing of the chip
+   * - SDC for ``func`` and ``shift``
+     - the block's constraints in each mode
+
+Status
+------
+
+Run 004 built the block from a clean clone through every stage to GDS and ran
+the whole sign-off in both modes at every corner. The verdict is
+``SIGNOFF FAIL``. Of the misses, these concern you:
+
+* Setup misses by 0.889 ns at ``slow_1p08V_125C`` in ``func``, on 12
+  endpoints inside the block, from the input register into the min-max
+  logic. The other corners and the whole ``shift`` mode pass, and hold passes
+  in every mode and corner.
+* The ``clk`` skew is 0.608 ns against 0.6 ns.
+* DRC reports 35,526 markers, almost all minimum area on Metal2 to Metal4, and
+  LVS reports two supply shorts between signal wires and the Metal5 straps
+  over the SRAMs. One net breaks the antenna rule, 15 data pins exceed 1.0 ns
+  of transition at the slow corner, and at the typical corner 2 clock pins
+  exceed sign-off's 150 ps and 3 SRAM inputs their own limit.
+
+The repair stage after routing has been changed since run 004 to remove the
+cause of most DRC markers, and has not been run yet. Every miss is listed in
+``signoff/pending`` with its figure and cause, and the record of run 004
+(*Run 004: first full pass to GDS and sign-off*) gives the details.
+
+The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
+abstracts describe them, so every figure that involves a macro (its read
+path, its clock pin, its share of power and supply current) is an estimate.
+
+The following was not run:
+
+* The hand-off views have not been built from run 004, and none of them has
+  been compared against the layout.
+* Capture timing with ``test_mode`` at 1 and ``scan_en`` at 0, and the timing
+  of ``scan_en`` itself, as described under `Scan`_.
+* The shift simulation of run 004 ran on the final netlist only with a lint
+  waiver for the clock tree's unconnected dummy loads.
+* Current density in the block's grid, and any IR drop outside the block.
+* A balance figure for ``ring_clk``.
