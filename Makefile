@@ -40,7 +40,8 @@ FINISH_INPUTS = flow/final_timing.tcl flow/stage_timing.tcl
 CTS_KEY := $(call key,$(PLACE_KEY) $(call digest,$(CTS_INPUTS)) $(call settings,Clock tree))
 GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) $(call digest,$(GLOBAL_ROUTE_INPUTS)) $(call settings,Routing))
 ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY))
-ECO_KEY := $(call key,$(ROUTE_KEY) $(call digest,flow/eco.tcl flow/trunk_guides.tcl) $(call settings,Repair after routing))
+ECO_KEY := $(call key,$(ROUTE_KEY) $(call digest,flow/eco.tcl flow/trunk_guides.tcl flow/extract.tcl) \
+  $(call settings,Extraction) $(call settings,Repair after routing))
 FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 
 .PHONY: synth floorplan global-place place check-floorplan check-floorplan-bad check-constraints ci-flow
@@ -475,7 +476,7 @@ trunk-report-bad: finish
 # Clock insertion delay and skew against the specification's limits
 CLOCK_REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_REPORT_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-CLOCK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) \
+CLOCK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) FLOW_SCRIPTS=flow \
   CLOCK_REPORT_MAX_DELAY=3.0 CLOCK_REPORT_MAX_SKEW=0.6
 
 clock-report: finish

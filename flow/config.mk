@@ -142,12 +142,17 @@ export ROUTING_MACRO_EDGE = 8.0
 # Decap cells break the kit's Metal1 rules, so the gaps take plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-## Repair after routing
-# The extraction rules are nominal only: the slow corner takes their
-# capacitance times 1.12 and the fast corner times 0.88.
-export ECO_SLOW_CAP_SCALE = 1.12
-export ECO_FAST_CAP_SCALE = 0.88
+## Extraction
+# The repair after routing and the clock report extract with the sign-off's
+# rules and cut resistances (ohm per cut). The rules are nominal only, so
+# each corner scales their capacitance.
+export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export EXTRACTION_CUT_RESISTANCES = Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+export EXTRACTION_SLOW_CAP_SCALE = 1.12
+export EXTRACTION_TYP_CAP_SCALE = 1
+export EXTRACTION_FAST_CAP_SCALE = 0.88
 
+## Repair after routing
 # Margins
 # Hold is repaired with more margin here than before routing, since this is
 # the last repair.
@@ -155,6 +160,10 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
 
 # Detailed routing
+# An incremental detailed route (1) routes again only the changed nets and
+# the nets at the SRAM pins and ports. It did not converge on this design, so
+# by default (0) every net is routed afresh.
+export ECO_ROUTE_INCREMENTAL = 0
 # In the development runs the last few markers stood from the 25th iteration
 # to the 64th, so the routing after the repair stops at the 40th.
 export ECO_ROUTE_END_ITERATION = 40

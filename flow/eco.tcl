@@ -1,41 +1,26 @@
-# Timing and transition repair on the routed database
+# Repair after routing
 #
 # Detailed routing lengthens wires and moves the clock arrivals from their
 # global-route estimates, so the routed design misses hold, setup, slew and
 # capacitance limits that the earlier stages had met. This stage extracts the
-# routed wires, repairs at both corners with margins, legalizes the new and
-# resized cells, routes the changed nets again globally and then the whole
-# design in detail. It reads the routed database as the router left it and
-# writes the one that the fill step reads.
+# routed wires as the sign-off does, repairs at every corner with margins and
+# off the clock networks, legalizes the new and resized cells, routes the
+# changed nets again globally and then routes in detail. It reads the routed
+# database as the router left it and writes the one that the fill step reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set started [clock seconds]
 
-# Extract the routed wires at both corners
-# One nominal extraction, with its capacitance scaled up by 12% at the slow
-# corner and down by 12% at the fast one.
+# Extract the routed wires as sign-off does
+source [file join [file dirname [info script]] extract.tcl]
 proc eco_extract {stem} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(RESULTS_DIR)/${stem}.spef
-  write_spef $nominal
-  foreach {corner scale} [list slow $::env(ECO_SLOW_CAP_SCALE) fast $::env(ECO_FAST_CAP_SCALE)] {
-    set input [open $nominal]
-    set spef [read $input]
-    close $input
-    if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" spef]} {
-      error "eco: no capacitance unit line in $nominal"
-    }
-    set output [open $::env(RESULTS_DIR)/${stem}_$corner.spef w]
-    puts -nonewline $output $spef
-    close $output
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
+  extract_corners $stem $::env(RESULTS_DIR)
 }
 
-# Report the worst setup and hold slack and the limit violations
+# Report the slack at the slow and fast corners and the limit violations at each
 proc eco_report {when} {
   set figures {}
   foreach {scene side} {slow max fast min} {
@@ -43,12 +28,100 @@ proc eco_report {when} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
   }
   puts [format "eco: %s: slow setup WNS %.3f ns, TNS %.3f ns; fast hold WNS %.3f ns, TNS %.3f ns" $when {*}$figures]
-  puts [format "eco: %s: %d slew and %d capacitance violations" $when [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  foreach corner $::env(CORNERS) {
+    set report $::env(REPORTS_DIR)/eco_limits_$corner.rpt
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -scenes $corner > $report
+    set counts {slew 0 capacitance 0}
+    set kind ""
+    set input [open $report]
+    foreach line [split [read $input] \n] {
+      if {[regexp {^max (slew|capacitance)} $line -> section]} {
+        set kind $section
+      } elseif {$kind ne "" && [string match *VIOLATED* $line]} {
+        dict incr counts $kind
+      }
+    }
+    close $input
+    puts [format "eco: %s: %s corner, %d slew and %d capacitance violations" $when $corner \
+      [dict get $counts slew] [dict get $counts capacitance]]
+  }
+}
+
+# Describe each wire by its shapes, length and path data
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {0 0 {}}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes 0
+  set length 0
+  set previous {}
+  set data {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set previous {}
+        lappend data P [[$decoder getLayer] getName]
+      } $odb::dbWireDecoder_JUNCTION {
+        set previous [lrange [$decoder getPoint] 0 1]
+        lappend data J [[$decoder getLayer] getName] {*}$previous
+      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $previous] == 2 && $point ne $previous} {
+          incr shapes
+          incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+        lappend data {*}$point
+      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        incr shapes
+        lappend data V [[$decoder getLayer] getName]
+      } $odb::dbWireDecoder_RECT {
+        incr shapes
+        lappend data R
+      }
+  }
+  return [list $shapes [ord::dbu_to_microns $length] $data]
 }
 
 eco_extract 5_2_route_eco_before
 eco_report "routed"
+
+# Note the clock networks and their wires
+# Every net of the clk and ring_clk networks counts, the trunk nets with them.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set trunk_nets {}
+foreach port {clk ring_clk} {
+  lappend trunk_nets [[[$block findBTerm $port] getNet] getName]
+  foreach inst [$block getInsts] {
+    if {[string match ${port}_trunk_* [$inst getName]]} {
+      lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    }
+  }
+}
+foreach name $trunk_nets {
+  dict set clock_nets $name 1
+}
+set clock_wires {}
+set clock_insts {}
+foreach name [dict keys $clock_nets] {
+  set net [$block findNet $name]
+  dict set clock_wires $name [wire_shapes $net]
+  foreach iterm [$net getITerms] {
+    dict set clock_insts [[$iterm getInst] getName] 1
+  }
+}
+puts "eco: [dict size $clock_nets] clock nets, [llength $trunk_nets] of them trunk nets, on [dict size $clock_insts] instances"
+
+# Keep the repair off the clock nets
+foreach name [dict keys $clock_nets] {
+  [$block findNet $name] setDoNotTouch 1
+}
 
 # Note each instance's place and master, and each net's pins
 set before_insts {}
@@ -65,15 +138,56 @@ foreach net [$block getNets] {
   }
 }
 
+# Count the instances added and resized since a given state
+proc eco_changes {before} {
+  set added 0
+  set resized 0
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    dict set state $name $master
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $master} {
+      incr resized
+    }
+  }
+  return [list $added $resized $state]
+}
+set masters [lindex [eco_changes {}] 2]
+
 # Repair
 # The global router takes the SRAM abstracts and layer capacities of the
-# routing stage. Cells that the repair leaves alone are locked while the new
-# and resized ones are legalized, so that few routed nets are disturbed.
+# routing stage.
 source [file join [file dirname [info script]] route_setup.tcl]
 route_setup
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+lassign [eco_changes $masters] added resized masters
+puts "eco: repair_design added $added buffers and resized $resized cells"
+repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+lassign [eco_changes $masters] added resized masters
+puts "eco: setup repair added $added buffers and resized $resized cells"
+repair_timing_helper -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+lassign [eco_changes $masters] added resized masters
+puts "eco: hold repair added $added buffers and resized $resized cells"
+
+# Put back any clock network cell that the repair resized
+# A new footprint moves the cell's clock pin off its routed wire.
+set restored 0
+foreach name [dict keys $clock_insts] {
+  set inst [$block findInst $name]
+  set master [lindex [dict get $before_insts $name] 1]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "eco: $restored clock network cells given their masters back"
+
+# Legalize the new and resized cells
+# Every other cell is locked, so that few routed nets are disturbed.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -89,10 +203,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Count the nets whose pins changed or moved
-# The global router routes them again incrementally. The detailed router then
-# routes every net afresh from the global routes, since it stops on reading
-# the routed wires of the SRAM pins back (DRT-1010, non-orthogonal wire).
+# Find the nets whose pins changed or moved
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,33 +226,111 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-puts "eco: [dict size $changed] nets changed"
+set changed_clocks 0
+foreach name [dict keys $changed] {
+  if {[dict exists $clock_nets $name]} {
+    puts "eco: clock net $name changed its pins"
+    incr changed_clocks
+  }
+}
+puts "eco: [dict size $changed] nets changed, $changed_clocks of them clock nets"
+
+# Lay the global routes of the changed nets
 global_route -end_incremental -allow_congestion
 route_restore
 source [file join [file dirname [info script]] trunk_guides.tcl]
-set ripped 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+foreach name [dict keys $clock_nets] {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+# Choose the nets to route again in detail
+# The router leaves an off-track stub at each SRAM pin and port and stops on
+# it when a routing region reads the wire back (DRT-1010, non-orthogonal
+# wire), so an incremental route takes those nets afresh, clock nets included.
+# On this design the incremental route still left over 300,000 markers after
+# its first iterations, so by default every signal and clock net is routed
+# afresh.
+if {$::env(ECO_ROUTE_INCREMENTAL)} {
+  set off_track {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        lappend off_track [$iterm getNet]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    lappend off_track [$bterm getNet]
+  }
+  set added 0
+  set added_clocks 0
+  foreach net $off_track {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    dict set changed [$net getName] 1
+    incr added
+    if {[dict exists $clock_nets [$net getName]]} {
+      incr added_clocks
+    }
+  }
+  puts "eco: $added unchanged nets at SRAM pins and ports added, $added_clocks of them clock nets"
+  set reroute [lmap name [dict keys $changed] {$block findNet $name}]
+} else {
+  set reroute [$block getNets]
+}
+set rerouted 0
+foreach net $reroute {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr ripped
+    incr rerouted
   }
 }
-puts "eco: wires of $ripped nets removed for detailed routing"
+puts "eco: wires of $rerouted nets removed for detailed routing"
 
-# Route again
+# Route in detail
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route {*}$arguments
-if {[repair_antennas]} {
+
+# Repair the antennas
+# Each round inserts diodes and routes their nets, for at most three rounds.
+for {set round 1} {1} {incr round} {
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log
+  set violations [ant::antenna_violation_count]
+  puts "eco: antenna round $round: $violations nets violate"
+  if {$violations == 0 || $round > 3} {
+    break
+  }
+  if {![repair_antennas]} {
+    break
+  }
   detailed_route {*}$arguments
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 global_connect
+
+# Compare the clock wires with the routed ones
+set kept 0
+set totals {0 0 0 0}
+foreach name [dict keys $clock_nets] {
+  lassign [dict get $clock_wires $name] shapes length data
+  lassign [wire_shapes [$block findNet $name]] shapes_now length_now data_now
+  if {$data eq $data_now} {
+    incr kept
+  }
+  set totals [lmap total $totals value [list $shapes $length $shapes_now $length_now] {expr {$total + $value}}]
+  if {$name in $trunk_nets} {
+    puts [format "eco: trunk net %s: %d shapes %.2f um before, %d shapes %.2f um after" $name \
+      $shapes $length $shapes_now $length_now]
+  }
+}
+puts [format "eco: %d of %d clock nets kept their wires; %d shapes %.2f um before, %d shapes %.2f um after" \
+  $kept [dict size $clock_nets] {*}$totals]
 
 # Write the database before the extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/5_2_route.odb
@@ -149,3 +338,4 @@ write_db $::env(RESULTS_DIR)/5_2_route.odb
 # Report on the new wires
 eco_extract 5_2_route_eco_after
 eco_report "after the repair"
+puts [format "eco: the stage took %.1f min" [expr {([clock seconds] - $started) / 60.0}]]

@@ -21,9 +21,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts "clock_report: parasitics extracted from the routed wires"
+  source $::env(FLOW_SCRIPTS)/extract.tcl
+  extract_corners [file rootname [file tail $::env(CLOCK_REPORT_FILE)]] $::env(OBJECTS_DIR)
+  puts "clock_report: parasitics extracted from the routed wires as sign-off extracts them"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
   puts "clock_report: parasitics estimated from global routes"
