@@ -43,8 +43,7 @@ export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/supply_check.tcl
 
 # SRAM pin edges
-# No signal wire runs on Metal5 this close inside an SRAM's pin edge, where
-# the nearest strap stands 1.3 to 5 um from the edge.
+# The SRAM grid has no Metal5 strap this close inside a pin edge.
 export SRAM_PIN_EDGE_BAND = 8.0
 
 # Synthesis buffers

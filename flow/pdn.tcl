@@ -27,21 +27,3 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# Keep signal wires off Metal5 along the SRAM pin edges
-# The Metal5 strap nearest a pin edge leaves no room for the detailed router's
-# wrong-way jogs to pins that its global routes bring over the macro, which
-# ended as shorts to the strap. The band sends those routes down a Metal4 gap.
-set band [floorplan_dbu $::env(SRAM_PIN_EDGE_BAND)]
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-foreach inst [concat [floorplan_macros $::floorplan(sample_master)] [floorplan_macros $::floorplan(east_master)]] {
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set low [expr {[$box yMax] - $band}]
-    set high [$box yMax]
-  } else {
-    set low [$box yMin]
-    set high [expr {[$box yMin] + $band}]
-  }
-  odb::dbObstruction_create [ord::get_db_block] $metal5 [$box xMin] $low [$box xMax] $high
-}
-puts "pdn: Metal5 kept free for $::env(SRAM_PIN_EDGE_BAND) um along each SRAM pin edge"

@@ -1,6 +1,7 @@
 # SRAM supply check
 
 source [file join [file dirname [info script]] dimensions.tcl]
+source [file join [file dirname [info script]] sram_straps.tcl]
 
 set block [ord::get_db_block]
 
