@@ -1,8 +1,12 @@
 Mask-test engine design review
 ==============================
 
-The plan was reviewed twice before the RTL was written, from the requirements
-and the plan alone, by working concrete cases through it. Each row below is a
+The plan was reviewed twice, from the requirements and the plan alone, by
+working concrete cases through it. The first review's cases came in before
+any design work. The second review's cases came in while the RTL units were
+being written: they were entered here, in the plan and in the specification
+at commit ``555e040``, before the first RTL commit (``6e31c61``), so every
+unit was committed with their fixes in. Each row below is a
 fault that held for the plan, named by its failing case, with the fix that the
 plan and the specification now carry and the test or run that covers it. The
 last column says whether that test or run has been done and what it showed.
