@@ -111,7 +111,11 @@ First review
      - A 120 um counter channel.
      - channel density and counter loop timing at placement
      - routed (run 004); the five worst setup paths end in the min-max
-       trees, and the loops' own slack has not been read out yet
+       trees. Read out on run 004's final layout at the slow corner with
+       sign-off's extraction: the read-modify-write loop from the captured
+       read data through the adders into ``last_counts`` has +1.41 ns, the
+       SRAM reads into their capture flops +0.37 ns, and the SRAM inputs
+       +5.41 ns
 
 Second review
 -------------
