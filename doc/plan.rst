@@ -637,10 +637,11 @@ remain, and none of them depends on a layer value:
   they extract at about 0.09 fF/um. Their capacitance reads 1.6 times too
   high, which adds 24 ps at each trunk buffer and makes up most of the
   remaining 0.13 ns. On the stored routes the trunk guides give every load a
-  run of its own, so the diode beside each trunk buffer doubles the run, and
+  run of its own, so the diode beside each trunk buffer doubled the run, and
   every pin a via stack to Metal5. There the trunks read 3.4 times their
-  extracted capacitance, and the west branch arrives 0.48 ns late against
-  0.25 to 0.33 ns for the other ``clk`` branches.
+  extracted capacitance, and the west branch arrived 0.48 ns late against
+  0.25 to 0.33 ns for the other ``clk`` branches. The guides now reach each
+  diode from the buffer beside it.
 * Detours. The spread of 0.08 ns comes mostly from the few clock nets whose
   global route detours where the detailed router does not. Of 1,478 clock
   nets over 10 fF, 15 read more than 1.5 times off, and the register file's
