@@ -378,8 +378,15 @@ proc balance_clock {clock branches {lift_rounds ""}} {
       }
 
       # Pad each group
+      # A group's first chain costs more than its buffers' steps, since its
+      # first buffer adds the wire to the middle of the roots and its last
+      # one drives them all. Groups that overshot in run 005 set that cost.
       dict for {name entry} $groups {
         lassign $entry lag roots
+        set driver [expr {[llength $roots] > 0 ? [[[lindex $roots 0] getNet] getFirstOutput] : "NULL"}]
+        if {$driver ne "NULL" && ![regexp {_pad_} [[$driver getInst] getName]]} {
+          set lag [expr {$lag - $::env(CLOCK_PAD_FIRST)}]
+        }
         set count [expr {int(floor($lag / $::env(CLOCK_PAD_STEP) + 0.3))}]
         if {$count > 0 && [llength $roots] > 0} {
           pad_pins $roots $count $pad_master ${clock}_pad

@@ -96,13 +96,15 @@ export CLOCK_TRUNK_INSET = 15
 export CLOCK_PAD_BUFFER = sg13g2_buf_8
 export CLOCK_TRUNK_STEP = 0.12
 export CLOCK_PAD_STEP = 0.105
+# A group's first chain of pads costs this much more than its steps.
+export CLOCK_PAD_FIRST = 0.2
 export CLOCK_MACRO_LEAD = 0.15
 export CLOCK_BALANCE_ROUNDS = 8
 
 # Lift
 # Clock gates that arrive this much after the median group move up the tree.
 export CLOCK_LIFT_MARGIN = 0.15
-export CLOCK_LIFT_ROUNDS = 3
+export CLOCK_LIFT_ROUNDS = 5
 
 # Global routes for the balance
 # The groups are measured on global routes with as many congestion

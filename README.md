@@ -113,11 +113,39 @@ database, and the scan shift simulation with its broken-chain twin.
 | `make scan-shift` | shifts a pattern through the ten scan chains of a netlist |
 | `make trunk-report`, `make clock-report` | the trunk rule and the clock insertion delay and skew on the final layout |
 | `make picture`, `make congestion-picture` | the layout and the global-route congestion as PNG |
+| `make views`, `make views-check` | the hand-off views under `build/views/`, and their read-back check against the layout and sign-off's timing (`views-check-bad` is its failing twin) |
+| `make cell-census` | placed cells by origin on the final database |
+| `make bench-wrap`, `make bench-stall`, `make bench-backlog`, `make bench-random-start` | RTL-only bench runs that reach inside the design, each with failing twins (`-bad`) |
 
 `make signoff` writes `build/signoff/summary.txt` with the verdict, the
 figures, every failing item and the outcome of each step. A stage runs again
 only when the content of its inputs changes; `NUM_CORES` sets the threads
 (runs repeat exactly only at the same count; run 004 used 8).
+
+## Hand-off views
+
+`make views` (also run by `make signoff`) writes the views for chip
+integration under `build/views/` from the final database. They are never
+committed. *Mask-test engine integration* (`doc/integration.rst`) tells the
+chip team how to use them.
+
+| file | view |
+|---|---|
+| `mte.gds` | the layout, SRAM layouts merged |
+| `mte.v`, `mte_pg.v` | the final netlist, without and with supply pins |
+| `mte.lef` | abstract: outline, signal pins on their edges and layers, `VDD` and `VSS` on the TopMetal1 straps, obstructions over Metal1 to TopMetal1, antenna areas on every pin |
+| `mte_slow_1p08V_125C.lib`, `mte_typ_1p20V_25C.lib`, `mte_fast_1p32V_m40C.lib` | timing models, each written with one corner loaded, without a driving cell on the clock ports |
+| `mte_slow_1p08V_125C.spef`, `mte_typ_1p20V_25C.spef`, `mte_fast_1p32V_m40C.spef` | parasitics, extracted as sign-off extracts them |
+| `mte_func.sdc`, `mte_shift.sdc`, `mte_clock.txt` | the block constraints as the top reads them, and the `clk` insertion delay and skew to balance against |
+
+`write_timing_model` leaves the long-life derates out of the timing models,
+so their setup and hold tables come from derated Liberty and SPEF copies and
+their output delays from nominal ones, and the top's SDCs carry the derates
+for the output delays. `make views-check` holds the LEF's outline and pins to
+the database and the netlist's ports, and times each model in a wrapper
+against sign-off's flat slack at the ports, within 0.05 ns. It fails on a LEF
+with a pin dropped and on a fast model named as the slow one
+(`make views-check-bad`).
 
 ## Own checks where sign-off has none
 
