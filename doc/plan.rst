@@ -761,5 +761,16 @@ on global routes:
 * Fanout. Tree nets that the tool left with more than 8 loads are split by
   position behind new buffers before the balance.
 
+The padding is ``sg13g2_buf_8``, because the last buffer of a chain drives
+all the roots of its group (up to 8 pins and 0.2 pF) within the clock slew
+limit, and a chain of one cell gives the same step at every corner, so the
+balance found at the slow corner holds at the others. Its cost is power. In
+run 005 the 919 padding buffers took 11.5 mW at the typical corner with the
+clock toggling every cycle, a third of the clock network's 35.8 mW at that
+activity, 9.5 uW of it internal to each buffer. Only the last buffer of a
+chain needs the drive: chains of a smaller buffer that end in a
+``sg13g2_buf_8`` would keep the balance for less power, but have not been
+tried.
+
 The groups are measured on global routes with the routing stage's own
 congestion iterations, since a quicker route detours where it overflows.
