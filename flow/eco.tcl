@@ -173,6 +173,22 @@ repair_timing_helper -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 lassign [eco_changes $masters] added resized masters
 puts "eco: hold repair added $added buffers and resized $resized cells"
 
+# Estimate the nets that the repair made or changed, and size up their drivers
+# The repair counts a net without an extracted wire as having no wire at all
+# (flow/eco_sizing.tcl gives the reason and the method).
+source [file join [file dirname [info script]] eco_sizing.tcl]
+set changed_names [eco_changed_nets $before_nets]
+set estimated [eco_estimate_nets $changed_names]
+if {$estimated != [llength $changed_names]} {
+  error "eco: estimated $estimated of [llength $changed_names] new or changed nets"
+}
+puts "eco: $estimated new or changed nets estimated from their placement"
+lassign [eco_size_up $changed_names] sized steps left_changed left_other
+puts "eco: $sized drivers of new or changed nets sized up by $steps steps; limit violations left:\
+  $left_changed on new or changed nets, $left_other on the others"
+lassign [eco_changes $masters] added resized masters
+puts "eco: sizing added $added buffers and resized $resized cells"
+
 # Put back any clock network cell that the repair resized
 # A new footprint moves the cell's clock pin off its routed wire.
 set restored 0

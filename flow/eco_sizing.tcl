@@ -1,0 +1,167 @@
+# Wires of the nets that the repair after routing makes or changes
+#
+# The repair after routing times the routed nets on their extraction. A net
+# that it makes or whose pins it changes has no extracted wire, and the timing
+# engine counts such a net without any wire (EST-0027), so a buffer that the
+# repair adds seems to drive any length: runs 005 and 006 left sg13g2_buf_1
+# repeaters 360 to 400 um from SRAM input pins, over the pins' slew limits once
+# routed. These procedures estimate each new or changed net from its placement
+# and size up the buffers and inverters that drive a net over a slew or
+# capacitance limit on that estimate. The repair commands themselves are not
+# run again, since with estimates in force they replace every net's extracted
+# wire with an estimate.
+
+# The next larger drive of a master in the same family, or "" at the largest
+# Flip-flops, latches, clock gates and the cells that the flow may not use
+# keep their size.
+proc eco_next_size {master} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family drive]
+      || [regexp {^sg13g2_(df|dl|sdf|sl|lgcp|slgcp|sighold|antenna|fill|decap|tie)} $family]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    set name ${family}_$larger
+    if {$larger > $drive && [[ord::get_db] findMaster $name] ne "NULL"
+        && [lsearch -exact $::env(DONT_USE_CELLS) $name] < 0} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Names of the signal nets that are new or whose pins changed since a record
+# of each net's pins
+proc eco_changed_nets {before_nets} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Estimate the given nets from their placement
+# The extracted wires of every other net stay as they were read.
+proc eco_estimate_nets {names} {
+  est::set_parasitics_src placement
+  set count 0
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net ne "NULL" && $net ne ""} {
+      est::estimate_parasitic_net $net
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pins over a slew or capacitance limit at any corner, with their nets
+proc eco_limit_violations {} {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    # The report runs at the top level, so the command is built here whole
+    set command [list report_check_types -max_slew -max_capacitance -violators -max_count 100000 -scenes $corner]
+    set failed [sta::with_output_to_variable text $command]
+    if {$failed ne ""} {
+      error "eco_sizing: $command: $failed"
+    }
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        dict set found $pin 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The driving instance of the net at a pin, or "" for a port or an unknown pin
+proc eco_net_driver {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    return ""
+  }
+  set iterator [$net pin_iterator]
+  set driver ""
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver]} {
+      set instance [$other instance]
+      if {$instance ne "NULL" && $instance ne ""} {
+        set driver [list [sta::get_full_name $instance] [sta::get_full_name $net]]
+      }
+      break
+    }
+  }
+  $iterator finish
+  return $driver
+}
+
+# Size up the drivers of changed nets that break a limit
+# Each round sizes every such driver one step up; a driver that needed a step
+# takes one more at the end, as a margin for what routing adds to the
+# estimate. Returns the number of size steps and the violations left on
+# changed nets and on others.
+proc eco_size_up {names {rounds 6}} {
+  set changed {}
+  foreach name $names {
+    dict set changed $name 1
+  }
+  set steps 0
+  set sized {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set stepped 0
+    set stepped_now {}
+    foreach pin [eco_limit_violations] {
+      set driver [eco_net_driver $pin]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign $driver instance net
+      if {![dict exists $changed $net] || [dict exists $stepped_now $instance]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $instance]
+      set next [eco_next_size [[$inst getMaster] getName]]
+      if {$next eq ""} {
+        continue
+      }
+      replace_cell $instance $next
+      dict set sized $instance 1
+      dict set stepped_now $instance 1
+      incr steps
+      incr stepped
+    }
+    if {$stepped == 0} {
+      break
+    }
+  }
+  foreach instance [dict keys $sized] {
+    set inst [[ord::get_db_block] findInst $instance]
+    set next [eco_next_size [[$inst getMaster] getName]]
+    if {$next ne ""} {
+      replace_cell $instance $next
+      incr steps
+    }
+  }
+  set left_changed 0
+  set left_other 0
+  foreach pin [eco_limit_violations] {
+    set driver [eco_net_driver $pin]
+    if {$driver ne "" && [dict exists $changed [lindex $driver 1]]} {
+      incr left_changed
+    } else {
+      incr left_other
+    }
+  }
+  return [list [dict size $sized] $steps $left_changed $left_other]
+}
