@@ -174,9 +174,9 @@ def clock_summary(report, arrivals):
     if macros:
         times = [float(time) for _, time in macros]
         lines.append(f"  SRAM clock pins           {min(times):.3f} to {max(times):.3f} ns")
-    lines += ["", "The clock report reads the flow's extraction, with the platform's cut resistances (a tenth",
-              "of the kit's) and nominal capacitance. The arrivals below come from sign-off's extraction,",
-              "which is why they lie later than the report's.",
+    lines += ["", "The clock report extracts the routed wires as sign-off does, with the slow corner's",
+              "capacitance. The arrivals below come from the model sessions, which read the views' SPEF",
+              "at each corner.",
               "", "Reference register of the port budgets, early and late arrival from each clock pin:",
               f"  {'corner':18s} {'clock':9s} {'early':>8s} {'late':>8s}  register"]
     for corner, clocks in arrivals.items():
