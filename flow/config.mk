@@ -159,6 +159,8 @@ export EXTRACTION_FAST_CAP_SCALE = 0.88
 # the last repair.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
+# The buffer put at an SRAM output over its capacitance limit
+export ECO_MACRO_BUFFER = sg13g2_buf_4
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and

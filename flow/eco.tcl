@@ -183,8 +183,12 @@ if {$estimated != [llength $changed_names]} {
   error "eco: estimated $estimated of [llength $changed_names] new or changed nets"
 }
 puts "eco: $estimated new or changed nets estimated from their placement"
-lassign [eco_size_up $changed_names] sized steps left_changed left_other
-puts "eco: $sized drivers of new or changed nets sized up by $steps steps; limit violations left:\
+set buffered [eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)]
+set changed_names [eco_changed_nets $before_nets]
+eco_estimate_nets $changed_names
+puts "eco: [llength $buffered] SRAM outputs over the capacitance limit buffered: $buffered"
+lassign [eco_size_up $changed_names $clock_nets] sized steps left_changed left_other
+puts "eco: $sized drivers sized up by $steps steps; limit violations left:\
   $left_changed on new or changed nets, $left_other on the others"
 lassign [eco_changes $masters] added resized masters
 puts "eco: sizing added $added buffers and resized $resized cells"

@@ -61,12 +61,13 @@ proc eco_estimate_nets {names} {
   return $count
 }
 
-# Pins over a slew or capacitance limit at any corner, with their nets
-proc eco_limit_violations {} {
+# Pins over a slew or capacitance limit at any corner
+proc eco_limit_violations {{kind both}} {
+  set checks [dict get {both {-max_slew -max_capacitance} slew -max_slew capacitance -max_capacitance} $kind]
   set found {}
   foreach corner $::env(CORNERS) {
     # The report runs at the top level, so the command is built here whole
-    set command [list report_check_types -max_slew -max_capacitance -violators -max_count 100000 -scenes $corner]
+    set command [list report_check_types {*}$checks -violators -max_count 100000 -scenes $corner]
     set failed [sta::with_output_to_variable text $command]
     if {$failed ne ""} {
       error "eco_sizing: $command: $failed"
@@ -106,12 +107,40 @@ proc eco_net_driver {pin_name} {
   return $driver
 }
 
-# Size up the drivers of changed nets that break a limit
-# Each round sizes every such driver one step up; a driver that needed a step
-# takes one more at the end, as a margin for what routing adds to the
-# estimate. Returns the number of size steps and the violations left on
-# changed nets and on others.
-proc eco_size_up {names {rounds 6}} {
+# Buffer the macro outputs that break the capacitance limit
+# A macro output can't be sized, so a buffer at the pin takes the net's load;
+# the pin then drives the buffer's input alone. Returns the names of the nets
+# made.
+proc eco_buffer_macro_outputs {buffer} {
+  set made {}
+  set index 0
+  foreach pin [eco_limit_violations capacitance] {
+    set driver [eco_net_driver $pin]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver instance net
+    set inst [[ord::get_db_block] findInst $instance]
+    if {$inst eq "NULL"} {
+      error "eco_sizing: no instance $instance in the database"
+    }
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $made $net] >= 0} {
+      continue
+    }
+    insert_buffer -net $net -buffer_cell $buffer -buffer_name eco_macro_buf_$index -net_name eco_macro_net_$index
+    incr index
+    lappend made $net
+  }
+  return $made
+}
+
+# Size up the drivers of nets that break a limit
+# Each round sizes every such driver one step up, on any net but the clock
+# networks'; a driver that needed a step takes one more at the end, as a
+# margin for what routing adds to the estimate. Returns the number of drivers
+# sized, the size steps, and the violations left on changed nets and on
+# others.
+proc eco_size_up {names skipped {rounds 6}} {
   set changed {}
   foreach name $names {
     dict set changed $name 1
@@ -127,10 +156,13 @@ proc eco_size_up {names {rounds 6}} {
         continue
       }
       lassign $driver instance net
-      if {![dict exists $changed $net] || [dict exists $stepped_now $instance]} {
+      if {[dict exists $skipped $net] || [dict exists $stepped_now $instance]} {
         continue
       }
       set inst [[ord::get_db_block] findInst $instance]
+      if {$inst eq "NULL"} {
+        error "eco_sizing: no instance $instance in the database"
+      }
       set next [eco_next_size [[$inst getMaster] getName]]
       if {$next eq ""} {
         continue
