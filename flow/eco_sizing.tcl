@@ -81,7 +81,8 @@ proc eco_limit_violations {{kind both}} {
   return [dict keys $found]
 }
 
-# The driving instance of the net at a pin, or "" for a port or an unknown pin
+# The driving instance of the net at a pin and the net, by their database
+# names, or "" for a port or an unknown pin
 proc eco_net_driver {pin_name} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -96,9 +97,10 @@ proc eco_net_driver {pin_name} {
   while {[$iterator has_next]} {
     set other [$iterator next]
     if {[$other is_driver]} {
-      set instance [$other instance]
-      if {$instance ne "NULL" && $instance ne ""} {
-        set driver [list [sta::get_full_name $instance] [sta::get_full_name $net]]
+      # The database's names, which escape the brackets that the timer's don't
+      set iterm [sta::sta_to_db_pin $other]
+      if {[string match *_p_odb__dbITerm $iterm] && [$iterm getNet] ne "NULL"} {
+        set driver [list [[$iterm getInst] getName] [[$iterm getNet] getName]]
       }
       break
     }
