@@ -92,11 +92,14 @@ fourstate-bad: build/fourstate/sim
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+# One worker each: with six, a CI run once stopped in mutants because a bench
+# script was still held open for writing when another worker started it
+# ("prlimit: failed to execute ...: Text file busy").
 mutants:
-	$(SIGNOFF) --only mutants -j 6 --out build/signoff/mutants
+	$(SIGNOFF) --only mutants -j 1 --out build/signoff/mutants
 
 coverage:
-	$(SIGNOFF) --only coverage -j 6 --out build/signoff/coverage
+	$(SIGNOFF) --only coverage -j 1 --out build/signoff/coverage
 
 # RTL bench with its wrapper
 # The wrapper reaches inside the design (to preset RECORDS, stall the refetch
