@@ -10,10 +10,10 @@ its ports and registers is specified in *Mask-test engine interface*, and its
 structure and floorplan in *Mask-test engine plan*. This document gives what
 you need to place, supply, clock and constrain the block in the chip.
 
-Every layout figure below was read from the final layout of run 004, and
-every timing and power figure comes from the same run. The block is not
-signed off as of run 004 (see `Status`_). A later run replaces these figures
-only where its record says so.
+Every layout figure below was read from the final layout of run 007, which
+built release 1.0 (commit ``8c78b6b``), and every timing and power figure
+comes from the same run. The block is not signed off as of release 1.0 (see
+`Status`_).
 
 Outline
 -------
@@ -216,9 +216,9 @@ straps lie at y = 50 + 200k um and the ``VSS`` straps at y = 150 + 200k um.
 This gives 255 feed points on ``VDD`` and 256 on ``VSS`` (the cut VDD strap
 misses the crossing at y = 250 um).
 
-With these feed points, run 004 gives a static IR drop of 0.215% (2.58 mV) on
-``VDD`` and 0.146% on ``VSS``, against the specification's 3%, at 50.04 mW
-(30.47 mW of it clock) on the workload at the typical corner. The check takes
+With these feed points, run 007 gives a static IR drop of 0.145% (1.74 mV) on
+``VDD`` and 0.12% (1.43 mV) on ``VSS``, against the specification's 3%, at
+47.31 mW (27.74 mW of it clock) on the workload at the typical corner. The check takes
 every crossing as an ideal source, so the drop in your TopMetal2 grid and in
 the vias at the crossings comes on top. If your straps lie elsewhere or at
 another pitch, the figures do not hold. Change the strap pitch and offsets in
@@ -268,34 +268,39 @@ twice the kit's width and spacing.
      - ring node, asynchronous to ``clk``
 
 The ``clk`` figures to balance your own registers against are those of the
-clock report of run 004 (``make clock-report``). It measures every ``clk``
+clock report of run 007 (``make clock-report``). It measures every ``clk``
 sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
-long-life grade, on its own nominal extraction of the final layout.
+long-life grade, on an extraction of the final layout made as sign-off makes
+it, with the slow corner's capacitance.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk`` pin to sink, run 004
+   * - ``clk`` pin to sink, run 007
      - ns
    * - earliest sink
-     - 1.518
+     - 2.361
    * - mean over all 6,564 sinks
-     - 1.888
+     - 2.783
+   * - 1% and 99% of the sinks by
+     - 2.585 and 3.054
    * - latest sink (insertion delay, limit 3.0)
-     - 2.126
+     - 3.275
    * - skew (limit 0.6)
-     - 0.608
+     - 0.914
    * - SRAM clock pins
-     - 1.580 to 1.940
+     - 2.549 to 2.965
 
-Sign-off measures the same tree in its own way, at its slow corner, which
-takes 12% more capacitance, and gives a latency of 2.449 ns and a skew of
-0.570 ns in run 004. The port budgets below count from the mean arrival at the
-block's registers, not from the ``clk`` pin. To line them up, treat the
-``clk`` pin as a clock sink with 1.888 ns of insertion delay when you balance
-the chip's tree. Run 004 has no insertion delay or skew figure for
-``ring_clk``.
+Both limits are missed (see `Status`_). Sign-off measures the same tree in
+its own way and gives a latency of 2.587 ns and a skew of 0.858 ns in run
+007. The port budgets below count from the mean arrival at the block's
+registers, not from the ``clk`` pin. To line them up, treat the ``clk`` pin
+as a clock sink with 2.783 ns of insertion delay when you balance the chip's
+tree; the hand-off view ``mte_clock.txt`` gives the reference register's
+early and late arrival at each corner. Run 007 has no insertion delay or skew
+figure for ``ring_clk`` from the clock report; sign-off's latency for it is
+1.297 ns at the slow corner.
 
 Port budgets
 ------------
@@ -460,7 +465,7 @@ Scan
 Scan is full, in ten chains that shift on the rising edge. Chains 0 to 8 are
 on ``clk`` and chain 9 on ``ring_clk``, and no chain crosses between the
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below
-are those of the chain list of run 004, with which the shift simulation of the
+are those of the chain list of run 007, with which the shift simulation of the
 final netlist agreed on every chain.
 
 .. list-table::
@@ -520,8 +525,8 @@ Sign-off holds ``test_mode`` and ``scan_en`` at 0 in ``func`` and at 1 in
 capture has no signed-off frequency. The flow leaves both pins free and gives
 them the whole ``clk`` period (an input delay of 0.0 ns), since ``scan_en``
 changes only between a shift and a capture. Allow at least one shift period
-for it to settle on either side of a capture. Run 004 still gave both pins
-the 3.8 ns budget of the sample inputs.
+for it to settle on either side of a capture. Runs up to 004 gave both pins
+the 3.8 ns budget of the sample inputs; release 1.0 gives them the period.
 
 Hand-off views
 --------------
@@ -554,25 +559,30 @@ Hand-off views
 Status
 ------
 
-Run 004 built the block from a clean clone through every stage to GDS and ran
-the whole sign-off in both modes at every corner. The verdict is
+Run 007 built release 1.0 from a clean clone through every stage to GDS and
+ran the whole sign-off in both modes at every corner. The verdict is
 ``SIGNOFF FAIL``. Of the misses, these concern you:
 
-* Setup misses by 0.889 ns at ``slow_1p08V_125C`` in ``func``, on 12
-  endpoints inside the block, from the input register into the min-max
-  logic. The other corners and the whole ``shift`` mode pass, and hold passes
+* Setup misses by 0.047 ns at ``slow_1p08V_125C`` in ``func``, on 2
+  endpoints inside the block, from an SRAM's read data into its capture
+  flop. The other corners and the whole ``shift`` mode pass, and hold passes
   in every mode and corner.
-* The ``clk`` skew is 0.608 ns against 0.6 ns.
-* DRC reports 35,526 markers, almost all minimum area on Metal2 to Metal4, and
-  LVS reports two supply shorts between signal wires and the Metal5 straps
-  over the SRAMs. One net breaks the antenna rule, 15 data pins exceed 1.0 ns
-  of transition at the slow corner, and at the typical corner 2 clock pins
-  exceed sign-off's 150 ps and 3 SRAM inputs their own limit.
-
-The repair stage after routing has been changed since run 004 to remove the
-cause of most DRC markers, and has not been run yet. Every miss is listed in
-``signoff/pending`` with its figure and cause, and the record of run 004
-(*Run 004: first full pass to GDS and sign-off*) gives the details.
+* Two Metal5 shorts between signal nets in the north-west of the block,
+  which LVS reports as one short: the layout as released is not
+  manufacturable as it stands.
+* 17 pins exceed their transition limit at the slow corner and 6 SRAM
+  inputs at the typical corner; 5 SRAM outputs exceed their 64 fF; 3 clock
+  pins exceed sign-off's 150 ps at the typical corner.
+* The ``clk`` insertion delay is 3.275 ns against 3.0 ns and the skew
+  0.914 ns against 0.6 ns (see `Clocks`_). The trunks have 39 short
+  segments on Metal2 and Metal3 beside their buffers' pins, off the
+  double-width rule.
+* The Liberty models give a hold figure at ``ring_node_id`` 0.108 ns better
+  than flat timing at ``slow_1p08V_125C`` and 0.059 ns better at
+  ``typ_1p20V_25C``; keep that much extra hold margin at that input, or time
+  it flat with the SPEF. Every other port group agrees within 0.05 ns.
+Every miss is listed in ``signoff/pending`` with its figure and cause, and
+the record of run 007 (*Run 007: release 1.0 candidate*) gives the details.
 
 The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
 abstracts describe them, so every figure that involves a macro (its read
@@ -580,11 +590,10 @@ path, its clock pin, its share of power and supply current) is an estimate.
 
 The following was not run:
 
-* The hand-off views have not been built from run 004, and none of them has
-  been compared against the layout.
 * Capture timing with ``test_mode`` at 1 and ``scan_en`` at 0, and the timing
   of ``scan_en`` itself, as described under `Scan`_.
-* The shift simulation of run 004 ran on the final netlist only with a lint
-  waiver for the clock tree's unconnected dummy loads.
+* The shift simulation of run 007 ran on the final netlist with lint
+  waivers for the clock tree's unconnected dummy loads and a width warning
+  in the SRAM's behavioural model, each kept to its file and message.
 * Current density in the block's grid, and any IR drop outside the block.
 * A balance figure for ``ring_clk``.

@@ -774,3 +774,26 @@ tried.
 
 The groups are measured on global routes with the routing stage's own
 congestion iterations, since a quicker route detours where it overflows.
+
+Repair after routing
+--------------------
+
+The last repair reads the routed database, extracts it as sign-off does and
+reads the result at each corner. It repairs slew, capacitance, setup and
+hold at all three corners with the clock networks marked do-not-touch,
+legalizes the new and resized cells with every other cell locked, and routes
+every signal net again (an incremental route of the changed nets did not
+converge, see *Run 005: closure, first tree on the fitted estimates*).
+
+A net that the repair makes, or whose pins it changes, has no extracted
+wire, and the timing engine then counts it with no wire at all (the tool
+warns ``EST-0027 no estimated parasitics``; a test on a small routed block
+showed every new buffer's output net unannotated after the repair). Such a
+net is estimated from its placement before the stage judges what is left,
+while every unchanged net keeps its extraction. Running the repair commands
+again on that mix is not possible: with an estimate in force, each of them
+replaces every net's extraction with an estimate (seen on the same test).
+The stage therefore does the last steps itself (``flow/eco_sizing.tcl``):
+an SRAM output over its capacitance limit gets a buffer at its pin, and the
+driver of any other net over a slew or capacitance limit is sized up a step
+at a time, with one step more as margin for what routing adds.

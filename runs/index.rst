@@ -57,3 +57,39 @@ the clock tree, clocks are ideal.
      - 0
      - 35,526 (sign-off)
      - 831,006 placed, final
+   * - 005
+     - ``2757510`` and ``6452eaa`` to global route, sign-off ``7eb2813``
+     - GDS and the whole sign-off, both modes
+     - -0.084 (sign-off)
+     - -0.233 (repair stage)
+     - +0.034 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 37,908 cells placed; area not kept
+   * - 006
+     - ``d81ccf0``, run 005's placement
+     - the repair after routing; stopped in the final report when its machine was replaced, before sign-off
+     - -0.047 (repair stage)
+     - not kept
+     - +0.037 (repair stage)
+     - 0
+     - not checked
+     - not kept
+   * - 007
+     - ``8c78b6b`` (release 1.0, tag ``v1.0``)
+     - GDS and the whole sign-off, both modes, from a clean clone
+     - -0.047 (sign-off)
+     - -0.054 (repair stage)
+     - +0.037 (sign-off)
+     - 0
+     - 0 (sign-off; 2 routing shorts)
+     - 782,511 placed, final
+   * - 008
+     - ``3261e5f``, run 007's stages to detailed routing
+     - the repair after routing and what follows; see its record
+     - -0.021 (repair stage)
+     - -0.021 (repair stage)
+     - +0.060 (repair stage)
+     - 0
+     - see its record
+     - see its record

@@ -1,0 +1,89 @@
+Run 008: repair after routing with estimates of the new nets
+=============================================================
+
+Commit ``3261e5f``. The stages to detailed routing were taken from run 007's
+build folder, whose inputs they share (the content keys matched, and make
+ran only the repair after routing and what follows), at the same thread
+count (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``). It is therefore
+not a clean run, and release 1.0 stays run 007.
+
+What changed since run 007
+--------------------------
+
+The repair after routing (``flow/eco.tcl``, ``flow/eco_sizing.tcl``):
+
+* After the repairs, every net that they made or whose pins they changed is
+  estimated from its placement, since the timer otherwise counts it with no
+  wire (``EST-0027``).
+* Each SRAM output over its capacitance limit gets an ``sg13g2_buf_4`` at its
+  pin (``ECO_MACRO_BUFFER``).
+* The driver of any net but a clock net that then breaks a slew or
+  capacitance limit is sized up a step at a time, with one step more as
+  margin.
+
+A first try stopped in the new step, which named an SRAM by the timer's name
+where the database escapes the brackets (``no instance
+u_sample_buffer.pair_bank[1].lower.sram_macro in the database``); the
+repair stage was started again at commit ``3261e5f``.
+
+Repair after routing
+--------------------
+
+::
+
+   eco: routed: slow setup WNS -0.292 ns, TNS -0.499 ns; fast hold WNS -0.097 ns, TNS -1.546 ns
+   eco: repair_design added 33 buffers and resized 30 cells
+   eco: setup repair added 0 buffers and resized 2 cells
+   eco: hold repair added 1245 buffers and resized 0 cells
+   eco: 2528 new or changed nets estimated from their placement
+   eco: 4 SRAM outputs over the capacitance limit buffered: ...pair_bank\[1\].lower.macro_read_data\[15\] ...
+   eco: 0 drivers sized up by 0 steps; limit violations left: 0 on new or changed nets, 0 on the others
+   eco: antenna round 1: 9 nets violate
+   eco: antenna round 2: 0 nets violate
+   eco: after the repair: slow setup WNS -0.021 ns, TNS -0.021 ns; fast hold WNS 0.060 ns, TNS 0.000 ns
+   eco: after the repair: slow corner, 16 slew and 0 capacitance violations
+   eco: after the repair: typ corner, 6 slew and 0 capacitance violations
+   eco: the stage took 74.4 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the repair stage's own extraction
+     - run 007
+     - run 008
+   * - setup, slow (ns)
+     - -0.047
+     - -0.021
+   * - hold, fast (ns)
+     - +0.037
+     - +0.060
+   * - slew violations, slow / typical
+     - 17 / 6
+     - 16 / 6
+   * - capacitance violations, slow
+     - 5
+     - 0
+   * - router markers after the stage
+     - 10 (Metal5 shorts)
+     - 4
+
+The buffers at the four SRAM outputs removed the capacitance misses, and
+the setup miss on the SRAM read path shrank from -0.047 to -0.021 ns: the
+macro drives the buffer alone, which shortens its own output delay by more
+than the buffer adds.
+
+The sizing step found no violation on its estimates and sized nothing,
+while the same nets after routing break their limits as in run 007
+(``wire25517/X`` at 1.45 ns, ``A_DIN[12]`` of ``pair_bank[1].lower`` at
+0.94 ns). A placement estimate of run 007's database in a session of its own
+shows ``A_DIN[25]`` at 0.720 ns against 0.595 ns (*Run 007*, *Repair after
+routing*), so the estimates made inside the stage did not reach the timer's
+corners, which read each corner's extraction by ``read_spef -corner``. Why
+was not found; a session that estimated one net after reading a corner's
+SPEF stopped with a crash in the estimator (``computeAverageCutResistance``).
+The slew misses stay open.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION

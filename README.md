@@ -10,47 +10,73 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 004](runs/004_layout_final.png)
+![Final layout, run 007](runs/007_layout_final.png)
 
 ## Status
 
-The block is not signed off. Run 004 took a clean clone through every stage
-to GDS and ran the whole sign-off in both modes at every corner: the verdict
-is `SIGNOFF FAIL`: 22 checks pass, and routing, antenna, drc, lvs, slack,
-clocks and electrical fail. Every miss stands in `signoff/pending` with its figure and
-cause, and the record is `runs/004_first_full_pass.rst`.
+The block is not signed off. Release 1.0 is commit `8c78b6b` (tag `v1.0`):
+run 007 took a clean clone of it, on an empty build folder, through every
+stage to GDS and ran the whole sign-off in both modes at every corner
+without a stop. The verdict is `SIGNOFF FAIL`: 24 checks pass; routing, lvs and clocks fail, and slack and electrical stay open. Every miss
+stands in `signoff/pending` with its figure and cause, and the record is
+`runs/007_release_candidate.rst`. Later commits change the repair after
+routing (run 008, `runs/008_sram_output_buffers.rst`) and the documents;
+they are not part of release 1.0.
 
 ## Targets and results
 
-Figures come from run 004 (commits `80d0b65` to routing and `e4f706b` from
-the repair after routing on; sign-off of the final layout)
-unless the row names another run. The bench figures are sign-off's own, from
-the same run.
+Figures come from run 007 (release 1.0, commit `8c78b6b`; sign-off of the
+final layout) unless the row names another run. The bench figures are
+sign-off's own, from the same run.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | sign-off `bench` (`workload`) |
 | record result latency | at most 34 clocks | 29 clocks | sign-off `bench` (`workload`) |
-| mutants caught | 85% and 70% | 30 of 30 and 20 of 20 | sign-off `mutants` |
+| mutants caught | 85% and 70% | 100% and 100% | sign-off `mutants` |
 | RTL lines and branches covered | 90% | 99.65% and 98.68% | sign-off `coverage` |
-| bench on the synthesized and final netlists | every run, every start | passes (20 of 20) | sign-off `gatesim` |
-| setup slack, `func` | at least 0 | -0.889 ns at slow (12 endpoints), +2.714 ns typ, +3.260 ns fast | sign-off `slack` |
-| setup slack, `shift` | at least 0 | +2.513 ns slow, +4.821 ns typ, +6.102 ns fast | sign-off `slack` |
-| hold slack, `func` | at least 0 | +0.098 ns slow, +0.079 ns typ, +0.042 ns fast | sign-off `slack` |
-| hold slack, `shift` | at least 0 | +0.098 ns slow, +0.079 ns typ, +0.042 ns fast | sign-off `slack` |
-| main clock insertion delay | at most 3.0 ns | 2.126 ns | `make clock-report`, final layout |
-| main clock skew | at most 0.6 ns | 0.608 ns (fails; sign-off's own clock skew figure is 0.570 ns) | `make clock-report`, final layout |
-| transition, data | 1.0 ns | 15 pins over at slow, worst 1.389 ns | sign-off `electrical` |
-| transition, clock pins at typical | 150 ps (sign-off) | 278 ps at 2 of 6,664 pins | sign-off `clocks` |
-| trunk segments on Metal4/Metal5 at double width and spacing | all | 27 off the rule, 483.3 um, against 4,527.5 um on it | `make trunk-report` |
-| static IR drop per rail | at most 3% | VDD 0.215%, VSS 0.146% | sign-off `ir` |
-| DRC | clean | 35,526 markers: 35,521 minimum area (M2.d, M3.d, M4.d), 3 M2.a, 2 M2.b | sign-off `drc` |
-| LVS | clean | 2 supply shorts (from 3 routing shorts to the Metal5 straps over the SRAMs) | sign-off `lvs` |
-| antennas | none | 1 net, ratio 293.6 against 200 | sign-off `antenna` |
-| placed cells (estimate) | about 29,000 | 43,890 placed (23,731 synthesized; tie, clock, padding, repair and hold cells come on top) | sign-off `placement` |
-| power, workload at 8.533 ns, typical corner | | 50.04 mW (clock 30.47 mW) | sign-off `power` |
-| scan shift through ten chains | every chain | passes on the final netlist (after a lint waiver, see run 004) | `make scan-shift-final` |
-| control outputs known after reset | all | passes (Icarus, four-state) | `make fourstate` |
+| bench on the synthesized and final netlists | every run, every start | passes (24 of 24) | sign-off `gatesim` |
+| setup slack, `func` | at least 0 | -0.047 ns at slow (2 endpoints), +2.491 ns typ, +3.211 ns fast | sign-off `slack` |
+| setup slack, `shift` | at least 0 | +1.493 ns slow, +4.163 ns typ, +5.689 ns fast | sign-off `slack` |
+| hold slack, `func` | at least 0 | +0.122 ns slow, +0.112 ns typ, +0.037 ns fast | sign-off `slack` |
+| hold slack, `shift` | at least 0 | +0.227 ns slow, +0.135 ns typ, +0.052 ns fast | sign-off `slack` |
+| main clock insertion delay | at most 3.0 ns | 3.275 ns (fails; latest `pair_bank[1].upper.write_data_q[20]`) | `make clock-report`, final layout, slow corner with derates |
+| main clock skew | at most 0.6 ns | 0.914 ns (fails; earliest 2.361 ns at the min-max stage 1 registers, 99% of sinks between 2.585 and 3.054 ns) (sign-off's own figures: latency 2.587 ns, skew 0.858 ns) | `make clock-report`; sign-off `clocks` |
+| transition, data | 1.0 ns, and each SRAM pin's own limit | 17 pins over at slow (worst `A_DIN[25]` 0.958 ns against 0.595 ns; `place21537/A` 1.35 ns), 6 SRAM inputs over 0.476 ns at typical | sign-off `electrical` |
+| capacitance | each pin's limit | 5 SRAM read data outputs over 64 fF at slow, worst 67.5 fF | sign-off `electrical` |
+| transition, clock pins at typical | 150 ps (sign-off) | 210.3 ps at 3 of 6,664 pins | sign-off `clocks` |
+| trunk segments on Metal4/Metal5 at double width and spacing | all | 39 segments off the rule (129.8 um, longest 14.7 um, on Metal2 and Metal3 beside trunk buffer pins and at the `clk` and `ring_clk` pins) against 5,732.0 um on it | `make trunk-report` |
+| static IR drop per rail | at most 3% | VDD 0.145% (1.74 mV), VSS 0.12% | sign-off `ir` |
+| routing | no marker | 2 Metal5 shorts | sign-off `routing` |
+| DRC | clean | 0 markers (the kit's deck, no waiver; density not checked) | sign-off `drc` |
+| LVS | clean | 1 short, from the 2 Metal5 routing shorts | sign-off `lvs` |
+| antennas | none | none | sign-off `antenna` |
+| die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | sign-off `goals` |
+| placed cells (estimate) | about 29,000 | 37,737 placed (23,731 synthesized; see the census below) | sign-off `placement` |
+| power, workload at 8.533 ns, typical corner | | 47.31 mW (clock 27.74 mW) | sign-off `power` |
+| scan shift through ten chains | every chain | passes on the final netlist (Verilator), every chain; the twin with chain 4 broken fails | `make scan-shift-final` |
+| control outputs known after reset | all | passes (Icarus, four-state); the twin without reset fails | `make fourstate` |
+| hand-off views read back | within 0.05 ns of flat timing at the ports | fails on the hold figure at `ring_node_id`: the models lie 0.108 ns (slow) and 0.059 ns (typical) above flat timing, against the 0.05 ns tolerance; every other port group agrees within it (outputs within 0.007 ns); the twins with a dropped LEF pin and a wrong corner fail | `make views-check` |
+
+Placed cells of the final layout by origin (`make cell-census`, run 007):
+
+| origin | cells |
+|---|---|
+| synthesized logic | 23,731 |
+| tie cells, shared within 25 um bins | 2,346 |
+| clock tree (the tool's buffers and dummy loads) | 2,071 |
+| clock trunks and branches | 21 |
+| clock padding (`sg13g2_buf_8`) | 796 |
+| hold buffers | 3,326 |
+| slew, capacitance and setup repair | 5,285 |
+| antenna diodes | 161 |
+| placed, all | 37,737 |
+| placed, without tie, tree, trunk, padding, hold and repair cells | 23,892 |
+
+The ten SRAM macros and 111,371 filler cells are not counted. The
+requirements estimate about 29,000 cells; synthesis alone gives 23,731 at the
+largest refetch queue, and the rest follows from the tree, the repairs and
+the tie cells.
 
 ## RTL freeze
 
@@ -120,7 +146,7 @@ database, and the scan shift simulation with its broken-chain twin.
 `make signoff` writes `build/signoff/summary.txt` with the verdict, the
 figures, every failing item and the outcome of each step. A stage runs again
 only when the content of its inputs changes; `NUM_CORES` sets the threads
-(runs repeat exactly only at the same count; run 004 used 8).
+(runs repeat exactly only at the same count; run 007 used 8).
 
 ## Hand-off views
 
@@ -153,42 +179,48 @@ Sign-off does not trace scan chains, judge the trunk rule segment by segment,
 or measure the clock against the specification's insertion delay and skew, so
 the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
-`fourstate-bad`, `check-floorplan-bad`). Their results in run 004 are in the
-table above and in `signoff/pending` where they miss.
+`fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
+run 007 are in the table above and in `signoff/pending` where they miss.
+
+Trunk report verdict on the final layout of run 007: FAIL, 39 segments off the rule (129.8 um in all, the longest 14.7 um) and 15 pin escapes within the allowance (8.2 um), against 49 segments (5,732.0 um) on Metal4 and Metal5 at double width and spacing. An excerpt is in `runs/007_release_candidate.rst`.
 
 ## Open items and known weaknesses
 
-Every sign-off miss stands in `signoff/pending` with its figure and cause,
-together with the project's own rows. From run 004:
+Every sign-off miss of release 1.0 stands in `signoff/pending` with its
+figure and cause, together with the project's own rows:
 
-- Setup at the slow corner, -0.889 ns on 12 endpoints; the five worst
-  reported paths run from the west strip's input register into the min-max
-  trees: the launch clock arrives 0.55 ns after the
-  capture clock, and buf_1 repeaters drive long nets after the repair stage
-  routed every net again.
-- The repair stage after routing wrote its database after the extraction,
-  which dropped the router's patches (9,880 Min_Area routing markers, 35,521
-  minimum-area DRC markers), and lost the trunk guides (347.5 um of the `clk`
-  trunk on Metal3). Both are fixed in `flow/eco.tcl` after run 004 and have
-  not been run yet. The stage routes every net again because the detailed
-  router stops on reading back the routed SRAM pin wires (DRT-1010).
-- Three shorts between signal wires and the Metal5 straps over the SRAMs at
-  their pin edges, which lvs reports as two supply shorts; a few Metal2 width
-  and spacing markers.
-- Clock skew 0.608 ns against 0.6 ns; clock pin slew 278 ps at the typical
-  corner on one leaf net; 15 data pins over 1.0 ns of slew at the slow corner;
-  3 SRAM input pins over their typical-corner limit (the flow repairs at the
-  slow and fast corners only); one antenna net.
-- Trunk jogs of 1.4 to 34 um on Metal2 and Metal3 beside the trunk buffers'
-  pins, past the trunk report's 1 um allowance.
-- The placed design has 43,890 cells against the requirements' estimate of
-  about 29,000: tie cells (one per tied pin), 992 clock padding buffers and
-  842 hold buffers come on top of the 23,731 synthesized cells.
-- The specification's limits set the planned size to 58,000 cells, twice the
-  requirements' estimate (`signoff/pending`, row `limits_cells`).
-- The clock report measures on its own nominal extraction; sign-off's slow
-  corner takes 12% more capacitance, and sign-off's own skew figure (0.570
-  ns) is measured differently.
+- Setup at the slow corner, -0.047 ns on 2 endpoints: the sample buffer's
+  SRAM read into its capture flop, with 67 fF on the SRAM output. Run 008
+  puts a buffer at each SRAM output over its capacitance limit and reached
+  -0.021 ns at its repair stage; its sign-off is in its record.
+- Slew: 17 pins over their limit at the slow corner and 6 SRAM inputs at
+  the typical corner, behind `sg13g2_buf_1` repeaters that the repair after
+  routing puts on nets of several hundred microns. The repair times the nets
+  that it makes without any wire (`EST-0027`); estimating them inside the
+  stage (run 008) did not reach the timer, and a placement estimate reads
+  such a net 35% below its extraction.
+- Capacitance: 5 SRAM read data outputs at up to 67.5 fF against 64 fF
+  (none after run 008's buffers, at its repair stage).
+- Clock pin slew at the typical corner: 3 pins of the register file's gated
+  clock at up to 210.3 ps against sign-off's 150 ps.
+- Routing: 2 Metal5 shorts between three signal nets near (505 to 533,
+  1,252 to 1,256) um, which LVS reports as one short. The repair stage routes
+  every net afresh (an incremental route stops on DRT-1010 at the router's
+  own off-track SRAM pin stubs) and stopped at its 40th iteration with 10
+  markers; run 005 ended clean and run 008 with 4.
+- Clock report: insertion delay 3.275 ns against 3.0 ns and skew 0.914 ns
+  against 0.6 ns at the slow corner with derates, on sign-off's extraction;
+  99% of the sinks lie between 2.585 and 3.054 ns. The earliest are the
+  min-max stage 1 registers and the latest the second sample pair's upper
+  write data registers.
+- Trunk rule: 39 segments (129.8 um) on Metal2 and Metal3 beside the trunk
+  buffers' pins and at the clock pins, past the report's via-stack allowance.
+- Views check: the timing models' hold figure at `ring_node_id` lies 0.108 ns
+  above flat timing at the slow corner and 0.059 ns at the typical one; the
+  cause was not found. A top that times hold at that input from the models
+  must leave that margin.
+- Clock padding costs power: 796 `sg13g2_buf_8` pads in run 007 (see the
+  plan, *Clock trunks*); chains of smaller buffers have not been tried.
 - The immediate assertions in `mte_span_table`, `mte_coarse` and
   `mte_counter_bank` fire before reset has acted when a simulation starts from
   random or all-ones values. `make bench-random-start` shows it and fails, so
