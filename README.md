@@ -17,7 +17,10 @@ double-width clock trunk rule).
 The block is not signed off. Release 1.0 is commit `8c78b6b` (tag `v1.0`):
 run 007 took a clean clone of it, on an empty build folder, through every
 stage to GDS and ran the whole sign-off in both modes at every corner
-without a stop. The verdict is `SIGNOFF FAIL`: 24 checks pass; routing, lvs and clocks fail, and slack and electrical stay open. Every miss
+without a stop. The verdict is `SIGNOFF FAIL`: 24 checks pass; routing, lvs
+and clocks fail, and slack and electrical stay open. Of the project's own
+checks on the final layout, the scan shift and the four-state check pass,
+and the trunk report, the clock report and the views check fail. Every miss
 stands in `signoff/pending` with its figure and cause, and the record is
 `runs/007_release_candidate.rst`. Later commits change the repair after
 routing (run 008, `runs/008_sram_output_buffers.rst`) and the documents;
