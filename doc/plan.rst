@@ -790,10 +790,15 @@ wire, and the timing engine then counts it with no wire at all (the tool
 warns ``EST-0027 no estimated parasitics``; a test on a small routed block
 showed every new buffer's output net unannotated after the repair). Such a
 net is estimated from its placement before the stage judges what is left,
-while every unchanged net keeps its extraction. Running the repair commands
-again on that mix is not possible: with an estimate in force, each of them
-replaces every net's extraction with an estimate (seen on the same test).
+while every unchanged net keeps its extraction. Running the repair again on that
+mix is not possible: with an estimate in force, ``repair_design`` replaces
+every net's extraction with an estimate (seen on the same test).
 The stage therefore does the last steps itself (``flow/eco_sizing.tcl``):
 an SRAM output over its capacitance limit gets a buffer at its pin, and the
 driver of any other net over a slew or capacitance limit is sized up a step
-at a time, with one step more as margin for what routing adds.
+at a time, with one step more as margin for what routing adds. In run 008
+the buffers at the SRAM outputs cleared the capacitance misses, but the
+estimates of the new nets did not reach the timer, which reads each corner's
+extraction, so nothing was sized and the slew misses stayed (*Run 008:
+repair after routing with estimates of the new nets*). This commit of the
+stage is not part of release 1.0.

@@ -86,4 +86,43 @@ The slew misses stay open.
 Sign-off
 --------
 
-SIGNOFF_SECTION
+Sign-off ran at commit ``3261e5f`` (pending list of run 005, so items that
+now pass show as "remove the row"). The checks that had ended when this
+record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 007
+     - run 008
+   * - setup ``func`` slow (ns)
+     - -0.047 (2 endpoints)
+     - -0.021 (1 endpoint, the same SRAM read)
+   * - capacitance over the limit, slow
+     - 5 SRAM read data outputs
+     - none (the pending row reads "nothing fails ... remove the row")
+   * - slew over the limit, slow / typical
+     - 17 / 6 pins
+     - 16 / 6 pins (worst ``place21537/A`` 1.453 ns; ``A_DIN[12]`` 0.554 ns at typical)
+   * - clock pins over 150 ps at typical
+     - 3 (210.3 ps)
+     - 2 (205.9 ps, ``u_coarse.push_entry[4]``)
+   * - routing
+     - 2 Metal5 shorts
+     - 1 Metal5 short, ``net18705`` to ``net18711`` at (528.1, 1246.6) um
+   * - LVS
+     - 1 short
+     - 1 short, the same two nets
+
+@@C008DRC@@
+
+A first attempt of this run, whose repair stage had stopped on the
+database name, was not stopped: the flow went on from the unrepaired route
+through the final stages and a sign-off of that layout in the same build
+folder, and ended at 14:13, while the second attempt's repair stage ran.
+The second attempt's final stage wrote its layout at 13:59 and its sign-off
+began at 14:01 on that layout, emptying the sign-off folder; its steps after
+sign-off began after the first attempt had ended. The figures above are the
+second attempt's.
+
