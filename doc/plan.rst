@@ -800,5 +800,5 @@ at a time, with one step more as margin for what routing adds. In run 008
 the buffers at the SRAM outputs cleared the capacitance misses, but the
 estimates of the new nets did not reach the timer, which reads each corner's
 extraction, so nothing was sized and the slew misses stayed (*Run 008:
-repair after routing with estimates of the new nets*). This commit of the
-stage is not part of release 1.0.
+repair after routing with estimates of the new nets*). Release 1.0 has
+neither step.
