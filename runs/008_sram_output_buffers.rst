@@ -86,9 +86,13 @@ The slew misses stay open.
 Sign-off
 --------
 
-Sign-off ran at commit ``3261e5f`` (pending list of run 005, so items that
-now pass show as "remove the row"). The checks that had ended when this
-record was written:
+Sign-off ran at commit ``3261e5f``, whose pending list is run 005's, so an
+item that now passes shows as "remove the row"::
+
+   SIGNOFF FAIL mte (not signed off): 24 passed; failed: routing, lvs, clocks, electrical; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The electrical check fails only on that row; its slew items stay open as in
+run 007.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +119,9 @@ record was written:
      - 1 short
      - 1 short, the same two nets
 
-@@C008DRC@@
+DRC passes (the kit's deck, no waiver), as do antennas, IR and the goals.
+The project's own checks on this layout had not ended when this record was
+written, and are not reported here.
 
 A first attempt of this run, whose repair stage had stopped on the
 database name, was not stopped: the flow went on from the unrepaired route
