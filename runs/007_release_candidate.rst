@@ -6,7 +6,8 @@ Run 007: release 1.0 candidate
 the last check without a stop. Its flow inputs equal those of run 006
 (commit ``d81ccf0``), which took run 005's placement and was cut off in its
 final report when its machine was replaced; this run repeats it whole.
-Every stage to global routing gave run 006's figures to the picosecond.
+Its timing after the tree and at global routing equals run 006's (setup
++0.111 ns and hold -0.022 ns at global routing).
 
 What changed since run 005
 --------------------------
@@ -37,7 +38,7 @@ Stages
      - no overflow (Metal2 41.8%, Metal3 34.6% used); setup +0.111 ns, hold -0.022 ns
    * - detailed routing and antenna repair
      - 88
-     - 2 markers from the 25th iteration to the 64th, then clean after one antenna round
+     - 1 marker after the 64th iteration, 1 antenna net repaired, 3 markers after that round's route (the next stage routes every net again)
    * - repair after routing
      - 71
      - see below
