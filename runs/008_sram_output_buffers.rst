@@ -120,8 +120,15 @@ run 007.
      - 1 short, the same two nets
 
 DRC passes (the kit's deck, no waiver), as do antennas, IR and the goals.
-The project's own checks on this layout had not ended when this record was
-written, and are not reported here.
+The project's own checks on this layout: the scan shift and the four-state
+check pass, and their twins fail; the trunk report fails with 39 segments
+off the rule, as in run 007; the clock report gives an insertion delay of
+3.326 ns and a skew of 0.971 ns (earliest 2.354 ns at the min-max stage 1
+registers, latest at ``pair_bank[1].upper.write_data_q[17]``), against
+3.275 and 0.914 ns in run 007 (the two runs differ only from the repair
+stage on, which routes every net, clock nets included, afresh); the views
+check fails on the hold figure at ``ring_node_id`` (+0.107 ns slow, +0.057 ns
+typical), as in run 007.
 
 A first attempt of this run, whose repair stage had stopped on the
 database name, was not stopped: the flow went on from the unrepaired route
