@@ -161,6 +161,16 @@ export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
 # The buffer put at an SRAM output over its capacitance limit
 export ECO_MACRO_BUFFER = sg13g2_buf_4
+# Repeaters that repair_design may not use here
+export ECO_REPAIR_DONT_USE = sg13g2_buf_1
+
+# Clock leaves
+# Far sinks over the target at the typical corner, 30 ps inside sign-off's
+# clock pin limit of 150 ps, get a buffer for each group within the reach.
+export ECO_CLOCK_SLEW_CORNER = typ
+export ECO_CLOCK_SLEW_TARGET = 0.12
+export ECO_CLOCK_BUFFER = sg13g2_buf_8
+export ECO_CLOCK_REACH = 100
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and
@@ -170,6 +180,8 @@ export ECO_ROUTE_INCREMENTAL = 0
 # In the development runs the last few markers stood from the 25th iteration
 # to the 64th, so the routing after the repair stops at the 40th.
 export ECO_ROUTE_END_ITERATION = 40
+# Rounds that route the nets in the last markers again
+export ECO_MARKER_ROUNDS = 2
 
 ## Finish
 # Hooks

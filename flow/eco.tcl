@@ -89,6 +89,14 @@ proc wire_shapes {net} {
 eco_extract 5_2_route_eco_before
 eco_report "routed"
 
+# Split the clock leaves whose far sinks are slow
+# Sign-off holds every clock pin to 150 ps at the typical corner, a limit
+# that the Liberty models don't carry, so the repair below never sees it.
+source [file join [file dirname [info script]] eco_sizing.tcl]
+set split [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK_SLEW_TARGET) \
+  $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_REACH)]
+puts "eco: $split clock buffers put at far leaf sinks"
+
 # Note the clock networks and their wires
 # Every net of the clk and ring_clk networks counts, the trunk nets with them.
 set clock_nets {}
@@ -113,10 +121,12 @@ foreach name [dict keys $clock_nets] {
   set net [$block findNet $name]
   dict set clock_wires $name [wire_shapes $net]
   foreach iterm [$net getITerms] {
-    dict set clock_insts [[$iterm getInst] getName] 1
+    if {[$iterm isOutputSignal]} {
+      dict set clock_insts [[$iterm getInst] getName] 1
+    }
   }
 }
-puts "eco: [dict size $clock_nets] clock nets, [llength $trunk_nets] of them trunk nets, on [dict size $clock_insts] instances"
+puts "eco: [dict size $clock_nets] clock nets, [llength $trunk_nets] of them trunk nets, driven by [dict size $clock_insts] instances"
 
 # Keep the repair off the clock nets
 foreach name [dict keys $clock_nets] {
@@ -163,7 +173,25 @@ set masters [lindex [eco_changes {}] 2]
 source [file join [file dirname [info script]] route_setup.tcl]
 route_setup
 global_route -start_incremental
+
+# Buffer the SRAM outputs over the capacitance limit
+set buffered [eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)]
+puts "eco: [llength $buffered] SRAM outputs over the capacitance limit buffered: $buffered"
+
+# Size up the drivers of nets over a limit
+# A resized driver keeps its net and the net's extracted wire, while a buffer
+# makes a net that the repair times without wire (flow/eco_sizing.tcl).
+lassign [eco_size_up {} $clock_nets] sized steps left_changed left_other
+puts "eco: $sized drivers sized up by $steps steps on their extracted wires; $left_other limit violations left"
+lassign [eco_changes $masters] added resized masters
+puts "eco: SRAM output buffers and sizing added $added buffers and resized $resized cells"
+
+# Repair what sizing left
+# The repair spaces its repeaters on estimates and sign-off finds the weakest
+# of them over the slew limit on the routed wire, so they are kept out here.
+set_dont_use $::env(ECO_REPAIR_DONT_USE)
 repair_design_helper
+unset_dont_use $::env(ECO_REPAIR_DONT_USE)
 lassign [eco_changes $masters] added resized masters
 puts "eco: repair_design added $added buffers and resized $resized cells"
 repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -176,25 +204,20 @@ puts "eco: hold repair added $added buffers and resized $resized cells"
 # Estimate the nets that the repair made or changed, and size up their drivers
 # The repair counts a net without an extracted wire as having no wire at all
 # (flow/eco_sizing.tcl gives the reason and the method).
-source [file join [file dirname [info script]] eco_sizing.tcl]
 set changed_names [eco_changed_nets $before_nets]
 set estimated [eco_estimate_nets $changed_names]
 if {$estimated != [llength $changed_names]} {
   error "eco: estimated $estimated of [llength $changed_names] new or changed nets"
 }
 puts "eco: $estimated new or changed nets estimated from their placement"
-set buffered [eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)]
-set changed_names [eco_changed_nets $before_nets]
-eco_estimate_nets $changed_names
-puts "eco: [llength $buffered] SRAM outputs over the capacitance limit buffered: $buffered"
 lassign [eco_size_up $changed_names $clock_nets] sized steps left_changed left_other
 puts "eco: $sized drivers sized up by $steps steps; limit violations left:\
   $left_changed on new or changed nets, $left_other on the others"
 lassign [eco_changes $masters] added resized masters
 puts "eco: sizing added $added buffers and resized $resized cells"
 
-# Put back any clock network cell that the repair resized
-# A new footprint moves the cell's clock pin off its routed wire.
+# Put back any clock tree cell that the repair resized
+# A new drive strength moves the clock arrivals that the tree was balanced on.
 set restored 0
 foreach name [dict keys $clock_insts] {
   set inst [$block findInst $name]
@@ -204,7 +227,7 @@ foreach name [dict keys $clock_insts] {
     incr restored
   }
 }
-puts "eco: $restored clock network cells given their masters back"
+puts "eco: $restored clock tree cells given their masters back"
 
 # Legalize the new and resized cells
 # Every other cell is locked, so that few routed nets are disturbed.
@@ -212,7 +235,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_buf_* $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -309,10 +332,14 @@ foreach net $reroute {
 puts "eco: wires of $rerouted nets removed for detailed routing"
 
 # Route in detail
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+# Each route writes its markers afresh, so that the rounds below read only
+# its own.
+set markers $::env(REPORTS_DIR)/5_eco_drc.rpt
+set arguments [list -output_drc $markers -verbose 1]
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+file delete -force $markers
 detailed_route {*}$arguments
 
 # Repair the antennas
@@ -327,6 +354,27 @@ for {set round 1} {1} {incr round} {
   if {![repair_antennas]} {
     break
   }
+  file delete -force $markers
+  detailed_route {*}$arguments
+}
+
+# Route the nets in the last markers again
+# The last few shorts of a route over the whole block stand from one
+# iteration to the next; with the rest of the wiring in place, their nets
+# find other tracks.
+for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
+  set names [eco_marker_nets $markers]
+  puts "eco: marker round $round: [llength $names] nets in the markers: $names"
+  if {[llength $names] == 0} {
+    break
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete -force $markers
   detailed_route {*}$arguments
 }
 if {![design_is_routed]} {

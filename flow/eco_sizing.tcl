@@ -12,11 +12,11 @@
 # wire with an estimate.
 
 # The next larger drive of a master in the same family, or "" at the largest
-# Flip-flops, latches, clock gates and the cells that the flow may not use
-# keep their size.
+# Latches, clock gates and the cells that the flow may not use keep their
+# size. Flip-flops may grow, since every net is routed again after the repair.
 proc eco_next_size {master} {
   if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family drive]
-      || [regexp {^sg13g2_(df|dl|sdf|sl|lgcp|slgcp|sighold|antenna|fill|decap|tie)} $family]} {
+      || [regexp {^sg13g2_(dl|sl|lgcp|slgcp|sighold|antenna|fill|decap|tie)} $family]} {
     return ""
   }
   foreach larger {2 4 8 16} {
@@ -198,4 +198,109 @@ proc eco_size_up {names skipped {rounds 6}} {
     }
   }
   return [list [dict size $sized] $steps $left_changed $left_other]
+}
+
+# Clock pins over a slew target at one corner
+# Macro clock pins keep the macro's own limit. Returns pairs of pin and slew.
+proc eco_clock_slew_pins {corner target} {
+  set scene [sta::find_scene $corner]
+  set found {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [$vertex slew_scenes_string rise [list $scene] max 0 4]
+    if {$slew > $target} {
+      lappend found [list $iterm $slew]
+    }
+  }
+  return $found
+}
+
+# Give the far sinks of a clock leaf a buffer of their own
+# A leaf net of several hundred microns slows the edge at its far sinks past
+# the clock pin limit, however strong its driver. The sinks over the target
+# are grouped by distance, and each group gets a buffer halfway between the
+# net's driver and the group's centre, which splits the long wire in two.
+# Returns the number of buffers.
+proc eco_split_clock_leaves {corner target buffer reach} {
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set by_net {}
+  foreach pair [eco_clock_slew_pins $corner $target] {
+    lassign $pair iterm slew
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+    puts [format "eco: clock pin %s at %.3f ns on %s" [$iterm getName] $slew [[$iterm getNet] getName]]
+  }
+  set index 0
+  dict for {net iterms} $by_net {
+    set groups {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      set placed 0
+      for {set group 0} {$group < [llength $groups]} {incr group} {
+        lassign [lindex $groups $group 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $microns} {
+          lset groups $group end+1 [list $x $y $iterm]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y $iterm]]
+      }
+    }
+    set driver_x ""
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok driver_x driver_y
+      }
+    }
+    if {$driver_x eq ""} {
+      error "eco_sizing: clock net $net has no driving cell"
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $group {
+        lassign $member x y iterm
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+      set count [llength $group]
+      set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $microns}] \
+        [expr {($driver_y + $sum_y / $count) / 2.0 / $microns}]]
+      insert_buffer -load_pins $pins -buffer_cell $buffer -location $location \
+        -buffer_name eco_clock_buf_$index -net_name eco_clock_net_$index
+      puts [format "eco: eco_clock_buf_%d drives %d sinks of %s at %.1f %.1f um" $index $count $net {*}$location]
+      incr index
+    }
+  }
+  return $index
+}
+
+# Nets named in the router's markers
+proc eco_marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set input [open $report]
+  foreach line [split [read $input] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [[ord::get_db_block] findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $names $name] < 0} {
+            lappend names $name
+          }
+        }
+      }
+    }
+  }
+  close $input
+  return $names
 }
