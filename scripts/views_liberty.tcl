@@ -93,6 +93,34 @@ foreach {side limit} {late max early min} {
 unset spef scaled
 report_parasitic_annotation
 
+# Replace each input's driver by its slew
+# write_timing_model counts an input's driving cell into its setup and hold
+# tables, and the top times its own driver into the pin's capacitance again.
+# The tables hold one figure for any slew, so each input keeps its driver's
+# slew. OpenSTA has no command to remove a driving cell and ignores a
+# transition set under one, hence the null cell.
+set inputs [all_inputs -no_clocks]
+
+# Read all slews before the first change, which would retime the design
+foreach port $inputs {
+  set slews($port) {}
+  foreach edge {rise fall} {
+    foreach limit {min max} {
+      lappend slews($port) $edge $limit [get_property $port slew_${limit}_$edge]
+    }
+  }
+}
+
+# Clear the drivers
+foreach port $inputs {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] \
+    [sta::parse_min_max_all_flags {}]
+  foreach {edge limit slew} $slews($port) {
+    set_input_transition -$edge -$limit $slew $port
+  }
+}
+puts "views_liberty: [llength $inputs] inputs at their driver's slew, without its delay"
+
 # Write the delay tables
 if {$tables eq "delays"} {
   set liberty $derated/mte_$corner.lib
