@@ -97,6 +97,11 @@ set split [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK
   $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_REACH)]
 puts "eco: $split clock buffers put at far leaf sinks"
 
+# Tie the macro pins within their own bins
+source [file join [file dirname [info script]] eco_ties.tcl]
+lassign [eco_retie_macro_pins $::env(TIE_SHARE_CELLS) $::env(TIE_SHARE_BIN) $::env(TIE_SHARE_FANOUT)] made removed
+puts "eco: $made tie cells made for macro pins, $removed emptied ones removed"
+
 # Note the clock networks and their wires
 # Every net of the clk and ring_clk networks counts, the trunk nets with them.
 set clock_nets {}
@@ -235,7 +240,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_buf_* $name]} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_buf_* $name] && ![string match eco_tie_* $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
