@@ -159,8 +159,11 @@ export EXTRACTION_FAST_CAP_SCALE = 0.88
 # the last repair.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
-# The buffer put at an SRAM output over its capacitance limit
+# SRAM outputs that drive more than the load get a buffer at the pin
+# The load is 5/8 of the SRAMs' 64 fF limit, since routing every net afresh
+# took one output from 45 to 65 fF in run 009.
 export ECO_MACRO_BUFFER = sg13g2_buf_4
+export ECO_MACRO_OUTPUT_LOAD = 0.040
 # Repeaters that repair_design may not use here
 export ECO_REPAIR_DONT_USE = sg13g2_buf_1
 

@@ -89,6 +89,14 @@ proc wire_shapes {net} {
 eco_extract 5_2_route_eco_before
 eco_report "routed"
 
+# Start the incremental global route
+# Only the nets made or changed after this point get global routes, so it
+# comes ahead of every edit. The global router takes the SRAM abstracts and
+# layer capacities of the routing stage.
+source [file join [file dirname [info script]] route_setup.tcl]
+route_setup
+global_route -start_incremental
+
 # Split the clock leaves whose far sinks are slow
 # Sign-off holds every clock pin to 150 ps at the typical corner, a limit
 # that the Liberty models don't carry, so the repair below never sees it.
@@ -172,16 +180,9 @@ proc eco_changes {before} {
 }
 set masters [lindex [eco_changes {}] 2]
 
-# Repair
-# The global router takes the SRAM abstracts and layer capacities of the
-# routing stage.
-source [file join [file dirname [info script]] route_setup.tcl]
-route_setup
-global_route -start_incremental
-
-# Buffer the SRAM outputs over the capacitance limit
-set buffered [eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER)]
-puts "eco: [llength $buffered] SRAM outputs over the capacitance limit buffered: $buffered"
+# Buffer the SRAM outputs with a long load
+set buffered [eco_buffer_macro_outputs $::env(ECO_MACRO_BUFFER) $::env(ECO_MACRO_OUTPUT_LOAD) slow]
+puts "eco: [llength $buffered] SRAM outputs over $::env(ECO_MACRO_OUTPUT_LOAD) pF buffered: $buffered"
 
 # Size up the drivers of nets over a limit
 # A resized driver keeps its net and the net's extracted wire, while a buffer

@@ -109,24 +109,25 @@ proc eco_net_driver {pin_name} {
   return $driver
 }
 
-# Buffer the macro outputs that break the capacitance limit
+# Buffer the macro outputs that drive more than a load at one corner
 # A macro output can't be sized, so a buffer at the pin takes the net's load;
 # the pin then drives the buffer's input alone. Returns the names of the nets
-# made.
-proc eco_buffer_macro_outputs {buffer} {
+# buffered.
+proc eco_buffer_macro_outputs {buffer load corner} {
+  set scene [sta::find_scene $corner]
   set made {}
   set index 0
-  foreach pin [eco_limit_violations capacitance] {
-    set driver [eco_net_driver $pin]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory==1"] -filter "direction==output"] {
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq "" || [sta::Net_capacitance $net $scene max] <= $load * 1e-12} {
+      continue
+    }
+    set driver [eco_net_driver [get_full_name $pin]]
     if {$driver eq ""} {
       continue
     }
-    lassign $driver instance net
-    set inst [[ord::get_db_block] findInst $instance]
-    if {$inst eq "NULL"} {
-      error "eco_sizing: no instance $instance in the database"
-    }
-    if {![[$inst getMaster] isBlock] || [lsearch -exact $made $net] >= 0} {
+    set net [lindex $driver 1]
+    if {[lsearch -exact $made $net] >= 0} {
       continue
     }
     insert_buffer -net $net -buffer_cell $buffer -buffer_name eco_macro_buf_$index -net_name eco_macro_net_$index
