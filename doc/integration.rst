@@ -550,7 +550,10 @@ Hand-off views
        TopMetal1
    * - Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``
-     - timing model of the block at each corner
+     - timing model of the block at each corner; the input setup and hold
+       tables are taken at the slew of the block SDC's ``sg13g2_buf_4``
+       driver without that driver's delay, so that your timing counts your
+       own driver once
    * - SPEF, one per corner
      - parasitics of the final layout, for flat timing of the chip
    * - SDC for ``func`` and ``shift``

@@ -159,7 +159,13 @@ which gave every tied pin a tie cell of its own, the 43,890 placed cells were:
      - 195
 
 The flow now lets loads within one 25 um bin share a tie cell, up to the
-fanout limit of 8, which leaves about 2,350 tie cells.
+fanout limit of 8, which leaves about 2,350 tie cells. The sharing at
+placement bins a load by its instance's origin, so every tied pin of an SRAM
+falls into the SRAM's one bin and its tie nets run along the whole pin edge
+(up to 720 um in runs 007 and 008). The repair after routing therefore ties
+the macro pins again by each pin's own bin (see `Repair after routing`_). The
+sharing step keeps this fault until the next run from placement, since a
+change there reruns every later stage.
 
 Pipeline and latency
 --------------------
@@ -789,16 +795,49 @@ A net that the repair makes, or whose pins it changes, has no extracted
 wire, and the timing engine then counts it with no wire at all (the tool
 warns ``EST-0027 no estimated parasitics``; a test on a small routed block
 showed every new buffer's output net unannotated after the repair). Such a
-net is estimated from its placement before the stage judges what is left,
-while every unchanged net keeps its extraction. Running the repair again on that
-mix is not possible: with an estimate in force, ``repair_design`` replaces
-every net's extraction with an estimate (seen on the same test).
-The stage therefore does the last steps itself (``flow/eco_sizing.tcl``):
-an SRAM output over its capacitance limit gets a buffer at its pin, and the
-driver of any other net over a slew or capacitance limit is sized up a step
-at a time, with one step more as margin for what routing adds. In run 008
-the buffers at the SRAM outputs cleared the capacitance misses, but the
-estimates of the new nets did not reach the timer, which reads each corner's
-extraction, so nothing was sized and the slew misses stayed (*Run 008:
-repair after routing with estimates of the new nets*). Release 1.0 has
-neither step.
+net is estimated from its placement after the repairs, but in run 008 those
+estimates did not reach the timer, which reads each corner's extraction, so
+the step finds nothing to do. Running the repair again on a mix of
+estimates and extraction is not possible either: with an estimate in force,
+``repair_design`` replaces every net's extraction with an estimate (seen on
+the same test).
+The stage therefore avoids making nets where it can, and works in this
+order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
+
+#. The incremental global route starts before the first edit, since only the
+   nets made or changed after its start get global routes (run 010's first
+   try stopped with 369 new tie nets unrouted).
+#. Clock leaves. A register clock pin over 0.12 ns at the typical corner
+   gets a buffer halfway between its leaf's driver and the pin. Sign-off
+   holds every clock pin to 150 ps at that corner, a limit that no Liberty
+   view carries, so no repair sees it. The pins over it (up to 0.215 ns) lay
+   200 to 980 um from the tree buffer that drives them, where the wire
+   itself slows the edge, so a stronger driver would not help.
+#. Tie cells of the macro pins. Each tied SRAM pin is tied again from a cell
+   beside its own 25 um bin of the pin edge, at most 8 pins to a cell (see
+   `Size`_ for the fault in the sharing at placement).
+#. SRAM outputs. An SRAM output that drives more than 40 fF at the slow
+   corner gets an ``sg13g2_buf_4`` at its pin. The threshold is 5/8 of the
+   64 fF limit, because routing every net afresh moved one output from 45 to
+   65 fF in run 009.
+#. Sizing. The driver of every net but a clock net that breaks a slew or
+   capacitance limit on its extracted wire is sized up a step at a time,
+   with one step more as margin. A resized driver keeps its net and the
+   net's extraction, so the timer still sees the wire. Flip-flops may grow,
+   since every net is routed again.
+#. ``repair_design`` takes what sizing left, without ``sg13g2_buf_1``: the
+   repeaters that it spaces on estimates were the weakest cells on the
+   longest new nets, up to 982 um for a ``sg13g2_buf_1`` in run 008.
+#. Setup and hold repair with their margins.
+#. Legalization of the new and resized cells, the global routes of the
+   changed nets, and a detailed route of every net with the trunk guides
+   laid again, followed by antenna rounds.
+#. Marker rounds. The nets named in the router's last markers lose their
+   wires and are routed again, for at most two rounds.
+
+On run 007's routed database (runs 009 and 010) sizing cleared 18 of the 20
+slew misses before any buffer was added. In run 009 the last 5 router
+markers stood through both marker rounds: they were Metal5 shorts over
+``pair_bank[2].lower``'s pin edge between two tie nets of that SRAM's BIST
+pins, each 600 um long, and three long data nets. The new tie cells of run
+010 remove such nets (*Run 009: sizing on extracted wires* and *Run 010*).
