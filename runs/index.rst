@@ -93,3 +93,12 @@ the clock tree, clocks are ideal.
      - 0
      - see its record
      - see its record
+   * - 009
+     - ``37d091c`` (views ``1ae13ef``), run 007's stages to detailed routing
+     - the repair after routing, GDS and the whole sign-off, both modes
+     - +0.047 (sign-off)
+     - 0.000 (sign-off)
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 782,839 placed, final
