@@ -185,6 +185,9 @@ export ECO_ROUTE_INCREMENTAL = 0
 export ECO_ROUTE_END_ITERATION = 40
 # Rounds that route the nets in the last markers again
 export ECO_MARKER_ROUNDS = 2
+# Drive steps for a gate that still breaks an antenna rule after the diode
+# rounds: two take an sg13g2_buf_2 input from 0.213 to 0.725 um2
+export ECO_ANTENNA_SIZE_STEPS = 2
 
 ## Finish
 # Hooks

@@ -364,6 +364,35 @@ for {set round 1} {1} {incr round} {
   detailed_route {*}$arguments
 }
 
+# Size up the gates that the diodes left unprotected
+if {$violations > 0} {
+  set resized [eco_size_antenna_gates $::env(REPORTS_DIR)/eco_antennas_$round.log $::env(ECO_ANTENNA_SIZE_STEPS)]
+  puts "eco: [llength $resized] gates sized up for antennas: $resized"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $resized [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  file delete -force $markers
+  detailed_route {*}$arguments
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_sized.log
+  puts "eco: after sizing, [ant::antenna_violation_count] nets violate"
+}
+
 # Route the nets in the last markers again
 # The last few shorts of a route over the whole block stand from one
 # iteration to the next; with the rest of the wiring in place, their nets

@@ -305,3 +305,38 @@ proc eco_marker_nets {report} {
   close $input
   return $names
 }
+
+# Size up the gates that break an antenna rule
+# A diode that the router joins only above the violating layer leaves the gate
+# unprotected, so the gate gets a larger input area instead. Returns the
+# names of the instances resized.
+proc eco_size_antenna_gates {report steps} {
+  set input [open $report]
+  set text [read $input]
+  close $input
+  set resized {}
+  foreach block [lrange [split [string map [list "\nNet: " "\x01"] "\n$text"] "\x01"] 1 end] {
+    foreach pin_block [lrange [split [string map [list "\n  Pin: " "\x02"] $block] "\x02"] 1 end] {
+      if {![string match *VIOLATED* $pin_block] || ![regexp {^\s*(\S+)/\S+\s} $pin_block -> instance]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $instance]
+      if {$inst eq "NULL" || [lsearch -exact $resized $instance] >= 0} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      for {set step 0} {$step < $steps} {incr step} {
+        set next [eco_next_size $master]
+        if {$next eq ""} {
+          break
+        }
+        set master $next
+      }
+      if {$master ne [[$inst getMaster] getName]} {
+        replace_cell $instance $master
+        lappend resized $instance
+      }
+    }
+  }
+  return $resized
+}
