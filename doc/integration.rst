@@ -584,8 +584,17 @@ ran the whole sign-off in both modes at every corner. The verdict is
   than flat timing at ``slow_1p08V_125C`` and 0.059 ns better at
   ``typ_1p20V_25C``; keep that much extra hold margin at that input, or time
   it flat with the SPEF. Every other port group agrees within 0.05 ns.
-Every miss is listed in ``signoff/pending`` with its figure and cause, and
-the record of run 007 (*Run 007: release 1.0 candidate*) gives the details.
+The record of run 007 (*Run 007: release 1.0 candidate*) gives the details.
+
+A later layout, run 010, reran the repair after routing on release 1.0's
+routed database and is not a release. Its sign-off misses only one antenna
+net (ratio 219.76 against 200); setup (+0.024 ns at the slow corner), hold
+(+0.026 ns at the fast corner), transition, capacitance, routing, DRC and
+LVS pass, the views read back within the tolerance at every corner, and the
+clock figures are 3.253 ns of insertion delay and 0.898 ns of skew. Views
+built from it differ from release 1.0's. ``signoff/pending`` lists its
+misses (*Run 010: tie cells of the macro pins in the repair after
+routing*).
 
 The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
 abstracts describe them, so every figure that involves a macro (its read

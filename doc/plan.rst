@@ -831,7 +831,13 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
 #. Setup and hold repair with their margins.
 #. Legalization of the new and resized cells, the global routes of the
    changed nets, and a detailed route of every net with the trunk guides
-   laid again, followed by antenna rounds.
+   laid again, followed by up to three rounds of antenna diodes.
+#. Antenna gates. A gate that still breaks an antenna rule after the diode
+   rounds is sized up two steps, which more than triples an
+   ``sg13g2_buf_2``'s input area. In runs 009 and 010 the router joined
+   each new diode above the violating Metal2, and one net stayed over the
+   rule (ratio 220 against 200 at sign-off). This step was tried on run
+   010's routed database in a session of its own, not yet in a full run.
 #. Marker rounds. The nets named in the router's last markers lose their
    wires and are routed again, for at most two rounds.
 
@@ -839,5 +845,8 @@ On run 007's routed database (runs 009 and 010) sizing cleared 18 of the 20
 slew misses before any buffer was added. In run 009 the last 5 router
 markers stood through both marker rounds: they were Metal5 shorts over
 ``pair_bank[2].lower``'s pin edge between two tie nets of that SRAM's BIST
-pins, each 600 um long, and three long data nets. The new tie cells of run
-010 remove such nets (*Run 009: sizing on extracted wires* and *Run 010*).
+pins, each 600 um long, and three long data nets. With the new tie cells of
+run 010 the route ended with no marker, and the stage took 47 minutes
+against 108 (*Run 009: sizing on extracted wires, clock leaf buffers, marker
+rounds* and *Run 010: tie cells of the macro pins in the repair after
+routing*).

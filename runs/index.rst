@@ -102,3 +102,12 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off)
      - 782,839 placed, final
+   * - 010
+     - ``3f577f1``, run 007's stages to detailed routing
+     - the repair after routing, GDS and the whole sign-off, both modes
+     - +0.024 (sign-off)
+     - 0.000 (sign-off)
+     - +0.026 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 785,338 placed, final

@@ -10,7 +10,7 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 007](runs/007_layout_final.png)
+![Final layout, run 010](runs/010_layout_final.png)
 
 ## Status
 
@@ -20,46 +20,55 @@ stage to GDS and ran the whole sign-off in both modes at every corner
 without a stop. The verdict is `SIGNOFF FAIL`: 24 checks pass; routing, lvs
 and clocks fail, and slack and electrical stay open. Of the project's own
 checks on the final layout, the scan shift and the four-state check pass,
-and the trunk report, the clock report and the views check fail. Every miss
-stands in `signoff/pending` with its figure and cause, and the record is
-`runs/007_release_candidate.rst`. Later commits change the repair after
-routing (run 008, `runs/008_sram_output_buffers.rst`) and the documents;
-they are not part of release 1.0.
+and the trunk report, the clock report and the views check fail. The record
+is `runs/007_release_candidate.rst`.
+
+Runs 008 to 010 changed the repair after routing and reran it, with what
+follows, on run 007's stages to detailed routing, so none of them is a clean
+run. Run 010 (commit `3f577f1`, `runs/010_macro_pin_ties.rst`) is the best
+layout so far: its sign-off fails only the antenna check, on one net at
+ratio 219.76 against 200, besides the rows of `signoff/pending` that it no
+longer needs. Setup, hold, slew, capacitance, clock pin slew, routing, DRC
+and LVS pass, and so does the views check. The trunk report and the clock
+report still fail. Every miss stands in `signoff/pending` (now run 010's)
+with its figure and cause. The current commit adds a step that sizes up a
+gate left over an antenna rule, tried on run 010's routed database alone
+and not yet in a full run. A clean `make signoff` of it has not been run.
 
 ## Targets and results
 
-Figures come from run 007 (release 1.0, commit `8c78b6b`; sign-off of the
-final layout) unless the row names another run. The bench figures are
-sign-off's own, from the same run.
+Figures come from run 007 (release 1.0, commit `8c78b6b`) and run 010
+(commit `3f577f1`, run 007's stages to detailed routing), each from the
+sign-off of its final layout. The bench figures are sign-off's own.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| samples per clock, any hit rate | 16 | 16.00 | sign-off `bench` (`workload`) |
-| record result latency | at most 34 clocks | 29 clocks | sign-off `bench` (`workload`) |
-| mutants caught | 85% and 70% | 100% and 100% | sign-off `mutants` |
-| RTL lines and branches covered | 90% | 99.65% and 98.68% | sign-off `coverage` |
-| bench on the synthesized and final netlists | every run, every start | passes (24 of 24) | sign-off `gatesim` |
-| setup slack, `func` | at least 0 | -0.047 ns at slow (2 endpoints), +2.491 ns typ, +3.211 ns fast | sign-off `slack` |
-| setup slack, `shift` | at least 0 | +1.493 ns slow, +4.163 ns typ, +5.689 ns fast | sign-off `slack` |
-| hold slack, `func` | at least 0 | +0.122 ns slow, +0.112 ns typ, +0.037 ns fast | sign-off `slack` |
-| hold slack, `shift` | at least 0 | +0.227 ns slow, +0.135 ns typ, +0.052 ns fast | sign-off `slack` |
-| main clock insertion delay | at most 3.0 ns | 3.275 ns (fails; latest `pair_bank[1].upper.write_data_q[20]`) | `make clock-report`, final layout, slow corner with derates |
-| main clock skew | at most 0.6 ns | 0.914 ns (fails; earliest 2.361 ns at the min-max stage 1 registers, 99% of sinks between 2.585 and 3.054 ns) (sign-off's own figures: latency 2.587 ns, skew 0.858 ns) | `make clock-report`; sign-off `clocks` |
-| transition, data | 1.0 ns, and each SRAM pin's own limit | 17 pins over at slow (worst `A_DIN[25]` 0.958 ns against 0.595 ns; `place21537/A` 1.35 ns), 6 SRAM inputs over 0.476 ns at typical | sign-off `electrical` |
-| capacitance | each pin's limit | 5 SRAM read data outputs over 64 fF at slow, worst 67.5 fF | sign-off `electrical` |
-| transition, clock pins at typical | 150 ps (sign-off) | 210.3 ps at 3 of 6,664 pins | sign-off `clocks` |
-| trunk segments on Metal4/Metal5 at double width and spacing | all | 39 segments off the rule (129.8 um, longest 14.7 um, on Metal2 and Metal3 beside trunk buffer pins and at the `clk` and `ring_clk` pins) against 5,732.0 um on it | `make trunk-report` |
-| static IR drop per rail | at most 3% | VDD 0.145% (1.74 mV), VSS 0.12% | sign-off `ir` |
-| routing | no marker | 2 Metal5 shorts | sign-off `routing` |
-| DRC | clean | 0 markers (the kit's deck, no waiver; density not checked) | sign-off `drc` |
-| LVS | clean | 1 short, from the 2 Metal5 routing shorts | sign-off `lvs` |
-| antennas | none | none | sign-off `antenna` |
-| die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | sign-off `goals` |
-| placed cells (estimate) | about 29,000 | 37,737 placed (23,731 synthesized; see the census below) | sign-off `placement` |
-| power, workload at 8.533 ns, typical corner | | 47.31 mW (clock 27.74 mW) | sign-off `power` |
-| scan shift through ten chains | every chain | passes on the final netlist (Verilator), every chain; the twin with chain 4 broken fails | `make scan-shift-final` |
-| control outputs known after reset | all | passes (Icarus, four-state); the twin without reset fails | `make fourstate` |
-| hand-off views read back | within 0.05 ns of flat timing at the ports | fails on the hold figure at `ring_node_id`: the models lie 0.108 ns (slow) and 0.059 ns (typical) above flat timing, against the 0.05 ns tolerance; every other port group agrees within it (outputs within 0.007 ns); the twins with a dropped LEF pin and a wrong corner fail | `make views-check` |
+| target | specification | release 1.0 (run 007) | run 010 | source |
+|---|---|---|---|---|
+| samples per clock, any hit rate | 16 | 16.00 | 16.00 | sign-off `bench` (`workload`) |
+| record result latency | at most 34 clocks | 29 clocks | 29 clocks | sign-off `bench` (`workload`) |
+| mutants caught | 85% and 70% | 100% and 100% | 100% and 100% | sign-off `mutants` |
+| RTL lines and branches covered | 90% | 99.65% and 98.68% | 99.65% and 98.68% | sign-off `coverage` |
+| bench on the synthesized and final netlists | every run, every start | passes (24 of 24) | passes (24 of 24) | sign-off `gatesim` |
+| setup slack, `func` | at least 0 | -0.047 ns at slow (2 endpoints), +2.491 ns typ, +3.211 ns fast | +0.024 ns slow, +2.498 ns typ, +3.217 ns fast | sign-off `slack` |
+| setup slack, `shift` | at least 0 | +1.493 ns slow, +4.163 ns typ, +5.689 ns fast | +1.500 ns slow, +4.168 ns typ, +5.692 ns fast | sign-off `slack` |
+| hold slack, `func` | at least 0 | +0.122 ns slow, +0.112 ns typ, +0.037 ns fast | +0.030 ns slow, +0.041 ns typ, +0.026 ns fast | sign-off `slack` |
+| hold slack, `shift` | at least 0 | +0.227 ns slow, +0.135 ns typ, +0.052 ns fast | +0.216 ns slow, +0.122 ns typ, +0.065 ns fast | sign-off `slack` |
+| main clock insertion delay | at most 3.0 ns | 3.275 ns (fails; latest `pair_bank[1].upper.write_data_q[20]`) | 3.253 ns (fails; latest `pair_bank[1].upper.write_data_q[10]`) | `make clock-report`, final layout, slow corner with derates |
+| main clock skew | at most 0.6 ns | 0.914 ns (fails; earliest 2.361 ns at the min-max stage 1 registers, 99% of sinks between 2.585 and 3.054 ns) (sign-off's own figures: latency 2.587 ns, skew 0.858 ns) | 0.898 ns (fails; earliest 2.356 ns at the min-max stage 1 registers, 98% of sinks between 2.551 and 2.969 ns) (sign-off's own: latency 2.584 ns, skew 0.843 ns) | `make clock-report`; sign-off `clocks` |
+| transition, data | 1.0 ns, and each SRAM pin's own limit | 17 pins over at slow (worst `A_DIN[25]` 0.958 ns against 0.595 ns; `place21537/A` 1.35 ns), 6 SRAM inputs over 0.476 ns at typical | none over | sign-off `electrical` |
+| capacitance | each pin's limit | 5 SRAM read data outputs over 64 fF at slow, worst 67.5 fF | none over | sign-off `electrical` |
+| transition, clock pins at typical | 150 ps (sign-off) | 210.3 ps at 3 of 6,664 pins | 115.3 ps at most | sign-off `clocks` |
+| trunk segments on Metal4/Metal5 at double width and spacing | all | 39 segments off the rule (129.8 um, longest 14.7 um, on Metal2 and Metal3 beside trunk buffer pins and at the `clk` and `ring_clk` pins) against 5,732.0 um on it | 38 segments off the rule (115.6 um, longest 10.08 um) against 5,746.3 um on it | `make trunk-report` |
+| static IR drop per rail | at most 3% | VDD 0.145% (1.74 mV), VSS 0.12% | VDD 0.153% (1.84 mV), VSS 0.118% | sign-off `ir` |
+| routing | no marker | 2 Metal5 shorts | no marker | sign-off `routing` |
+| DRC | clean | 0 markers (the kit's deck, no waiver; density not checked) | 0 markers | sign-off `drc` |
+| LVS | clean | 1 short, from the 2 Metal5 routing shorts | clean | sign-off `lvs` |
+| antennas | none | none | 1 net, ratio 219.76 against 200 (`place18573/A`) | sign-off `antenna` |
+| die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | 3,831,141.9 um2 | sign-off `goals` |
+| placed cells (estimate) | about 29,000 | 37,737 placed (23,731 synthesized; see the census below) | 38,066 placed | sign-off `placement` |
+| power, workload at 8.533 ns, typical corner | | 47.31 mW (clock 27.74 mW) | 47.27 mW (clock 27.71 mW) | sign-off `power` |
+| scan shift through ten chains | every chain | passes on the final netlist (Verilator), every chain; the twin with chain 4 broken fails | passes on the final netlist; the twin fails | `make scan-shift-final` |
+| control outputs known after reset | all | passes (Icarus, four-state); the twin without reset fails | passes; the twin fails | `make fourstate` |
+| hand-off views read back | within 0.05 ns of flat timing at the ports | fails on the hold figure at `ring_node_id`: the models lie 0.108 ns (slow) and 0.059 ns (typical) above flat timing, against the 0.05 ns tolerance; every other port group agrees within it (outputs within 0.007 ns); the twins with a dropped LEF pin and a wrong corner fail | passes at every corner (`ring_node_id` hold +0.013 ns slow; closest `ring_rst_n` setup +0.043 ns slow); the twins fail | `make views-check` |
 
 Placed cells of the final layout by origin (`make cell-census`, run 007):
 
@@ -163,7 +172,7 @@ chip team how to use them.
 | `mte.gds` | the layout, SRAM layouts merged |
 | `mte.v`, `mte_pg.v` | the final netlist, without and with supply pins |
 | `mte.lef` | abstract: outline, signal pins on their edges and layers, `VDD` and `VSS` on the TopMetal1 straps, obstructions over Metal1 to TopMetal1, antenna areas on every pin |
-| `mte_slow_1p08V_125C.lib`, `mte_typ_1p20V_25C.lib`, `mte_fast_1p32V_m40C.lib` | timing models, each written with one corner loaded, without a driving cell on the clock ports |
+| `mte_slow_1p08V_125C.lib`, `mte_typ_1p20V_25C.lib`, `mte_fast_1p32V_m40C.lib` | timing models, each written with one corner loaded, without a driving cell on the clock ports, and with the input setup and hold tables at the input driver's slew without its delay |
 | `mte_slow_1p08V_125C.spef`, `mte_typ_1p20V_25C.spef`, `mte_fast_1p32V_m40C.spef` | parasitics, extracted as sign-off extracts them |
 | `mte_func.sdc`, `mte_shift.sdc`, `mte_clock.txt` | the block constraints as the top reads them, and the `clk` insertion delay and skew to balance against |
 
@@ -183,45 +192,50 @@ or measure the clock against the specification's insertion delay and skew, so
 the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-run 007 are in the table above and in `signoff/pending` where they miss.
+runs 007 and 010 are in the table above and in `signoff/pending` where they miss.
 
-Trunk report verdict on the final layout of run 007: FAIL, 39 segments off the rule (129.8 um in all, the longest 14.7 um) and 15 pin escapes within the allowance (8.2 um), against 49 segments (5,732.0 um) on Metal4 and Metal5 at double width and spacing. An excerpt is in `runs/007_release_candidate.rst`.
+Trunk report verdict on the final layout of run 010: FAIL, 38 segments off the rule (115.6 um in all, the longest 10.08 um) and 12 pin escapes within the allowance (6.8 um), against 49 segments (5,746.3 um) on Metal4 and Metal5 at double width and spacing. Run 007 (release 1.0) had 39 segments off the rule (129.8 um); excerpts are in the records of both runs.
 
 ## Open items and known weaknesses
 
-Every sign-off miss of release 1.0 stands in `signoff/pending` with its
-figure and cause, together with the project's own rows:
+`signoff/pending` lists the misses of run 010, the best layout so far, with
+their figures and causes, together with the project's own rows. Release
+1.0 (run 007) missed more; its misses are in its record.
 
-- Setup at the slow corner, -0.047 ns on 2 endpoints: the sample buffer's
-  SRAM read into its capture flop, with 67 fF on the SRAM output. Run 008
-  puts a buffer at each SRAM output over its capacitance limit and reached
-  -0.021 ns at its repair stage; its sign-off is in its record.
-- Slew: 17 pins over their limit at the slow corner and 6 SRAM inputs at
-  the typical corner, behind `sg13g2_buf_1` repeaters that the repair after
-  routing puts on nets of several hundred microns. The repair times the nets
-  that it makes without any wire (`EST-0027`); estimating them inside the
-  stage (run 008) did not reach the timer, and a placement estimate reads
-  such a net 35% below its extraction.
-- Capacitance: 5 SRAM read data outputs at up to 67.5 fF against 64 fF
-  (none after run 008's buffers, at its repair stage).
-- Clock pin slew at the typical corner: 3 pins of the register file's gated
-  clock at up to 210.3 ps against sign-off's 150 ps.
-- Routing: 2 Metal5 shorts between three signal nets near (505 to 533,
-  1,252 to 1,256) um, which LVS reports as one short. The repair stage routes
-  every net afresh (an incremental route stops on DRT-1010 at the router's
-  own off-track SRAM pin stubs) and stopped at its 40th iteration with 10
-  markers; run 005 ended clean and run 008 with 4.
-- Clock report: insertion delay 3.275 ns against 3.0 ns and skew 0.914 ns
-  against 0.6 ns at the slow corner with derates, on sign-off's extraction;
-  99% of the sinks lie between 2.585 and 3.054 ns. The earliest are the
-  min-max stage 1 registers and the latest the second sample pair's upper
-  write data registers.
-- Trunk rule: 39 segments (129.8 um) on Metal2 and Metal3 beside the trunk
-  buffers' pins and at the clock pins, past the report's via-stack allowance.
-- Views check: the timing models' hold figure at `ring_node_id` lies 0.108 ns
-  above flat timing at the slow corner and 0.059 ns at the typical one; the
-  cause was not found. A top that times hold at that input from the models
-  must leave that margin.
+- Antennas: one net on Metal2 at `place18573/A` at ratio 219.76 against 200
+  (run 010; 232.36 in run 009). Each of the repair stage's three diode
+  rounds put a diode on it, and the router joined the diode above Metal2.
+  The repair stage now sizes such a gate up two steps, which cleared it on
+  run 010's routed database in a session of its own; no full run has had
+  the step yet.
+- No clean run since release 1.0. Runs 008 to 010 reran only the repair
+  after routing and what follows on run 007's routed database.
+- Clock report: insertion delay 3.253 ns against 3.0 ns and skew 0.898 ns
+  against 0.6 ns at the slow corner with derates (run 010); 98% of the
+  sinks lie between 2.551 and 2.969 ns. The earliest are the min-max stage
+  1 registers and the latest the second sample pair's upper write data
+  registers. Sign-off's own clocks check passes.
+- Trunk rule: 38 segments (115.6 um, the longest 10.08 um) on Metal2 and
+  Metal3 beside the trunk buffers' pins, between the pad buffers of one
+  chain and at the clock pins, past the report's via-stack allowance.
+  Antenna diodes of the branch buffers stay on the trunk net ahead of their
+  padding, and an antenna round of the repair stage put a diode on
+  `clk_trunk_turn_middle_net`; each draws a jog. Metal2 and Metal3
+  blockages around the trunk pins, tried on a routed database, left 110 to
+  150 router markers.
+- The tie sharing at placement bins a load by its instance's origin, so an
+  SRAM's tied pins share tie nets up to 720 um long. The repair stage ties
+  them again by each pin's own bin (604 tie cells in run 010), and the
+  placement step keeps the fault until the next run from placement.
+- Views check: it passes, but the setup figure at `ring_rst_n` lies 0.043 ns
+  above flat timing at the slow corner (run 010; 0.052 ns, over the
+  tolerance, in run 009). Flat timing drives the `ring_clk` port through
+  sign-off's driving cell, which the models leave out, and the reset's
+  bound ignores the capture clock's latency, so the difference does not
+  cancel.
+- The repair stage's own report after its extraction counted no
+  capacitance miss in run 009, where sign-off and a session that reads the
+  same SPEF found one SRAM output at 64.76 fF; the cause was not found.
 - Clock padding costs power: 796 `sg13g2_buf_8` pads in run 007 (see the
   plan, *Clock trunks*); chains of smaller buffers have not been tried.
 - The immediate assertions in `mte_span_table`, `mte_coarse` and
