@@ -153,8 +153,9 @@ tolerance. The clock report and the trunk report fail::
 
 38 segments lie off the rule (115.6 um, the longest 10.08 um), 12 pin escapes
 within the allowance (6.8 um), and 49 segments (5,746.3 um) on the rule. A
-look at the layout found two causes beside the short hops between pad
-buffers: the padding moves a branch buffer's input to its new pad net but
+look at run 008's layout, whose longest jogs lie at the same places, found
+two causes beside the short hops between pad buffers, and run 010's final
+database has both diodes on those nets: the padding moves a branch buffer's input to its new pad net but
 leaves the buffer's antenna diode on the trunk net ahead
 (``diode_clk_branch_strip`` on ``clk_trunk_turn_west_net``, the 9.12 um jog),
 and the repair stage's antenna round put a diode, ``ANTENNA_121``, on

@@ -220,7 +220,9 @@ their figures and causes, together with the project's own rows. Release
   chain and at the clock pins, past the report's via-stack allowance.
   Antenna diodes of the branch buffers stay on the trunk net ahead of their
   padding, and an antenna round of the repair stage put a diode on
-  `clk_trunk_turn_middle_net`; each draws a jog. Metal2 and Metal3
+  `clk_trunk_turn_middle_net`; a look at run 008's layout tied them to the
+  two longest jogs (9.12 and 10.08 um), which run 010 has at the same
+  places. Metal2 and Metal3
   blockages around the trunk pins, tried on a routed database, left 110 to
   150 router markers.
 - The tie sharing at placement bins a load by its instance's origin, so an
