@@ -111,3 +111,12 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off)
      - 785,338 placed, final
+   * - 011
+     - ``c0832eb`` (release 1.1, tag ``v1.1``)
+     - GDS and the whole sign-off, both modes, from a clean clone; ``SIGNOFF PASS``, also with ``--release``
+     - +0.024 (sign-off)
+     - 0.000 (sign-off)
+     - +0.026 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 785,352 placed, final
