@@ -743,7 +743,24 @@ the trunk at its west turn, passes north of the sample column and runs down
 the strip. The strip has its own branch because its input registers lie a
 column's width (about 700 um) west of the channel mouth, and in run 004,
 driven from there, they were the latest group of the tree. It is routed on Metal4 and Metal5 at twice the kit's width
-and spacing, and does not cross an SRAM. The tree below each branch buffer is
+and spacing, and does not cross an SRAM. Each trunk buffer's input has an
+antenna diode: on run 010's routed layout with them disconnected, the input of
+``clk_branch_middle``, at the foot of a 777 um Metal4 run, stands at ratio
+214.77 against 200. The diode's pin stands 25 um from the buffer's input
+pin toward the driver (``CLOCK_TRUNK_DIODE_GAP``, over three global cells),
+under the input pin's column where the trunk comes in along y, on a row site
+that the legalizer keeps, so that the router reaches it with a via stack of
+its own from the trunk's layers. Beside the buffer, up to release 1.1, the
+router joined the two on Metal2 and Metal3 within their one global cell,
+past the trunk report's 1 um allowance for a via stack (8 of run 011's 38
+segments off the rule). Run 012 tried 15 um from the buffer's middle, not
+held: on its detailed routes 7 trunk segments stayed off the rule, 2 where
+the legalizer left a diode in the next global cell and the router joined it
+on Metal3 again, and 5 at the three inputs whose diodes stood 4 um aside of
+the input's column (a Metal3 hop to each diode, and 2 Metal2 runs at one
+input); the 25 um gap and the column were set from those and were checked on the
+placed trunk only (every diode pin within 0.61 um of its input's column or
+row, and 22.6 to 26.8 um from it), not routed. The tree below each branch buffer is
 built by the tool with at most 8 sinks to a buffer, because the kit's Liberty
 limits every cell to a fanout of 8. The ``ring_clk`` trunk from its east pin to
 its first branch obeys the same rule. Insertion delay must stay within 3.0 ns
@@ -768,9 +785,21 @@ on global routes:
   of its latest group, and then each group by its own lag, in buffers of about
   0.1 ns, until no group lags by a buffer. SRAM clock pins are held 0.15 ns
   ahead of the registers, so that an SRAM never trails its capture flops.
-  A group's pads stand at the middle of its roots, which can lie hundreds of
-  microns apart (run 004 had a pad beside one root drive another 460 um
-  away, at 278 ps of slew at the typical corner).
+  A tap's chain stands beside its branch buffer and behind it, so that the
+  trunk ends at the branch buffer's input; up to release 1.1 the chain stood
+  in front of the buffer, where the hops between its pads and the branch
+  buffer's diode, left on the trunk net, were 29 of run 011's 38 trunk
+  segments off the rule. A group's pads stand at the middle of its roots.
+  Roots further than 100 um from the middle of their cluster take a chain of
+  their own (``CLOCK_PAD_REACH``): one chain for roots that lie apart adds
+  a wire out to the middle and back, and in run 011 the latest sinks hung on
+  three pads 470 um north of the leaves that they drove. A single pad beside
+  one root is no answer either (run 004 had a pad beside one root drive
+  another 460 um away, at 278 ps of slew at the typical corner).
+* Registers on mixed nets. A register on a net that also drives tree buffers
+  is a group of its own; in the group of the net's buffer its arrival went
+  into the mean of that buffer's leaves, and in run 011 the two earliest
+  sinks were such registers, 320 um from their buffer.
 * Fanout. Tree nets that the tool left with more than 8 loads are split by
   position behind new buffers before the balance.
 
@@ -787,6 +816,44 @@ tried.
 
 The groups are measured on global routes with the routing stage's own
 congestion iterations, since a quicker route detours where it overflows.
+
+Run 012 took the tap chains behind the branch buffers, the clusters and the
+registers on mixed nets from run 007's placement through the tree stage and
+global routing, at one thread. On the global routes at the slow corner with
+derates, the clock report's figures moved as follows (the final layout of
+run 011 reads about 0.1 ns earlier on average than its global routes, 0.19 ns
+at the earliest sink and 0.07 ns at the latest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes of
+     - earliest (ns)
+     - mean (ns)
+     - 99% of sinks by (ns)
+     - latest (ns)
+     - spread (ns)
+     - pads
+   * - run 011 (release 1.1)
+     - 2.542
+     - 2.880
+     - 3.160
+     - 3.326
+     - 0.784
+     - 796
+   * - run 012
+     - 2.606
+     - 2.873
+     - 2.974
+     - 3.120
+     - 0.514
+     - 1,424
+
+The clusters cost pads: 1,410 ``sg13g2_buf_8`` and 14 ``sg13g2_buf_16`` tap
+pads against 796, about 8 mW more at the typical corner at run 005's 12.5 uW
+a pad. A wider reach would take fewer; no other reach was tried. Setup at
+global routing was +0.126 ns and hold +0.005 ns. The design has not been
+routed in detail with this balance.
 
 Repair after routing
 --------------------

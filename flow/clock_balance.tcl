@@ -86,23 +86,28 @@ proc mean_latency {iterms} {
 }
 
 # Put a chain of buffers in front of a set of pins on one net and return the new nets
-# Names skip those that an earlier step gave out.
-proc pad_pins {roots count master prefix} {
+# Names skip those that an earlier step gave out. The chain stands at the
+# given point, or else at the middle of the roots.
+proc pad_pins {roots count master prefix {at ""}} {
   set block [ord::get_db_block]
   set net [[lindex $roots 0] getNet]
 
   # Stand the pads at the middle of the roots
   # A group's roots can lie hundreds of microns apart, and a pad beside one of
   # them left the far ones with a slow clock edge.
-  set sum_x 0
-  set sum_y 0
-  foreach root $roots {
-    lassign [$root getAvgXY] found root_x root_y
-    incr sum_x $root_x
-    incr sum_y $root_y
+  if {$at ne ""} {
+    lassign $at x y
+  } else {
+    set sum_x 0
+    set sum_y 0
+    foreach root $roots {
+      lassign [$root getAvgXY] found root_x root_y
+      incr sum_x $root_x
+      incr sum_y $root_y
+    }
+    set x [expr {$sum_x / [llength $roots]}]
+    set y [expr {$sum_y / [llength $roots]}]
   }
-  set x [expr {$sum_x / [llength $roots]}]
-  set y [expr {$sum_y / [llength $roots]}]
   foreach root $roots {
     $root disconnect
   }
@@ -125,6 +130,49 @@ proc pad_pins {roots count master prefix} {
     $root connect $net
   }
   return $nets
+}
+
+# Loads of a net other than antenna diodes
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set ::split_groups 0
+
+# Split a group's roots into clusters that lie within a reach of their middle
+# A chain at the middle of roots that lie apart adds a wire out to the middle
+# and back: in run 010, three pads of one group stood 470 um north of the
+# leaves that they drove, and those leaves arrived 0.25 ns after the rest of
+# the tree. A chain at the roots' driver instead (run 012) left its last pad,
+# a smaller buffer than the tree's, to drive a 1,000 um wire. Each cluster
+# takes a chain of its own at its middle, and the driver keeps its wires to
+# the clusters.
+proc root_clusters {roots reach} {
+  set clusters {}
+  foreach root [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $roots] {
+    lassign [$root getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] members sum_x sum_y
+      set count [llength $members]
+      if {abs($sum_x / $count - $x) + abs($sum_y / $count - $y) <= $reach} {
+        lset clusters $index [list [concat $members [list $root]] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list [list $root] $x $y]
+    }
+  }
+  return [lmap cluster $clusters {lindex $cluster 0}]
 }
 
 # Driver instance of a net, if it is a plain buffer
@@ -200,6 +248,15 @@ proc split_registers {groups_name branch} {
       } else {
         set key [$leaf getName]
       }
+    } elseif {$leaf ne "NULL" && ([string match *_pad_* [$leaf getName]] ? [llength [net_loads $net]] == 1
+        : ![leaf_net $net])} {
+
+      # A register on a net that also drives tree buffers is a group of its own
+      # In the group of the net's buffer, its arrival went into a mean with
+      # the registers of that buffer's leaves, and in run 010 two such
+      # registers, 320 um from their buffer, arrived 0.2 ns before the rest
+      # of the tree. Once padded, it is the only load of its chain.
+      set key [$sink getName]
     } else {
       set source [tree_source $net]
       if {$source ne "NULL"} {
@@ -365,13 +422,18 @@ proc balance_clock {clock branches {lift_rounds ""}} {
       puts [format "clock_balance: %s round %d %-20s groups lag by %.3f to %.3f ns" $clock $round $branch $least $most]
 
       # Pad the tap in the first padding round
+      # The chain goes behind the branch buffer, beside it, so that the trunk
+      # still ends at the branch buffer's input and its antenna diode. In front
+      # of the buffer, the chain's short hops between its pads were trunk nets
+      # off the trunk's layers, and the diode was left on the trunk net away
+      # from the chain's first pad (29 of run 010's 38 trunk segments off the rule).
       if {$padding == 0} {
         set count [expr {int(floor($least / $::env(CLOCK_TRUNK_STEP)))}]
-        if {$count > 0} {
-          foreach net [pad_pins [list [[$block findInst $branch] findITerm A]] $count $trunk_master \
-            [string map {_branch_ _trunk_pad_} $branch]] {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-          }
+        set branch_inst [$block findInst $branch]
+        set loads [net_loads [tree_output $branch_inst]]
+        if {$count > 0 && [llength $loads] > 0} {
+          lassign [[$branch_inst findITerm X] getAvgXY] found x y
+          pad_pins $loads $count $trunk_master [string map {_branch_ _pad_tap_} $branch] [list $x $y]
           incr count_total $count
         }
         continue
@@ -389,12 +451,20 @@ proc balance_clock {clock branches {lift_rounds ""}} {
         }
         set count [expr {int(floor($lag / $::env(CLOCK_PAD_STEP) + 0.3))}]
         if {$count > 0 && [llength $roots] > 0} {
-          pad_pins $roots $count $pad_master ${clock}_pad
-          incr count_total $count
+          set clusters [root_clusters $roots [ord::microns_to_dbu $::env(CLOCK_PAD_REACH)]]
+          foreach cluster $clusters {
+            pad_pins $cluster $count $pad_master ${clock}_pad
+            incr count_total $count
+          }
+          if {[llength $clusters] > 1} {
+            incr ::split_groups
+          }
         }
       }
     }
-    puts [format "clock_balance: %s round %d added %d padding buffers" $clock $round $count_total]
+    puts [format "clock_balance: %s round %d added %d padding buffers, %d groups split into clusters" \
+      $clock $round $count_total $::split_groups]
+    set ::split_groups 0
     route_changes
     if {$padding > 0 && $count_total == 0} {
       break

@@ -87,6 +87,8 @@ export CLOCK_TREE_GAP = 20
 # Trunk buffers stand at most a span apart and an inset inside the core's edge.
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_DIODE = sg13g2_antennanp
+# Each input's antenna diode pin stands this far from its buffer's input pin, toward the driver.
+export CLOCK_TRUNK_DIODE_GAP = 25
 export CLOCK_TRUNK_SPAN = 1600
 export CLOCK_TRUNK_INSET = 15
 
@@ -98,6 +100,8 @@ export CLOCK_TRUNK_STEP = 0.12
 export CLOCK_PAD_STEP = 0.105
 # A group's first chain of pads costs this much more than its steps.
 export CLOCK_PAD_FIRST = 0.2
+# A group's roots further apart than this from their middle take chains of their own.
+export CLOCK_PAD_REACH = 100
 export CLOCK_MACRO_LEAD = 0.15
 export CLOCK_BALANCE_ROUNDS = 8
 

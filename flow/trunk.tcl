@@ -11,9 +11,82 @@ set ::trunk_diode [[ord::get_db] findMaster $::env(CLOCK_TRUNK_DIODE)]
 set ::trunk_span [floorplan_dbu $::env(CLOCK_TRUNK_SPAN)]
 set ::trunk_nets {}
 
+# Place an input's antenna diode
+# The diode's pin stands a gap from the buffer's input pin toward the input
+# net's driver, on the trunk's way in, or else along the other axis or away
+# from the driver, where that point lies inside the core; along y, its pin
+# stands under the input pin, in the column of the trunk's Metal4 run.
+# Beside the buffer, the router joined the diode to the buffer's input on
+# Metal2 and Metal3 within their one global cell, a jog off the trunk rule at
+# 6 of the 10 trunk inputs in run 010. A gap of three global cells leaves the
+# diode its own via stack from the trunk's layers (see flow/trunk_guides.tcl):
+# in run 012, at 15 um from the buffer's middle, two diodes that the
+# legalizer left in the next global cell were joined on Metal3 again, and
+# three that stood 4 um aside of the input's column were reached by 4 um of
+# Metal3.
+# Stand an instance on the site of a row under a point and hold it there
+# The legalizer then moves the cells that it overlaps, and not the instance.
+# Where no row lies under the point, the instance is left for the legalizer.
+proc trunk_hold_on_row {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+      $inst setPlacementStatus FIRM
+      return 1
+    }
+  }
+  return 0
+}
+
+proc trunk_diode_place {diode buffer input_net} {
+  set core [[ord::get_db_block] getCoreArea]
+  set gap [floorplan_dbu $::env(CLOCK_TRUNK_DIODE_GAP)]
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  $diode setLocation 0 0
+  lassign [[$diode findITerm A] getAvgXY] found offset_x offset_y
+  set bterms [$input_net getBTerms]
+  if {[llength $bterms] > 0} {
+    set box [[lindex $bterms 0] getBBox]
+    set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [[$input_net getFirstOutput] getAvgXY] found from_x from_y
+  }
+  set dx [expr {$from_x - $x}]
+  set dy [expr {$from_y - $y}]
+  set sx [expr {$dx >= 0 ? 1 : -1}]
+  set sy [expr {$dy >= 0 ? 1 : -1}]
+  if {abs($dx) >= abs($dy)} {
+    set steps [list [list $sx 0] [list 0 $sy] [list [expr {-$sx}] 0] [list 0 [expr {-$sy}]]]
+  } else {
+    set steps [list [list 0 $sy] [list $sx 0] [list 0 [expr {-$sy}]] [list [expr {-$sx}] 0]]
+  }
+  set margin [expr {2 * [$::trunk_master getHeight]}]
+  foreach step $steps {
+    set point_x [expr {$x + [lindex $step 0] * $gap}]
+    set point_y [expr {$y + [lindex $step 1] * $gap}]
+    if {$point_x > [$core xMin] + $margin && $point_x < [$core xMax] - $margin
+        && $point_y > [$core yMin] + $margin && $point_y < [$core yMax] - $margin} {
+      $diode setLocation [expr {$point_x - $offset_x}] [expr {$point_y - $offset_y}]
+      $diode setPlacementStatus PLACED
+      trunk_hold_on_row $diode [expr {$point_x - $offset_x}] $point_y
+      return
+    }
+  }
+  $diode setLocation [expr {$x - $offset_x}] [expr {$y - $offset_y}]
+  $diode setPlacementStatus PLACED
+}
+
 # Add a trunk buffer at a point and return the net that it drives
-# A diode beside each input keeps the long trunk wires within the antenna
-# rule, since a diode that the router adds later reroutes the net off the trunk's layers.
+# A diode at each input keeps the long trunk wires within the antenna rule,
+# since a diode that the router adds later reroutes the net off the trunk's
+# layers. On run 010's routed layout without the trunk diodes, the input of
+# clk_branch_middle, at the foot of a 777 um Metal4 run, stood at ratio
+# 214.77 against 200.
 proc trunk_buffer {name input_net point output_name} {
   set block [ord::get_db_block]
   lassign $point x y
@@ -22,8 +95,7 @@ proc trunk_buffer {name input_net point output_name} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input_net
   set diode [odb::dbInst_create $block $::trunk_diode diode_$name]
-  $diode setLocation [expr {$x + [$::trunk_master getWidth] / 2}] $y
-  $diode setPlacementStatus PLACED
+  trunk_diode_place $diode $buffer $input_net
   [$diode findITerm A] connect $input_net
   lappend ::trunk_nets [$input_net getName]
   set output_net [odb::dbNet_create $block $output_name]
@@ -176,8 +248,18 @@ puts "trunk: [llength $::trunk_nets] trunk nets on the rule clock_trunk"
 # of the sinks unless the driver is fixed.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^(ring_)?clk_(trunk|branch)_} [$inst getName]]} {
+  if {[regexp {^(ring_)?clk_(trunk|branch)_|^diode_(ring_)?clk_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
+  }
+}
+
+# Report where each diode's pin stands from its buffer's input pin
+foreach inst [$block getInsts] {
+  if {[regexp {^diode_((ring_)?clk_.*)$} [$inst getName] found buffer_name]} {
+    lassign [[[$block findInst $buffer_name] findITerm A] getAvgXY] found x y
+    lassign [[$inst findITerm A] getAvgXY] found diode_x diode_y
+    puts [format "trunk: %-30s pin %7.2f %7.2f um from its buffer's input" [$inst getName] \
+      [ord::dbu_to_microns [expr {$diode_x - $x}]] [ord::dbu_to_microns [expr {$diode_y - $y}]]]
   }
 }
 global_connect

@@ -10,38 +10,41 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 010](runs/010_layout_final.png)
+![Final layout, run 011](runs/011_layout_final.png)
 
 ## Status
 
-The block is not signed off. Release 1.0 is commit `8c78b6b` (tag `v1.0`):
-run 007 took a clean clone of it, on an empty build folder, through every
-stage to GDS and ran the whole sign-off in both modes at every corner
-without a stop. The verdict is `SIGNOFF FAIL`: 24 checks pass; routing, lvs
-and clocks fail, and slack and electrical stay open. Of the project's own
-checks on the final layout, the scan shift and the four-state check pass,
-and the trunk report, the clock report and the views check fail. The record
-is `runs/007_release_candidate.rst`.
+Sign-off passes, and the block is not yet done: two of the requirements,
+which the project's own reports hold it to, still miss. Release 1.1 is
+commit `c0832eb` (tag `v1.1`): run 011 took a clean clone of it, on an empty
+build folder, through every stage to GDS and ran the whole sign-off in both
+modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
+without a stop. Its verdict is `SIGNOFF PASS mte: 29 passed`, and
+`signoff run signoff/mte.toml --release` on the same build gives
+`SIGNOFF PASS mte: 30 passed`. Of the project's own checks on the final
+layout, the scan shift, the four-state check and the views check pass; the
+clock report (insertion delay 3.253 ns against 3.0 ns, skew 0.898 ns against
+0.6 ns) and the trunk report (38 segments off the rule) fail, and both stand
+in `signoff/pending`. The record is `runs/011_clean_signoff.rst`.
 
-Runs 008 to 010 changed the repair after routing and reran it, with what
-follows, on run 007's stages to detailed routing, so none of them is a clean
-run. Run 010 (commit `3f577f1`, `runs/010_macro_pin_ties.rst`) is the best
-layout so far: its sign-off fails only the antenna check, on one net at
-ratio 219.76 against 200, besides the rows of `signoff/pending` that it no
-longer needs. Setup, hold, slew, capacitance, clock pin slew, routing, DRC
-and LVS pass, and so does the views check. The trunk report and the clock
-report still fail. Every miss stands in `signoff/pending` (now run 010's)
-with its figure and cause. The current commit adds a step that sizes up a
-gate left over an antenna rule, tried on run 010's routed database alone
-and not yet in a full run. A clean `make signoff` of it has not been run.
+Release 1.0 (commit `8c78b6b`, tag `v1.0`, run 007) gave `SIGNOFF FAIL`.
+
+The current commit changes the clock tree stage and the tie sharing at
+placement, after release 1.1: the tap padding stands behind each branch
+buffer, the trunk inputs' antenna diodes stand two global cells from their
+buffers, a group's roots that lie apart take a chain of pads for each
+cluster, and a register on a net that also drives tree buffers is a balance
+group of its own. Run 012 tried them from the clock tree on: at global
+routing the clock spread narrowed from 0.784 to 0.514 ns (see its record
+for what was run and what was not). No full run has had them.
 
 ## Targets and results
 
-Figures come from run 007 (release 1.0, commit `8c78b6b`) and run 010
-(commit `3f577f1`, run 007's stages to detailed routing), each from the
-sign-off of its final layout. The bench figures are sign-off's own.
+Figures come from run 007 (release 1.0, commit `8c78b6b`) and run 011
+(release 1.1, commit `c0832eb`), each a clean run, from the sign-off of its
+final layout. The bench figures are sign-off's own.
 
-| target | specification | release 1.0 (run 007) | run 010 | source |
+| target | specification | release 1.0 (run 007) | release 1.1 (run 011) | source |
 |---|---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | 16.00 | sign-off `bench` (`workload`) |
 | record result latency | at most 34 clocks | 29 clocks | 29 clocks | sign-off `bench` (`workload`) |
@@ -62,7 +65,7 @@ sign-off of its final layout. The bench figures are sign-off's own.
 | routing | no marker | 2 Metal5 shorts | no marker | sign-off `routing` |
 | DRC | clean | 0 markers (the kit's deck, no waiver; density not checked) | 0 markers | sign-off `drc` |
 | LVS | clean | 1 short, from the 2 Metal5 routing shorts | clean | sign-off `lvs` |
-| antennas | none | none | 1 net, ratio 219.76 against 200 (`place18573/A`) | sign-off `antenna` |
+| antennas | none | none | none | sign-off `antenna` |
 | die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | 3,831,141.9 um2 | sign-off `goals` |
 | placed cells (estimate) | about 29,000 | 37,737 placed (23,731 synthesized; see the census below) | 38,066 placed | sign-off `placement` |
 | power, workload at 8.533 ns, typical corner | | 47.31 mW (clock 27.74 mW) | 47.27 mW (clock 27.71 mW) | sign-off `power` |
@@ -158,7 +161,8 @@ database, and the scan shift simulation with its broken-chain twin.
 `make signoff` writes `build/signoff/summary.txt` with the verdict, the
 figures, every failing item and the outcome of each step. A stage runs again
 only when the content of its inputs changes; `NUM_CORES` sets the threads
-(runs repeat exactly only at the same count; run 007 used 8).
+(runs repeat exactly only at the same count: run 011 repeated run 007's
+databases byte for byte through detailed routing, both at 8).
 
 ## Hand-off views
 
@@ -192,45 +196,46 @@ or measure the clock against the specification's insertion delay and skew, so
 the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-runs 007 and 010 are in the table above and in `signoff/pending` where they miss.
+runs 007 and 011 are in the table above and in `signoff/pending` where they miss.
 
-Trunk report verdict on the final layout of run 010: FAIL, 38 segments off the rule (115.6 um in all, the longest 10.08 um) and 12 pin escapes within the allowance (6.8 um), against 49 segments (5,746.3 um) on Metal4 and Metal5 at double width and spacing. Run 007 (release 1.0) had 39 segments off the rule (129.8 um); excerpts are in the records of both runs.
+Trunk report verdict on the final layout of run 011 (release 1.1): FAIL, 38 segments off the rule (115.6 um in all, the longest 10.08 um) and 12 pin escapes within the allowance (6.8 um), against 49 segments (5,746.3 um) on Metal4 and Metal5 at double width and spacing. Run 007 (release 1.0) had 39 segments off the rule (129.8 um); excerpts are in the records of runs 007 and 010 (run 011's segment list is line for line run 010's).
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the misses of run 010, the best layout so far, with
-their figures and causes, together with the project's own rows. Release
-1.0 (run 007) missed more; its misses are in its record.
+`signoff/pending` lists the misses of run 011 (release 1.1) with their
+figures and causes; both are the project's own rows, and sign-off itself
+passes. Release 1.0 (run 007) missed more; its misses are in its record.
 
-- Antennas: one net on Metal2 at `place18573/A` at ratio 219.76 against 200
-  (run 010; 232.36 in run 009). Each of the repair stage's three diode
-  rounds put a diode on it, and the router joined the diode above Metal2.
-  The repair stage now sizes such a gate up two steps, which cleared it on
-  run 010's routed database in a session of its own; no full run has had
-  the step yet.
-- No clean run since release 1.0. Runs 008 to 010 reran only the repair
-  after routing and what follows on run 007's routed database.
 - Clock report: insertion delay 3.253 ns against 3.0 ns and skew 0.898 ns
-  against 0.6 ns at the slow corner with derates (run 010); 98% of the
-  sinks lie between 2.551 and 2.969 ns. The earliest are the min-max stage
-  1 registers and the latest the second sample pair's upper write data
-  registers. Sign-off's own clocks check passes.
+  against 0.6 ns at the slow corner with derates (run 011, as run 010); 98%
+  of the sinks lie between 2.551 and 2.969 ns. The latest sinks, the second
+  sample pair's upper write data registers, hang on three pads that the
+  balance stood at the middle of their group's roots, 470 um north of the
+  leaves that they drive; the earliest, two min-max stage 1 registers, sit
+  320 um from a tree buffer that also drives leaves, so their arrival went
+  into that group's mean. Sign-off's own clocks check passes. The current
+  commit pads clusters of roots apart and makes such registers groups of
+  their own; at global routing in run 012 that gave a spread of 0.514 ns
+  against 0.784 ns, still short of the limits once routing moves the
+  arrivals as it did in run 011, and it takes 1,424 pads instead of 796.
 - Trunk rule: 38 segments (115.6 um, the longest 10.08 um) on Metal2 and
-  Metal3 beside the trunk buffers' pins, between the pad buffers of one
-  chain and at the clock pins, past the report's via-stack allowance.
-  Antenna diodes of the branch buffers stay on the trunk net ahead of their
-  padding, and an antenna round of the repair stage put a diode on
-  `clk_trunk_turn_middle_net`; a look at run 008's layout tied them to the
-  two longest jogs (9.12 and 10.08 um), which run 010 has at the same
-  places. Metal2 and Metal3
-  blockages around the trunk pins, tried on a routed database, left 110 to
-  150 router markers.
-- The tie sharing at placement bins a load by its instance's origin, so an
-  SRAM's tied pins share tie nets up to 720 um long. The repair stage ties
-  them again by each pin's own bin (604 tie cells in run 010), and the
-  placement step keeps the fault until the next run from placement.
+  Metal3 (run 011). 25 of them are hops between the pads that stood in
+  front of three branch buffers, on trunk nets, and 4 join two branch
+  buffers' antenna diodes, left on the trunk net, to the first pad. 8 join a
+  trunk input's diode, placed beside its buffer, to the buffer's input on
+  Metal2 and Metal3, past the report's 1 um via-stack allowance (by 0.14 um
+  at `clk_trunk_turn_middle`). The last, the 10.08 um jog, reaches a diode
+  that the routing stage's antenna repair added to
+  `clk_trunk_turn_middle_net`.
+  The current commit pads behind the branch buffers and stands each diode
+  two global cells away; see run 012 for how far it was run.
+- The tie sharing at placement binned a load by its instance's origin up to
+  release 1.1, so an SRAM's tied pins shared tie nets up to 720 um long, and
+  the repair stage ties them again by each pin's own bin (604 tie cells in
+  run 011). The current commit bins by pin at placement; only global
+  placement has been run with it.
 - Views check: it passes, but the setup figure at `ring_rst_n` lies 0.043 ns
-  above flat timing at the slow corner (run 010; 0.052 ns, over the
+  above flat timing at the slow corner (runs 010 and 011; 0.052 ns, over the
   tolerance, in run 009). Flat timing drives the `ring_clk` port through
   sign-off's driving cell, which the models leave out, and the reset's
   bound ignores the capture clock's latency, so the difference does not
