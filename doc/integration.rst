@@ -10,10 +10,11 @@ its ports and registers is specified in *Mask-test engine interface*, and its
 structure and floorplan in *Mask-test engine plan*. This document gives what
 you need to place, supply, clock and constrain the block in the chip.
 
-Every layout figure below was read from the final layout of run 007, which
-built release 1.0 (commit ``8c78b6b``), and every timing and power figure
-comes from the same run. The block is not signed off as of release 1.0 (see
-`Status`_).
+Every layout figure below was read from the final layout of run 011, which
+built release 1.1 (commit ``c0832eb``), and every timing and power figure
+comes from the same run. Release 1.1 passes sign-off; two of the
+requirements, the clock's insertion delay and skew and the trunk rule, are
+still missed (see `Status`_).
 
 Outline
 -------
@@ -216,9 +217,9 @@ straps lie at y = 50 + 200k um and the ``VSS`` straps at y = 150 + 200k um.
 This gives 255 feed points on ``VDD`` and 256 on ``VSS`` (the cut VDD strap
 misses the crossing at y = 250 um).
 
-With these feed points, run 007 gives a static IR drop of 0.145% (1.74 mV) on
-``VDD`` and 0.12% (1.43 mV) on ``VSS``, against the specification's 3%, at
-47.31 mW (27.74 mW of it clock) on the workload at the typical corner. The check takes
+With these feed points, run 011 gives a static IR drop of 0.153% (1.84 mV) on
+``VDD`` and 0.118% (1.42 mV) on ``VSS``, against the specification's 3%, at
+47.27 mW (27.71 mW of it clock) on the workload at the typical corner. The check takes
 every crossing as an ideal source, so the drop in your TopMetal2 grid and in
 the vias at the crossings comes on top. If your straps lie elsewhere or at
 another pitch, the figures do not hold. Change the strap pitch and offsets in
@@ -268,7 +269,7 @@ twice the kit's width and spacing.
      - ring node, asynchronous to ``clk``
 
 The ``clk`` figures to balance your own registers against are those of the
-clock report of run 007 (``make clock-report``). It measures every ``clk``
+clock report of run 011 (``make clock-report``). It measures every ``clk``
 sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
 long-life grade, on an extraction of the final layout made as sign-off makes
 it, with the slow corner's capacitance.
@@ -277,30 +278,30 @@ it, with the slow corner's capacitance.
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk`` pin to sink, run 007
+   * - ``clk`` pin to sink, run 011
      - ns
    * - earliest sink
-     - 2.361
+     - 2.356
    * - mean over all 6,564 sinks
-     - 2.783
+     - 2.779
    * - 1% and 99% of the sinks by
-     - 2.585 and 3.054
+     - 2.551 and 2.969
    * - latest sink (insertion delay, limit 3.0)
-     - 3.275
+     - 3.253
    * - skew (limit 0.6)
-     - 0.914
+     - 0.898
    * - SRAM clock pins
-     - 2.549 to 2.965
+     - 2.531 to 2.916
 
 Both limits are missed (see `Status`_). Sign-off measures the same tree in
-its own way and gives a latency of 2.587 ns and a skew of 0.858 ns in run
-007. The port budgets below count from the mean arrival at the block's
+its own way and gives a latency of 2.584 ns and a skew of 0.843 ns in run
+011. The port budgets below count from the mean arrival at the block's
 registers, not from the ``clk`` pin. To line them up, treat the ``clk`` pin
-as a clock sink with 2.783 ns of insertion delay when you balance the chip's
+as a clock sink with 2.779 ns of insertion delay when you balance the chip's
 tree; the hand-off view ``mte_clock.txt`` gives the reference register's
-early and late arrival at each corner. Run 007 has no insertion delay or skew
+early and late arrival at each corner. Run 011 has no insertion delay or skew
 figure for ``ring_clk`` from the clock report; sign-off's latency for it is
-1.297 ns at the slow corner.
+1.291 ns at the slow corner.
 
 Port budgets
 ------------
@@ -465,7 +466,7 @@ Scan
 Scan is full, in ten chains that shift on the rising edge. Chains 0 to 8 are
 on ``clk`` and chain 9 on ``ring_clk``, and no chain crosses between the
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below
-are those of the chain list of run 007, with which the shift simulation of the
+are those of the chain list of run 011, with which the shift simulation of the
 final netlist agreed on every chain.
 
 .. list-table::
@@ -526,7 +527,8 @@ capture has no signed-off frequency. The flow leaves both pins free and gives
 them the whole ``clk`` period (an input delay of 0.0 ns), since ``scan_en``
 changes only between a shift and a capture. Allow at least one shift period
 for it to settle on either side of a capture. Runs up to 004 gave both pins
-the 3.8 ns budget of the sample inputs; release 1.0 gives them the period.
+the 3.8 ns budget of the sample inputs; releases 1.0 and 1.1 give them the
+period.
 
 Hand-off views
 --------------
@@ -562,39 +564,32 @@ Hand-off views
 Status
 ------
 
-Run 007 built release 1.0 from a clean clone through every stage to GDS and
-ran the whole sign-off in both modes at every corner. The verdict is
-``SIGNOFF FAIL``. Of the misses, these concern you:
+Run 011 built release 1.1 (commit ``c0832eb``) from a clean clone through
+every stage to GDS and ran the whole sign-off in both modes at every corner.
+The verdict is ``SIGNOFF PASS``, and the sign-off's release bars
+(``--release``) pass too. Setup holds by 0.024 ns at ``slow_1p08V_125C`` in
+``func`` and hold by 0.026 ns at ``fast_1p32V_m40C``; transition,
+capacitance, clock pin slew, routing, antennas, DRC (the kit's deck, no
+waiver; density not checked) and LVS pass, and the views read back within
+0.05 ns of flat timing at every corner. These misses of the requirements
+remain and concern you:
 
-* Setup misses by 0.047 ns at ``slow_1p08V_125C`` in ``func``, on 2
-  endpoints inside the block, from an SRAM's read data into its capture
-  flop. The other corners and the whole ``shift`` mode pass, and hold passes
-  in every mode and corner.
-* Two Metal5 shorts between signal nets in the north-west of the block,
-  which LVS reports as one short: the layout as released is not
-  manufacturable as it stands.
-* 17 pins exceed their transition limit at the slow corner and 6 SRAM
-  inputs at the typical corner; 5 SRAM outputs exceed their 64 fF; 3 clock
-  pins exceed sign-off's 150 ps at the typical corner.
-* The ``clk`` insertion delay is 3.275 ns against 3.0 ns and the skew
-  0.914 ns against 0.6 ns (see `Clocks`_). The trunks have 39 short
-  segments on Metal2 and Metal3 beside their buffers' pins, off the
-  double-width rule.
-* The Liberty models give a hold figure at ``ring_node_id`` 0.108 ns better
-  than flat timing at ``slow_1p08V_125C`` and 0.059 ns better at
-  ``typ_1p20V_25C``; keep that much extra hold margin at that input, or time
-  it flat with the SPEF. Every other port group agrees within 0.05 ns.
-The record of run 007 (*Run 007: release 1.0 candidate*) gives the details.
+* The ``clk`` insertion delay is 3.253 ns against 3.0 ns and the skew
+  0.898 ns against 0.6 ns (see `Clocks`_); balance against the mean
+  arrival, as described there.
+* The trunks have 38 short segments on Metal2 and Metal3, off the
+  double-width rule, beside their buffers' pins and between the pads in
+  front of three branch buffers (115.6 um against 5,746.3 um on the rule).
+* At ``ring_rst_n`` the Liberty model's setup figure lies 0.043 ns above
+  flat timing at ``slow_1p08V_125C``, within the 0.05 ns tolerance but
+  close to it; the model leaves out the driving cell on ``ring_clk`` that
+  flat timing has, and the reset's bound ignores the capture clock's
+  latency.
 
-A later layout, run 010, reran the repair after routing on release 1.0's
-routed database and is not a release. Its sign-off misses only one antenna
-net (ratio 219.76 against 200); setup (+0.024 ns at the slow corner), hold
-(+0.026 ns at the fast corner), transition, capacitance, routing, DRC and
-LVS pass, the views read back within the tolerance at every corner, and the
-clock figures are 3.253 ns of insertion delay and 0.898 ns of skew. Views
-built from it differ from release 1.0's. ``signoff/pending`` lists its
-misses (*Run 010: tie cells of the macro pins in the repair after
-routing*).
+The record of run 011 (*Run 011: clean run, sign-off passes (release 1.1)*)
+gives the details. Release 1.0 (run 007, commit ``8c78b6b``) gave
+``SIGNOFF FAIL``, with a setup miss of 0.047 ns, two Metal5 shorts and
+transition misses; do not use its views.
 
 The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
 abstracts describe them, so every figure that involves a macro (its read
@@ -604,7 +599,7 @@ The following was not run:
 
 * Capture timing with ``test_mode`` at 1 and ``scan_en`` at 0, and the timing
   of ``scan_en`` itself, as described under `Scan`_.
-* The shift simulation of run 007 ran on the final netlist with lint
+* The shift simulation of run 011 ran on the final netlist with lint
   waivers for the clock tree's unconnected dummy loads and a width warning
   in the SRAM's behavioural model, each kept to its file and message.
 * Current density in the block's grid, and any IR drop outside the block.
