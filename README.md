@@ -14,8 +14,10 @@ double-width clock trunk rule).
 
 ## Status
 
-Sign-off passes, and the block is not yet done: two of the requirements,
-which the project's own reports hold it to, still miss. Release 1.1 is
+The `signoff` command passes on release 1.1, but the block is not signed
+off against its requirements: two of them, which the project's own reports
+hold it to, still miss (the clock's insertion delay and skew, and the trunk
+rule). Release 1.1 is
 commit `c0832eb` (tag `v1.1`): run 011 took a clean clone of it, on an empty
 build folder, through every stage to GDS and ran the whole sign-off in both
 modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
