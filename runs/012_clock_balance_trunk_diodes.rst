@@ -186,9 +186,34 @@ The repair after routing on trial C began from less than run 011's::
    eco: 0 clock buffers put at far leaf sinks
 
 (run 011: -0.292 ns, -0.097 ns, 20 slew and 4 capacitance violations, and 5
-clock pins over 0.12 ns at the typical corner that took a buffer). Its end,
-the final report and the clock report on trial C were still running when
-this record was written.
+clock pins over 0.12 ns at the typical corner that took a buffer). It ended
+in 44.2 minutes at 6 threads with setup short::
+
+   eco: after the repair: slow setup WNS -0.063 ns, TNS -0.063 ns; fast hold WNS 0.062 ns, TNS 0.000 ns
+   eco: after the repair: slow corner, 0 slew and 0 capacitance violations
+   eco: after the repair: typ corner, 0 slew and 0 capacitance violations
+   eco: after the repair: fast corner, 0 slew and 0 capacitance violations
+
+Setup at global routing had been +0.035 ns in C (+0.111 ns in run 007), on
+an SRAM read path whose SRAM clock the added pads had moved later. On C's
+final layout (``make trunk-report``, and the clock report run by hand with
+the Makefile's settings; sign-off was not run)::
+
+   trunk_report: clk trunk has 5 nets and 4 branch buffers
+   trunk_report: 72 segments ok
+   trunk_report: 11 segments pin escape
+   trunk_report: 7 segments OFF RULE layer
+
+   earliest 2.448 ns at u_sample_buffer.pair_bank\[1\].upper.write_data_q\[18\]$_DFF_P_/CLK
+   mean     2.772 ns, 1% and 99% of sinks by 2.556 and 3.009 ns
+   latest   3.123 ns at u_input.beat_data\[11\]$_DFF_P_/CLK
+   insertion delay 3.123 ns, limit 3.000 ns
+   skew            0.675 ns, limit 0.600 ns
+
+The seven trunk segments are the same as after detailed routing (the repair
+stage routes the trunks again on the same guides). The clock figures stand
+against run 011's 3.253 ns and 0.898 ns on the same measure: both still
+fail.
 
 Trial E: the diodes' placement
 ------------------------------
@@ -220,4 +245,10 @@ Trial D's balance with trial E's diode placement (``flow/trunk.tcl``,
 ``flow/clock_balance.tcl``, ``flow/config.mk``). Of this, the tap chains
 behind the branch buffers and the registers on mixed nets were routed in
 detail in trial C; the clusters only to global routing (D); the diodes'
-new placement only to the placed trunk (E).
+new placement only to the placed trunk (E). D's balance was chosen over C's
+for its global-routing figures (spread 0.514 ns, setup +0.126 ns), C's
+having missed setup after the repair. The tree stage of D with E's diodes,
+rerun at 8 threads, set its target at 2.954 ns (D: 2.904 ns) and added
+1,653 pads in its rounds (D: 1,419), so the pad
+count and power depend on the diodes' places too; its global routing was
+still running when this record was written.

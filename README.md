@@ -36,9 +36,14 @@ placement, after release 1.1: the tap padding stands behind each branch
 buffer, the trunk inputs' antenna diodes stand two global cells from their
 buffers, a group's roots that lie apart take a chain of pads for each
 cluster, and a register on a net that also drives tree buffers is a balance
-group of its own. Run 012 tried them from the clock tree on: at global
-routing the clock spread narrowed from 0.784 to 0.514 ns (see its record
-for what was run and what was not). No full run has had them.
+group of its own. Run 012 tried them from the clock tree on, in trials
+(see its record for what was run and what was not): with the tap chains
+behind the branches and the diodes out of their buffers' global cells, one
+trial's final layout has 7 trunk segments off the rule instead of 38, and
+a clock report of 3.123 ns and 0.675 ns, though its setup missed by
+0.063 ns after the repair; the balance now in the flow narrowed the clock
+spread at global routing from 0.784 to 0.514 ns at +0.126 ns of setup. No
+full run has had the current commit.
 
 ## Targets and results
 
@@ -230,7 +235,9 @@ passes. Release 1.0 (run 007) missed more; its misses are in its record.
   that the routing stage's antenna repair added to
   `clk_trunk_turn_middle_net`.
   The current commit pads behind the branch buffers and stands each diode
-  two global cells away; see run 012 for how far it was run.
+  25 um from its buffer's input, in its column; a trial of run 012 with the
+  diodes 15 um from the buffer's middle left 7 segments (37.0 um), all at
+  diodes that the router still reached on Metal3 from the trunk.
 - The tie sharing at placement binned a load by its instance's origin up to
   release 1.1, so an SRAM's tied pins shared tie nets up to 720 um long, and
   the repair stage ties them again by each pin's own bin (604 tie cells in
