@@ -121,11 +121,11 @@ the clock tree, clocks are ideal.
      - 0 (sign-off)
      - 785,352 placed, final
    * - 012
-     - work branches after ``dcde5eb`` (trials A to E), run 007's placement
+     - work branches on ``c0832eb`` (trials A to E), run 007's placement
      - trials of the clock tree stage; trial C to the final layout without sign-off, the others to global routing or the placed trunk
      - -0.063 (trial C, repair stage)
      - -0.063 (trial C, repair stage)
      - +0.062 (trial C, repair stage)
-     - 0
+     - not read
      - not checked
      - not kept
