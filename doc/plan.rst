@@ -841,19 +841,30 @@ at the earliest sink and 0.07 ns at the latest):
      - 3.326
      - 0.784
      - 796
-   * - run 012
+   * - run 012, trial D
      - 2.606
      - 2.873
      - 2.974
      - 3.120
      - 0.514
      - 1,424
+   * - run 012, trial E (the flow as committed)
+     - 2.724
+     - 2.943
+     - 3.110
+     - 3.154
+     - 0.430
+     - 1,666
 
-The clusters cost pads: 1,410 ``sg13g2_buf_8`` and 14 ``sg13g2_buf_16`` tap
-pads against 796, about 8 mW more at the typical corner at run 005's 12.5 uW
-a pad. A wider reach would take fewer; no other reach was tried. Setup at
-global routing was +0.126 ns and hold +0.005 ns. The design has not been
-routed in detail with this balance.
+Trial E is trial D with the trunk diodes' placement described under
+`Clock trunks`_, which moved the target from 2.904 to 2.954 ns. The
+clusters cost pads: 1,653 ``sg13g2_buf_8`` and 13 ``sg13g2_buf_16`` tap
+pads in trial E against 796, about 11 mW more at the typical corner at run
+005's 12.5 uW a pad. A wider reach would take fewer; no other reach was
+tried. Setup at global routing was +0.133 ns and hold -0.043 ns in trial E
+(+0.126 and +0.005 ns in D). The design has not been routed in detail with
+this balance, and a mean of 2.943 ns on global routes leaves little room
+under the 3.0 ns insertion limit for the spread.
 
 Repair after routing
 --------------------

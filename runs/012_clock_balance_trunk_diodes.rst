@@ -250,5 +250,9 @@ for its global-routing figures (spread 0.514 ns, setup +0.126 ns), C's
 having missed setup after the repair. The tree stage of D with E's diodes,
 rerun at 8 threads, set its target at 2.954 ns (D: 2.904 ns) and added
 1,653 pads in its rounds (D: 1,419), so the pad
-count and power depend on the diodes' places too; its global routing was
-still running when this record was written.
+count and power depend on the diodes' places too. On its global routes
+(trial E, the main line's clock tree stage as committed): earliest 2.724 ns,
+1% 2.817 ns, mean 2.943 ns, 99% 3.110 ns, latest 3.154 ns, spread 0.430 ns,
+1,666 pads (1,653 ``sg13g2_buf_8``); setup +0.133 ns and hold -0.043 ns
+after the global routing stage's repair (the repair after routing takes
+hold up again in every earlier run). Not routed in detail.

@@ -41,9 +41,9 @@ group of its own. Run 012 tried them from the clock tree on, in trials
 behind the branches and the diodes out of their buffers' global cells, one
 trial's final layout has 7 trunk segments off the rule instead of 38, and
 a clock report of 3.123 ns and 0.675 ns, though its setup missed by
-0.063 ns after the repair; the balance now in the flow narrowed the clock
-spread at global routing from 0.784 to 0.514 ns at +0.126 ns of setup. No
-full run has had the current commit.
+0.063 ns after the repair; the clock tree stage as committed narrowed the
+clock spread at global routing from 0.784 to 0.430 ns at +0.133 ns of
+setup, with 1,666 pads against 796. No full run has had the current commit.
 
 ## Targets and results
 
@@ -222,9 +222,9 @@ passes. Release 1.0 (run 007) missed more; its misses are in its record.
   320 um from a tree buffer that also drives leaves, so their arrival went
   into that group's mean. Sign-off's own clocks check passes. The current
   commit pads clusters of roots apart and makes such registers groups of
-  their own; at global routing in run 012 that gave a spread of 0.514 ns
-  against 0.784 ns, still short of the limits once routing moves the
-  arrivals as it did in run 011, and it takes 1,424 pads instead of 796.
+  their own; at global routing in run 012 (trial E) that gave a spread of
+  0.430 ns against 0.784 ns, but a latest sink at 3.154 ns and a mean at
+  2.943 ns, and it takes 1,666 pads instead of 796 (about 11 mW).
 - Trunk rule: 38 segments (115.6 um, the longest 10.08 um) on Metal2 and
   Metal3 (run 011). 25 of them are hops between the pads that stood in
   front of three branch buffers, on trunk nets, and 4 join two branch
