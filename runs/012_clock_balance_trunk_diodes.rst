@@ -245,7 +245,7 @@ Trial D's balance with trial E's diode placement (``flow/trunk.tcl``,
 ``flow/clock_balance.tcl``, ``flow/config.mk``). Of this, the tap chains
 behind the branch buffers and the registers on mixed nets were routed in
 detail in trial C; the clusters only to global routing (D); the diodes'
-new placement only to the placed trunk (E). D's balance was chosen over C's
+new placement to global routing (E). D's balance was chosen over C's
 for its global-routing figures (spread 0.514 ns, setup +0.126 ns), C's
 having missed setup after the repair. The tree stage of D with E's diodes,
 rerun at 8 threads, set its target at 2.954 ns (D: 2.904 ns) and added
@@ -254,5 +254,5 @@ count and power depend on the diodes' places too. On its global routes
 (trial E, the main line's clock tree stage as committed): earliest 2.724 ns,
 1% 2.817 ns, mean 2.943 ns, 99% 3.110 ns, latest 3.154 ns, spread 0.430 ns,
 1,666 pads (1,653 ``sg13g2_buf_8``); setup +0.133 ns and hold -0.043 ns
-after the global routing stage's repair (the repair after routing takes
-hold up again in every earlier run). Not routed in detail.
+after the global routing stage's repair (the repair after routing brought
+hold back above zero in runs 007 to 011 and in trial C). Not routed in detail.
