@@ -17,8 +17,7 @@ double-width clock trunk rule).
 The `signoff` command passes on release 1.1, but the block is not signed
 off against its requirements: two of them, which the project's own reports
 hold it to, still miss (the clock's insertion delay and skew, and the trunk
-rule). Release 1.1 is
-commit `c0832eb` (tag `v1.1`): run 011 took a clean clone of it, on an empty
+rule). Release 1.1 is commit `c0832eb` (tag `v1.1`): run 011 took a clean clone of it, on an empty
 build folder, through every stage to GDS and ran the whole sign-off in both
 modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
 without a stop. Its verdict is `SIGNOFF PASS mte: 29 passed`, and
@@ -33,8 +32,8 @@ Release 1.0 (commit `8c78b6b`, tag `v1.0`, run 007) gave `SIGNOFF FAIL`.
 
 The current commit changes the clock tree stage and the tie sharing at
 placement, after release 1.1: the tap padding stands behind each branch
-buffer, the trunk inputs' antenna diodes stand two global cells from their
-buffers, a group's roots that lie apart take a chain of pads for each
+buffer, the trunk inputs' antenna diodes stand 25 um from their buffers'
+inputs on held row sites, a group's roots that lie apart take a chain of pads for each
 cluster, and a register on a net that also drives tree buffers is a balance
 group of its own. Run 012 tried them from the clock tree on, in trials
 (see its record for what was run and what was not): with the tap chains
