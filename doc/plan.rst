@@ -159,20 +159,18 @@ which gave every tied pin a tie cell of its own, the 43,890 placed cells were:
      - 195
 
 The flow now lets loads within one 25 um bin share a tie cell, up to the
-fanout limit of 8, which leaves about 2,350 tie cells. Up to run 011 the
-sharing at placement binned a load by its instance's origin, so every tied
-pin of an SRAM fell into the SRAM's one bin and its tie nets ran along the
-whole pin edge (up to 720 um in runs 007 and 008). The repair after routing
-therefore ties the macro pins again by each pin's own bin (see `Repair after
-routing`_). The sharing step now bins each load at its pin and keeps the
-macro pins in bins apart from the cells, which move in global placement
-after the step while the macros stay. Global placement alone was run with
-the change (one thread, on run 007's floorplan): 2,639 tie cells instead of
-2,346, 604 of them on macro pins, and the longest macro tie net at 225 um of
-half perimeter instead of 843 um. With pins and cells in one bin, the
-longest was still 930 um, from bins that held a macro's pins and cells that
-global placement then moved away. Tie nets of the cells still run up to
-about 830 um for that reason. No full run has had the change yet.
+fanout limit of 8, which leaves about 2,350 tie cells. The sharing at
+placement bins a load by its instance's origin, so every tied pin of an SRAM
+falls into the SRAM's one bin and its tie nets run along the whole pin edge
+(up to 720 um in runs 007 and 008). The repair after routing therefore ties
+the macro pins again by each pin's own bin (see `Repair after routing`_).
+Run 013 binned each load at its pin at placement, with the macro pins in
+bins apart from the cells: that made 604 tie nets to macro pins instead of
+308, stood 179 tie cells instead of 106 (886 cells instead of 721) in the
+73 um channel between the two span-table SRAMs, whose pin edges face each
+other, and global routing then ended with 54 overflows (48 on Metal4), all
+in that channel and at its two pin edges. The sharing at placement is back
+to the instance's origin, whose placement routed in runs 007 to 011.
 
 Pipeline and latency
 --------------------

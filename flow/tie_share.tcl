@@ -22,15 +22,8 @@ proc tie_share {cell port bin fanout} {
       if {[$load getInst] eq $inst} {
         continue
       }
-      # Bin each load at its pin, and the macro pins apart from the cells
-      # An SRAM's tied pins lie along its pin edge, hundreds of microns from
-      # the macro's origin, where binning by the instance had put them all
-      # into one bin and one tie net. The cells move in global placement after
-      # this step and the macros do not, so a bin that mixed them still drew a
-      # macro's tie net out to where its cells were placed (up to 930 um).
-      lassign [$load getAvgXY] found x y
-      set macro [[[$load getInst] getMaster] isBlock]
-      dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}] $macro] [list $load $x $y]
+      lassign [[$load getInst] getLocation] x y
+      dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $load $x $y]
     }
   }
 
