@@ -129,3 +129,12 @@ the clock tree, clocks are ideal.
      - not read
      - not checked
      - not kept
+   * - 013
+     - ``bd167ba``, clean clone
+     - global routing, stopped by ``GRT-0116`` (the tie sharing by pin crowded the span-table channel)
+     - +0.097 (clock tree stage, placement estimates)
+     - 0.000
+     - +0.049 (clock tree stage)
+     - 54 (48 on Metal4)
+     - not routed
+     - not kept
