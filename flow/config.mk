@@ -170,6 +170,8 @@ export ECO_MACRO_BUFFER = sg13g2_buf_4
 export ECO_MACRO_OUTPUT_LOAD = 0.040
 # Repeaters that repair_design may not use here
 export ECO_REPAIR_DONT_USE = sg13g2_buf_1
+# Data transition limit while drivers are sized on placement estimates
+export ECO_ESTIMATE_SLEW_LIMIT = 0.75
 
 # Clock leaves
 # Far sinks over the target at the typical corner, 30 ps inside sign-off's

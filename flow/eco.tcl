@@ -216,9 +216,17 @@ if {$estimated != [llength $changed_names]} {
   error "eco: estimated $estimated of [llength $changed_names] new or changed nets"
 }
 puts "eco: $estimated new or changed nets estimated from their placement"
+# The estimate is shorter than the routed wire where the router detours: in
+# run 014 a buffer that the repair made 470 um from its driver (net20788,
+# driven by an sg13g2_buf_2) passed on its estimate and stood at 1.044 ns of
+# slew at the slow corner once routed, over the 1.0 ns limit. So the drivers
+# are sized against a lower data transition limit here, and the constraints'
+# own limits are read again after.
+set_max_transition $::env(ECO_ESTIMATE_SLEW_LIMIT) [current_design]
 lassign [eco_size_up $changed_names $clock_nets] sized steps left_changed left_other
-puts "eco: $sized drivers sized up by $steps steps; limit violations left:\
+puts "eco: $sized drivers sized up by $steps steps against $::env(ECO_ESTIMATE_SLEW_LIMIT) ns; limit violations left:\
   $left_changed on new or changed nets, $left_other on the others"
+source [file join [file dirname [info script]] .. constraints long_life.tcl]
 lassign [eco_changes $masters] added resized masters
 puts "eco: sizing added $added buffers and resized $resized cells"
 
