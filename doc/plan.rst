@@ -912,6 +912,12 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    repeaters that it spaces on estimates were the weakest cells on the
    longest new nets, up to 982 um for a ``sg13g2_buf_1`` in run 008.
 #. Setup and hold repair with their margins.
+#. Sizing on estimates. The drivers of the nets that the repairs made or
+   changed are sized against 0.75 ns of slew on their placement estimates,
+   a quarter under the limit, because the routed wire runs longer where the
+   router detours. With the limit itself, one repair buffer's input stood
+   at 1.044 ns at the slow corner once routed (*Run 014: the clock balance
+   routed, one slew miss after the repair*).
 #. Legalization of the new and resized cells, the global routes of the
    changed nets, and a detailed route of every net with the trunk guides
    laid again, followed by up to three rounds of antenna diodes.
@@ -923,6 +929,16 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    010's routed database in a session of its own, not yet in a full run.
 #. Marker rounds. The nets named in the router's last markers lose their
    wires and are routed again, for at most two rounds.
+#. Hold cells. The repair judges hold on the first routes, and a net that
+   the router had detoured can come back shorter from the new route. An
+   endpoint that is then under 0.02 ns of hold slack at any corner gets an
+   ``sg13g2_dlygate4sd3_1`` in front of it, or in front of the buffer that
+   drives it where the endpoint is a macro pin, so that no SRAM pin's net is
+   routed again. Only the delay cells' nets are routed, with up to three
+   diode rounds. In run 015 the write data net of both span tables fell from
+   0.262 to 0.141 pF on the new route, and the two ``A_DIN[32]`` pins missed
+   hold by 0.004 ns at the fast corner. On that database one delay cell and
+   one diode took them to +0.069 ns, with setup at +0.071 ns.
 
 On run 007's routed database (runs 009 and 010) sizing cleared 18 of the 20
 slew misses before any buffer was added. In run 009 the last 5 router

@@ -163,6 +163,9 @@ export EXTRACTION_FAST_CAP_SCALE = 0.88
 # the last repair.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
+# Endpoints under this hold slack on the new routes take a delay cell
+export ECO_ROUTED_HOLD_MARGIN = 0.02
+export ECO_HOLD_CELL = sg13g2_dlygate4sd3_1
 # SRAM outputs that drive more than the load get a buffer at the pin
 # The load is 5/8 of the SRAMs' 64 fF limit, since routing every net afresh
 # took one output from 45 to 65 fF in run 009.

@@ -449,4 +449,66 @@ write_db $::env(RESULTS_DIR)/5_2_route.odb
 # Report on the new wires
 eco_extract 5_2_route_eco_after
 eco_report "after the repair"
+
+# Mend the hold misses that the new routes left
+# The repair judges hold on the first routes, and a net that the router had
+# detoured can come back shorter: in run 015 the write data net of both span
+# tables fell from 0.262 to 0.141 pF, and 0.092 ns of hold slack went with it
+# (-0.004 ns at the fast corner). Only the nets of the new delay cells are
+# routed again. The database written above stands should this round fail.
+source [file join [file dirname [info script]] eco_hold.tcl]
+set loads [eco_hold_loads $::env(ECO_ROUTED_HOLD_MARGIN)]
+if {[llength $loads] > 0} {
+  if {[catch {
+    route_setup
+    global_route -start_incremental
+    set made [eco_hold_cells $loads $::env(ECO_HOLD_CELL)]
+    puts "eco: [llength $made] delay cells put in front of hold endpoints: $made"
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $made [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion
+    route_restore
+    foreach name $made {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    file delete -force $markers
+    detailed_route {*}$arguments
+    for {set round 1} {1} {incr round} {
+      check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_hold_$round.log
+      set violations [ant::antenna_violation_count]
+      puts "eco: hold antenna round $round: $violations nets violate"
+      if {$violations == 0 || $round > 3 || ![repair_antennas]} {
+        break
+      }
+      file delete -force $markers
+      detailed_route {*}$arguments
+    }
+    set left [llength [eco_marker_nets $markers]]
+    if {$violations > 0 || $left > 0 || ![design_is_routed]} {
+      error "$violations antenna nets, $left nets in the markers or unrouted nets after the delay cells"
+    }
+    global_connect
+  } message]} {
+    puts "eco: the hold round stopped ($message); the database written before it stands"
+  } else {
+    write_db $::env(RESULTS_DIR)/5_2_route.odb
+    eco_extract 5_2_route_eco_hold
+    eco_report "after the delay cells"
+  }
+}
 puts [format "eco: the stage took %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
