@@ -138,3 +138,39 @@ the clock tree, clocks are ideal.
      - 54 (48 on Metal4)
      - not routed
      - not kept
+   * - 014
+     - ``ab7c45b`` (014a) and ``4fc2224`` (014b), stages to global routing from runs 011 and 012
+     - 014a: the whole sign-off but DRC; 014b: the repair after routing, then lost with its machine
+     - +0.039 (014a, repair stage)
+     - 0.000 (014a, repair stage)
+     - +0.001 (014a, repair stage)
+     - 0
+     - not finished
+     - not kept
+   * - 015
+     - ``4fc2224``, clean clone
+     - GDS and the whole sign-off, both modes; ``SIGNOFF FAIL`` on hold at two SRAM pins
+     - +0.066 (sign-off)
+     - 0.000 (sign-off)
+     - -0.004 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 806,394 (38,978 placed, final)
+   * - 016
+     - ``491fbfb`` (a work commit on ``4fc2224``: clock gates at their registers), clean clone
+     - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``; clock report fails on skew (0.706 ns)
+     - +0.085 (sign-off)
+     - 0.000 (sign-off)
+     - +0.053 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 774,406 (37,350 placed, final)
+   * - 017
+     - ``e93c82c``, clean clone
+     - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``; clock report fails on insertion delay (3.020 ns)
+     - +0.067 (sign-off)
+     - 0.000 (sign-off)
+     - +0.071 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 806,421 (38,981 placed, final)
