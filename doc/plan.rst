@@ -864,6 +864,22 @@ tried. Setup at global routing was +0.133 ns and hold -0.043 ns in trial E
 this balance, and a mean of 2.943 ns on global routes leaves little room
 under the 3.0 ns insertion limit for the spread.
 
+Routed, trial E's balance gives 3.020 ns of insertion delay and 0.463 ns of
+skew on the final layout (*Run 015: clean run of the routed clock balance,
+two hold misses*). The target comes from the transport clock gate, whose
+group arrives 0.9 ns after the median group: the placer leaves each gate by
+its enable logic, up to 447 um from the middle of its registers, and the
+gate's single-drive output drives that wire. Moving every gate to the
+middle of its registers before the tree lowers the target to 2.534 ns and
+saves 676 pads and 7.4 mW, but the final layout then reads 2.705 ns and
+0.706 ns (*Run 016: clock gates at their registers, a clean run*), so the
+flow keeps the gates where the placer leaves them. Two changes to the
+padding rounds on top of the move (a first chain for groups that lag by
+more than half its cost, and a first chain of one pad) left the spread at
+global routing at 0.655 and 0.553 ns, because a group's first chain cost
+0.38 to 0.49 ns on some groups, against the 0.305 ns that the balance
+assumes, and groups move when their neighbours are padded and routed again.
+
 Repair after routing
 --------------------
 

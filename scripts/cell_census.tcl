@@ -20,7 +20,7 @@ proc census_class {inst} {
     {^(ring_)?clk_pad_} { return padding }
     {^(ring_)?clk_(trunk|branch)_} { return trunk }
     {^(clkbuf|clkload|split|cts)} { return tree }
-    {^hold} { return hold }
+    {^hold|^eco_hold_} { return hold }
     {^(rebuffer|fanout|place|wire|max_cap|max_length|input|output|split|gate_clone|load_slew)} { return repair }
   }
   return logic

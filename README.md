@@ -10,94 +10,86 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 011](runs/011_layout_final.png)
+![Final layout, run 017](runs/017_layout_final.png)
 
 ## Status
 
-The `signoff` command passes on release 1.1, but the block is not signed
-off against its requirements: two of them, which the project's own reports
-hold it to, still miss (the clock's insertion delay and skew, and the trunk
-rule). Release 1.1 is commit `c0832eb` (tag `v1.1`): run 011 took a clean clone of it, on an empty
-build folder, through every stage to GDS and ran the whole sign-off in both
-modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
-without a stop. Its verdict is `SIGNOFF PASS mte: 29 passed`, and
-`signoff run signoff/mte.toml --release` on the same build gives
-`SIGNOFF PASS mte: 30 passed`. Of the project's own checks on the final
-layout, the scan shift, the four-state check and the views check pass; the
-clock report (insertion delay 3.253 ns against 3.0 ns, skew 0.898 ns against
-0.6 ns) and the trunk report (38 segments off the rule) fail, and both stand
-in `signoff/pending`. The record is `runs/011_clean_signoff.rst`.
+The `signoff` command passes, but the block is not signed off against its
+requirements: the clock's insertion delay, which the project's own clock
+report holds it to, misses by 0.020 ns. Run 017 took a clean clone of commit
+`e93c82c`, on an empty build folder, through every stage to GDS and ran the
+whole sign-off in both modes at every corner
+(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) without a stop. Its
+verdict is `SIGNOFF PASS mte: 29 passed`. Of the project's own checks on the
+final layout, the scan shift, the four-state check, the trunk report and the
+views check pass, each with its failing twin failing. The clock report gives
+an insertion delay of 3.020 ns against 3.0 ns and a skew of 0.463 ns against
+0.6 ns, and stands in `signoff/pending`. The record is
+`runs/017_clean_signoff_pass.rst`. Commits after `e93c82c` change records,
+documents and the cell census script only.
 
-Release 1.0 (commit `8c78b6b`, tag `v1.0`, run 007) gave `SIGNOFF FAIL`.
-
-The current commit changes the clock tree stage and the tie sharing at
-placement, after release 1.1: the tap padding stands behind each branch
-buffer, the trunk inputs' antenna diodes stand 25 um from their buffers'
-inputs on held row sites, a group's roots that lie apart take a chain of pads for each
-cluster, and a register on a net that also drives tree buffers is a balance
-group of its own. Run 012 tried them from the clock tree on, in trials
-(see its record for what was run and what was not): with the tap chains
-behind the branches and the diodes out of their buffers' global cells, one
-trial's final layout has 7 trunk segments off the rule instead of 38, and
-a clock report of 3.123 ns and 0.675 ns, though its setup missed by
-0.063 ns after the repair; the clock tree stage as committed narrowed the
-clock spread at global routing from 0.784 to 0.430 ns at +0.133 ns of
-setup, with 1,666 pads against 796. No full run has had the current commit.
+Release 1.1 (commit `c0832eb`, tag `v1.1`, run 011) is the last release. It
+also gave `SIGNOFF PASS`, and `signoff run signoff/mte.toml --release` on its
+build gave `SIGNOFF PASS mte: 30 passed`; its clock report (3.253 ns and
+0.898 ns) and trunk report (38 segments off the rule) failed. Run 017 has
+not been run with `--release`.
 
 ## Targets and results
 
-Figures come from run 007 (release 1.0, commit `8c78b6b`) and run 011
-(release 1.1, commit `c0832eb`), each a clean run, from the sign-off of its
-final layout. The bench figures are sign-off's own.
+Figures come from run 011 (release 1.1, commit `c0832eb`) and run 017
+(commit `e93c82c`), each a clean run, from the sign-off of its final layout.
+The bench figures are sign-off's own. Release 1.0's figures are in the record
+of run 007.
 
-| target | specification | release 1.0 (run 007) | release 1.1 (run 011) | source |
+| target | specification | release 1.1 (run 011) | run 017 (`e93c82c`) | source |
 |---|---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | 16.00 | sign-off `bench` (`workload`) |
 | record result latency | at most 34 clocks | 29 clocks | 29 clocks | sign-off `bench` (`workload`) |
 | mutants caught | 85% and 70% | 100% and 100% | 100% and 100% | sign-off `mutants` |
 | RTL lines and branches covered | 90% | 99.65% and 98.68% | 99.65% and 98.68% | sign-off `coverage` |
 | bench on the synthesized and final netlists | every run, every start | passes (24 of 24) | passes (24 of 24) | sign-off `gatesim` |
-| setup slack, `func` | at least 0 | -0.047 ns at slow (2 endpoints), +2.491 ns typ, +3.211 ns fast | +0.024 ns slow, +2.498 ns typ, +3.217 ns fast | sign-off `slack` |
-| setup slack, `shift` | at least 0 | +1.493 ns slow, +4.163 ns typ, +5.689 ns fast | +1.500 ns slow, +4.168 ns typ, +5.692 ns fast | sign-off `slack` |
-| hold slack, `func` | at least 0 | +0.122 ns slow, +0.112 ns typ, +0.037 ns fast | +0.030 ns slow, +0.041 ns typ, +0.026 ns fast | sign-off `slack` |
-| hold slack, `shift` | at least 0 | +0.227 ns slow, +0.135 ns typ, +0.052 ns fast | +0.216 ns slow, +0.122 ns typ, +0.065 ns fast | sign-off `slack` |
-| main clock insertion delay | at most 3.0 ns | 3.275 ns (fails; latest `pair_bank[1].upper.write_data_q[20]`) | 3.253 ns (fails; latest `pair_bank[1].upper.write_data_q[10]`) | `make clock-report`, final layout, slow corner with derates |
-| main clock skew | at most 0.6 ns | 0.914 ns (fails; earliest 2.361 ns at the min-max stage 1 registers, 99% of sinks between 2.585 and 3.054 ns) (sign-off's own figures: latency 2.587 ns, skew 0.858 ns) | 0.898 ns (fails; earliest 2.356 ns at the min-max stage 1 registers, 98% of sinks between 2.551 and 2.969 ns) (sign-off's own: latency 2.584 ns, skew 0.843 ns) | `make clock-report`; sign-off `clocks` |
-| transition, data | 1.0 ns, and each SRAM pin's own limit | 17 pins over at slow (worst `A_DIN[25]` 0.958 ns against 0.595 ns; `place21537/A` 1.35 ns), 6 SRAM inputs over 0.476 ns at typical | none over | sign-off `electrical` |
-| capacitance | each pin's limit | 5 SRAM read data outputs over 64 fF at slow, worst 67.5 fF | none over | sign-off `electrical` |
-| transition, clock pins at typical | 150 ps (sign-off) | 210.3 ps at 3 of 6,664 pins | 115.3 ps at most | sign-off `clocks` |
-| trunk segments on Metal4/Metal5 at double width and spacing | all | 39 segments off the rule (129.8 um, longest 14.7 um, on Metal2 and Metal3 beside trunk buffer pins and at the `clk` and `ring_clk` pins) against 5,732.0 um on it | 38 segments off the rule (115.6 um, longest 10.08 um) against 5,746.3 um on it | `make trunk-report` |
-| static IR drop per rail | at most 3% | VDD 0.145% (1.74 mV), VSS 0.12% | VDD 0.153% (1.84 mV), VSS 0.118% | sign-off `ir` |
-| routing | no marker | 2 Metal5 shorts | no marker | sign-off `routing` |
-| DRC | clean | 0 markers (the kit's deck, no waiver; density not checked) | 0 markers | sign-off `drc` |
-| LVS | clean | 1 short, from the 2 Metal5 routing shorts | clean | sign-off `lvs` |
+| setup slack, `func` | at least 0 | +0.024 ns slow, +2.498 ns typ, +3.217 ns fast | +0.067 ns slow, +2.535 ns typ, +3.243 ns fast | sign-off `slack` |
+| setup slack, `shift` | at least 0 | +1.500 ns slow, +4.168 ns typ, +5.692 ns fast | +1.411 ns slow, +4.115 ns typ, +5.658 ns fast | sign-off `slack` |
+| hold slack, `func` | at least 0 | +0.030 ns slow, +0.041 ns typ, +0.026 ns fast | +0.224 ns slow, +0.123 ns typ, +0.071 ns fast | sign-off `slack` |
+| hold slack, `shift` | at least 0 | +0.216 ns slow, +0.122 ns typ, +0.065 ns fast | +0.224 ns slow, +0.123 ns typ, +0.073 ns fast | sign-off `slack` |
+| main clock insertion delay | at most 3.0 ns | 3.253 ns (fails; latest `pair_bank[1].upper.write_data_q[10]`) | 3.020 ns (fails; latest `pair_bank[1].lower.write_data_q[22]`, on a leaf of the strip tree) | `make clock-report`, final layout, slow corner with derates |
+| main clock skew | at most 0.6 ns | 0.898 ns (fails; earliest 2.356 ns at the min-max stage 1 registers, 98% of sinks between 2.551 and 2.969 ns) (sign-off's own: latency 2.584 ns, skew 0.843 ns) | 0.463 ns (earliest 2.557 ns at `pair_bank[1].upper.write_data_q[18]`, 98% of sinks between 2.647 and 2.945 ns) (sign-off's own: latency 2.641 ns, skew 0.434 ns) | `make clock-report`; sign-off `clocks` |
+| transition, data | 1.0 ns, and each SRAM pin's own limit | none over | none over | sign-off `electrical` |
+| capacitance | each pin's limit | none over | none over | sign-off `electrical` |
+| transition, clock pins at typical | 150 ps (sign-off) | 115.3 ps at most | 79.6 ps at most | sign-off `clocks` |
+| trunk segments on Metal4/Metal5 at double width and spacing | all | 38 segments off the rule (115.6 um, longest 10.08 um) against 5,746.3 um on it | none off the rule: 70 segments (6,509.6 um) on it, and 3 pin escapes within the allowance (1.39 um) | `make trunk-report` |
+| static IR drop per rail | at most 3% | VDD 0.153% (1.84 mV), VSS 0.118% | VDD 0.155% (1.86 mV), VSS 0.111% | sign-off `ir` |
+| routing | no marker | no marker | no marker | sign-off `routing` |
+| DRC | clean | 0 markers | 0 markers | sign-off `drc` |
+| LVS | clean | clean | clean | sign-off `lvs` |
 | antennas | none | none | none | sign-off `antenna` |
 | die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | 3,831,141.9 um2 | sign-off `goals` |
-| placed cells (estimate) | about 29,000 | 37,737 placed (23,731 synthesized; see the census below) | 38,066 placed | sign-off `placement` |
-| power, workload at 8.533 ns, typical corner | | 47.31 mW (clock 27.74 mW) | 47.27 mW (clock 27.71 mW) | sign-off `power` |
-| scan shift through ten chains | every chain | passes on the final netlist (Verilator), every chain; the twin with chain 4 broken fails | passes on the final netlist; the twin fails | `make scan-shift-final` |
-| control outputs known after reset | all | passes (Icarus, four-state); the twin without reset fails | passes; the twin fails | `make fourstate` |
-| hand-off views read back | within 0.05 ns of flat timing at the ports | fails on the hold figure at `ring_node_id`: the models lie 0.108 ns (slow) and 0.059 ns (typical) above flat timing, against the 0.05 ns tolerance; every other port group agrees within it (outputs within 0.007 ns); the twins with a dropped LEF pin and a wrong corner fail | passes at every corner (`ring_node_id` hold +0.013 ns slow; closest `ring_rst_n` setup +0.043 ns slow); the twins fail | `make views-check` |
+| placed cells (estimate) | about 29,000 | 38,066 placed | 38,981 placed | sign-off `placement` |
+| power, workload at 8.533 ns, typical corner |  | 47.27 mW (clock 27.71 mW) | 56.11 mW | sign-off `power` |
+| scan shift through ten chains | every chain | passes on the final netlist; the twin fails | passes on the final netlist; the twin fails | `make scan-shift-final` |
+| control outputs known after reset | all | passes; the twin fails | passes; the twin fails | `make fourstate` |
+| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (`ring_node_id` hold +0.013 ns slow; closest `ring_rst_n` setup +0.043 ns slow); the twins fail | passes at every corner; the twins fail | `make views-check` |
 
-Placed cells of the final layout by origin (`make cell-census`, run 007):
+Placed cells of the final layout by origin (`make cell-census`, run 017):
 
 | origin | cells |
 |---|---|
-| synthesized logic | 23,731 |
-| tie cells, shared within 25 um bins | 2,346 |
+| synthesized logic | 23,750 |
+| tie cells, shared within 25 um bins | 2,651 |
 | clock tree (the tool's buffers and dummy loads) | 2,071 |
-| clock trunks and branches | 21 |
-| clock padding (`sg13g2_buf_8`) | 796 |
-| hold buffers | 3,326 |
-| slew, capacitance and setup repair | 5,285 |
-| antenna diodes | 161 |
-| placed, all | 37,737 |
-| placed, without tie, tree, trunk, padding, hold and repair cells | 23,892 |
+| clock trunks and branches | 10 |
+| clock padding (`sg13g2_buf_8`, and `sg13g2_buf_16` at the taps) | 1,666 |
+| hold buffers and delay cells | 3,345 |
+| slew, capacitance and setup repair | 5,294 |
+| antenna diodes | 194 |
+| placed, all | 38,981 |
+| placed, without tie, tree, trunk, padding, hold and repair cells | 23,944 |
 
-The ten SRAM macros and 111,371 filler cells are not counted. The
+The ten SRAM macros and 109,554 filler cells are not counted. The
 requirements estimate about 29,000 cells; synthesis alone gives 23,731 at the
 largest refetch queue, and the rest follows from the tree, the repairs and
-the tie cells.
+the tie cells. The clock padding costs power: run 016, with 990 pads instead
+of 1,666 and 973 fewer hold buffers, read 48.74 mW against 56.11 mW.
 
 ## RTL freeze
 
@@ -202,57 +194,51 @@ or measure the clock against the specification's insertion delay and skew, so
 the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-runs 007 and 011 are in the table above and in `signoff/pending` where they miss.
+runs 011 and 017 are in the table above and in `signoff/pending` where they miss.
 
-Trunk report verdict on the final layout of run 011 (release 1.1): FAIL, 38 segments off the rule (115.6 um in all, the longest 10.08 um) and 12 pin escapes within the allowance (6.8 um), against 49 segments (5,746.3 um) on Metal4 and Metal5 at double width and spacing. Run 007 (release 1.0) had 39 segments off the rule (129.8 um); excerpts are in the records of runs 007 and 010 (run 011's segment list is line for line run 010's).
+Trunk report verdict on the final layout of run 017: PASS, 70 segments
+(6,509.6 um) on Metal4 and Metal5 at double width and spacing, and 3 pin
+escapes within the via-stack allowance (1.39 um in all). Release 1.1 (run
+011) had 38 segments off the rule (115.6 um), Metal2 and Metal3 jogs beside
+the trunk buffers' pins, between tap pads and at antenna diodes; the records
+of runs 012 and 014 follow how they went.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the misses of run 011 (release 1.1) with their
-figures and causes; both are the project's own rows, and sign-off itself
-passes. Release 1.0 (run 007) missed more; its misses are in its record.
+`signoff/pending` lists the one miss of run 017, a project's own row; the
+sign-off itself passes.
 
-- Clock report: insertion delay 3.253 ns against 3.0 ns and skew 0.898 ns
-  against 0.6 ns at the slow corner with derates (run 011, as run 010); 98%
-  of the sinks lie between 2.551 and 2.969 ns. The latest sinks, the second
-  sample pair's upper write data registers, hang on three pads that the
-  balance stood at the middle of their group's roots, 470 um north of the
-  leaves that they drive; the earliest, two min-max stage 1 registers, sit
-  320 um from a tree buffer that also drives leaves, so their arrival went
-  into that group's mean. Sign-off's own clocks check passes. The current
-  commit pads clusters of roots apart and makes such registers groups of
-  their own; at global routing in run 012 (trial E) that gave a spread of
-  0.430 ns against 0.784 ns, but a latest sink at 3.154 ns and a mean at
-  2.943 ns, and it takes 1,666 pads instead of 796 (about 11 mW).
-- Trunk rule: 38 segments (115.6 um, the longest 10.08 um) on Metal2 and
-  Metal3 (run 011). 25 of them are hops between the pads that stood in
-  front of three branch buffers, on trunk nets, and 4 join two branch
-  buffers' antenna diodes, left on the trunk net, to the first pad. 8 join a
-  trunk input's diode, placed beside its buffer, to the buffer's input on
-  Metal2 and Metal3, past the report's 1 um via-stack allowance (by 0.14 um
-  at `clk_trunk_turn_middle`). The last, the 10.08 um jog, reaches a diode
-  that the routing stage's antenna repair added to
-  `clk_trunk_turn_middle_net`.
-  The current commit pads behind the branch buffers and stands each diode
-  25 um from its buffer's input, in its column; a trial of run 012 with the
-  diodes 15 um from the buffer's middle left 7 segments (37.0 um), all at
-  diodes that the router still reached on Metal3 from the trunk.
-- The tie sharing at placement binned a load by its instance's origin up to
-  release 1.1, so an SRAM's tied pins shared tie nets up to 720 um long, and
-  the repair stage ties them again by each pin's own bin (604 tie cells in
-  run 011). The current commit bins by pin at placement; only global
-  placement has been run with it.
-- Views check: it passes, but the setup figure at `ring_rst_n` lies 0.043 ns
-  above flat timing at the slow corner (runs 010 and 011; 0.052 ns, over the
-  tolerance, in run 009). Flat timing drives the `ring_clk` port through
-  sign-off's driving cell, which the models leave out, and the reset's
-  bound ignores the capture clock's latency, so the difference does not
-  cancel.
+- Clock report: insertion delay 3.020 ns against 3.0 ns at the slow corner
+  with derates (runs 015 and 017); skew 0.463 ns passes, and 99% of the
+  sinks arrive by 2.945 ns. The balance pads every group up to the
+  transport clock gate's group, 0.9 ns after the median group, because the
+  placer leaves that gate 297 um from the middle of its registers; the
+  latest sinks, 13 registers on three strip-tree leaves, end 0.07 ns above
+  that target. Moving every clock gate to the middle of its registers (run
+  016) brought insertion delay to 2.705 ns, 676 fewer pads and 7.4 mW less,
+  but skew to 0.706 ns, so the flow does not move them. Two changes to the
+  padding rounds on top of that move left the spread at global routing at
+  0.553 and 0.655 ns: a group's first chain costs up to 0.49 ns on some
+  groups against the 0.305 ns that the balance assumes (run 015's record).
+  Sign-off's own clocks check passes (latency 2.641 ns, skew 0.434 ns).
+- Clock padding costs power: 1,666 pads in run 017, 56.11 mW on the
+  workload against 47.27 mW in release 1.1 (796 pads). Chains of smaller
+  buffers have not been tried.
+- The repair after routing routes every signal and clock net again, so the
+  clock nets do not keep their wires through it (0 of 3,236 in run 017);
+  the trunk guides are laid again, and the trunk report passes on the
+  result. Hold is judged on the first routes, and a net that the new route
+  shortened left two SRAM pins 0.004 ns short in run 015; the stage's last
+  round now puts a delay cell in front of such endpoints (one in run 017).
+- Views check: it passes, and the closest figures are the `rst_n` setup
+  model, 0.025 ns above flat timing, and the `ring_node_id` hold model,
+  0.011 ns above, at the slow corner (run 017). In run 016 the `rst_n`
+  setup model lay 0.064 ns above flat timing, over the 0.05 ns tolerance,
+  so the margin depends on the layout. Flat timing drives the ports through
+  sign-off's driving cell, which the models leave out.
 - The repair stage's own report after its extraction counted no
   capacitance miss in run 009, where sign-off and a session that reads the
   same SPEF found one SRAM output at 64.76 fF; the cause was not found.
-- Clock padding costs power: 796 `sg13g2_buf_8` pads in run 007 (see the
-  plan, *Clock trunks*); chains of smaller buffers have not been tried.
 - The immediate assertions in `mte_span_table`, `mte_coarse` and
   `mte_counter_bank` fire before reset has acted when a simulation starts from
   random or all-ones values. `make bench-random-start` shows it and fails, so
