@@ -589,6 +589,11 @@ views-check-bad:
 	done; \
 	test $$failed -eq 0
 
+# Clock padding cells from the kit's Liberty
+.PHONY: padding-cells
+padding-cells:
+	sta -no_init -exit -threads 1 scripts/padding_cells.tcl
+
 # Placed cells by origin on the final database
 CENSUS_DB ?= $(FINAL_DB)
 .PHONY: cell-census
