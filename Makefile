@@ -40,7 +40,8 @@ FINISH_INPUTS = flow/final_timing.tcl flow/stage_timing.tcl
 CTS_KEY := $(call key,$(PLACE_KEY) $(call digest,$(CTS_INPUTS)) $(call settings,Clock tree))
 GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) $(call digest,$(GLOBAL_ROUTE_INPUTS)) $(call settings,Routing))
 ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY))
-ECO_KEY := $(call key,$(ROUTE_KEY) $(call digest,flow/eco.tcl flow/eco_sizing.tcl flow/eco_ties.tcl flow/eco_hold.tcl flow/trunk_guides.tcl flow/extract.tcl) \
+ECO_KEY := $(call key,$(ROUTE_KEY) $(call digest,flow/eco.tcl flow/eco_sizing.tcl flow/eco_ties.tcl flow/eco_hold.tcl flow/trunk_guides.tcl flow/extract.tcl \
+  flow/clock_balance.tcl) \
   $(call settings,Extraction) $(call settings,Repair after routing))
 FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 

@@ -71,18 +71,30 @@ proc tree_latency {iterm} {
   return $latest
 }
 
-# Mean late arrival over the pins that have one
-proc mean_latency {iterms} {
+# Mean, earliest and latest late arrival over the pins that have one
+proc group_arrivals {iterms} {
   set sum 0.0
   set count 0
+  set earliest ""
+  set latest ""
   foreach iterm $iterms {
     set latency [tree_latency $iterm]
-    if {$latency ne ""} {
-      set sum [expr {$sum + $latency}]
-      incr count
+    if {$latency eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $latency}]
+    incr count
+    if {$earliest eq "" || $latency < $earliest} {
+      set earliest $latency
+    }
+    if {$latest eq "" || $latency > $latest} {
+      set latest $latency
     }
   }
-  return [expr {$sum / max(1, $count)}]
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum / $count}] $earliest $latest]
 }
 
 # Put a chain of buffers in front of a set of pins on one net and return the new nets
@@ -286,7 +298,10 @@ proc group_means {branches} {
     dict for {name group} $groups {
       if {[dict exists $group sinks]} {
         set roots [expr {[dict exists $group roots] ? [dict get $group roots] : {}}]
-        dict set means $branch $name [list [mean_latency [dict get $group sinks]] [dict exists $group macro] $roots]
+        set arrivals [group_arrivals [dict get $group sinks]]
+        if {$arrivals ne ""} {
+          dict set means $branch $name [list $arrivals [dict exists $group macro] $roots]
+        }
       }
     }
   }
@@ -343,33 +358,159 @@ proc lift_pin {roots} {
   return [$buffer findITerm A]
 }
 
+# Chain of padding cells in front of one pin
+# Each cell drives the next, and the last one the pin. The chain stands at
+# the pin, takes a list of masters and name prefixes, and returns the cells'
+# names.
+proc pad_in_front {pin cells} {
+  set block [ord::get_db_block]
+  lassign [$pin getAvgXY] found x y
+  set net [$pin getNet]
+  $pin disconnect
+  set names {}
+  foreach {master prefix} $cells {
+    set name ${prefix}_[incr ::pad_index($prefix)]
+    while {[$block findInst $name] ne "NULL"} {
+      set name ${prefix}_[incr ::pad_index($prefix)]
+    }
+    set pad [odb::dbInst_create $block $master $name]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$pad findITerm X] connect $net
+    lappend names $name
+  }
+  $pin connect $net
+  return $names
+}
+
+# Padding cells for a delay
+# Delay cells take the bulk of a long delay, at a twelfth of a buf_8 pad's
+# power per ps, and small buffers the rest in fine steps, next to the pin so
+# that later rounds can take them off again.
+proc pad_cells {clock delay} {
+  set bulk [expr {int(floor(($delay + $::env(CLOCK_FINE_STEP) / 2.0) / $::env(CLOCK_BULK_STEP)))}]
+  set fine [expr {int(round(($delay - $bulk * $::env(CLOCK_BULK_STEP)) / $::env(CLOCK_FINE_STEP)))}]
+  set bulk_master [[ord::get_db] findMaster $::env(CLOCK_BULK_CELL)]
+  set fine_master [[ord::get_db] findMaster $::env(CLOCK_FINE_CELL)]
+  set cells {}
+  for {set index 0} {$index < $bulk} {incr index} {
+    lappend cells $bulk_master ${clock}_pad_bulk
+  }
+  for {set index 0} {$index < $fine} {incr index} {
+    lappend cells $fine_master ${clock}_pad_fine
+  }
+  return $cells
+}
+
+# Driver of a new group chain, sized for the number of roots
+proc pad_driver {count} {
+  foreach {most name} $::env(CLOCK_PAD_DRIVERS) {
+    if {$count <= $most} {
+      return [[ord::get_db] findMaster $name]
+    }
+  }
+  return [[ord::get_db] findMaster [lindex $::env(CLOCK_PAD_DRIVERS) end]]
+}
+
+# Fine padding cells in front of a pin, nearest first
+# The walk passes delay cells, which stay.
+proc fine_pads {pin} {
+  set pads {}
+  set inst [tree_buffer [$pin getNet]]
+  while {$inst ne "NULL" && [regexp {_pad_(fine|bulk|eco)_} [$inst getName]]
+         && [llength [net_loads [tree_output $inst]]] == 1} {
+    if {[regexp {_pad_(fine|eco)_} [$inst getName]]} {
+      lappend pads $inst
+    }
+    set inst [tree_buffer [[$inst findITerm A] getNet]]
+  }
+  return $pads
+}
+
+# Remove fine padding cells in front of a pin
+proc unpad {pin count} {
+  set removed 0
+  foreach pad [lrange [fine_pads $pin] 0 [expr {$count - 1}]] {
+    set input [[$pad findITerm A] getNet]
+    set output [tree_output $pad]
+    set loads [net_loads $output]
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+    }
+    [$pad findITerm A] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    foreach load $loads {
+      $load connect $input
+    }
+    incr removed
+  }
+  return $removed
+}
+
+# Input of the chain driver in front of a group's roots
+# A group already padded takes or loses fine cells in front of its chain's
+# driver, which still drives the roots.
+proc chain_input {roots} {
+  set driver [tree_buffer [[lindex $roots 0] getNet]]
+  if {$driver eq "NULL" || ![string match *_pad_* [$driver getName]]
+      || [regexp {_pad_(tap|fine|bulk|eco)_} [$driver getName]]} {
+    return NULL
+  }
+  return [$driver findITerm A]
+}
+
+# Number of fine cells for a delay, at least one
+proc fine_count {delay} {
+  return [expr {max(1, int(round($delay / $::env(CLOCK_FINE_STEP))))}]
+}
+
+# Delay that brings a group into the window
+# A group whose earliest sink is before the window's start moves by what it
+# lacks, plus half of its room up to the window's end, but by no more than a
+# margin, which keeps the padding short.
+proc window_delay {earliest latest start end} {
+  set need [expr {$start - $earliest}]
+  set room [expr {$end - $latest}]
+  if {$need <= $::env(CLOCK_WINDOW_TOLERANCE)} {
+    return 0.0
+  }
+  return [expr {$need + max(0.0, min(($room - $need) / 2.0, $::env(CLOCK_WINDOW_MARGIN)))}]
+}
+
 # Balance the taps of one clock and the groups below them
-# Once the latest clock gates are lifted, the latest group sets the target.
-# The first padding round pads each tap by the least lag of its groups, and
-# later rounds pad each group by what remains, until no group lags by a
-# padding buffer's delay. Macros are held ahead of the registers by a lead.
+# Once the latest clock gates are lifted, the latest sink sets the end of a
+# window of the aimed skew. The first padding round pads each tap by the
+# least lack of its groups, and later rounds pad each group whose earliest
+# sink comes before the window, and take fine cells off a group whose latest
+# sink comes after it. A new group chain is a driver at the roots' middle
+# behind fine cells, and a padded group takes or loses fine cells in front
+# of its chain. Macros aim a lead ahead of the window's middle.
 proc balance_clock {clock branches {lift_rounds ""}} {
   if {$lift_rounds eq ""} {
     set lift_rounds $::env(CLOCK_LIFT_ROUNDS)
   }
   set block [ord::get_db_block]
   set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
-  set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)]
-  set target ""
+  set end ""
   set padding 0
   for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     set means [group_means $branches]
     set count_total 0
+    set removed_total 0
 
-    # Lift the latest clock gates before the target is set
+    # Lift the latest clock gates before the window is set
     # A gate whose group arrives more than a margin after the median group
     # moves up its tree, once a round for a few rounds.
-    if {$target eq "" && $round < $lift_rounds} {
+    if {$end eq "" && $round < $lift_rounds} {
       set values {}
       dict for {branch groups} $means {
         dict for {name entry} $groups {
           if {![lindex $entry 1]} {
-            lappend values [lindex $entry 0]
+            lappend values [lindex $entry 0 0]
           }
         }
       }
@@ -377,8 +518,8 @@ proc balance_clock {clock branches {lift_rounds ""}} {
       set lifted 0
       dict for {branch groups} $means {
         dict for {name entry} $groups {
-          lassign $entry mean macro roots
-          if {!$macro && $mean > $median + $::env(CLOCK_LIFT_MARGIN)} {
+          lassign $entry arrivals macro roots
+          if {!$macro && [lindex $arrivals 0] > $median + $::env(CLOCK_LIFT_MARGIN)} {
             incr lifted [lift_gate [lift_pin $roots]]
           }
         }
@@ -391,35 +532,47 @@ proc balance_clock {clock branches {lift_rounds ""}} {
       }
     }
 
-    # Set the target from the latest group
-    if {$target eq ""} {
+    # Set the window from the latest sink
+    if {$end eq ""} {
       dict for {branch groups} $means {
         dict for {name entry} $groups {
-          lassign $entry mean macro
-          if {!$macro && ($target eq "" || $mean > $target)} {
-            set target $mean
+          lassign $entry arrivals macro
+          if {!$macro && ($end eq "" || [lindex $arrivals 2] > $end)} {
+            set end [lindex $arrivals 2]
             set latest $name
           }
         }
       }
-      puts [format "clock_balance: %s target %.3f ns from %s" $clock $target $latest]
+      set start [expr {$end - $::env(CLOCK_SKEW_AIM)}]
+      set macro_aim [expr {max($start + 2 * $::env(CLOCK_WINDOW_TOLERANCE), ($start + $end) / 2.0 - $::env(CLOCK_MACRO_LEAD))}]
+      puts [format "clock_balance: %s window %.3f to %.3f ns from %s, macros at %.3f ns" $clock $start $end \
+        $latest $macro_aim]
     }
 
     dict for {branch groups} $means {
 
-      # Find each group's lag
+      # Find each group's delay
       set least ""
-      set most ""
+      set early 0
+      set late 0
       dict for {name entry} $groups {
-        lassign $entry mean macro roots
-        set lag [expr {$target - $mean - ($macro ? $::env(CLOCK_MACRO_LEAD) : 0.0)}]
-        dict set groups $name [list $lag $roots]
-        set most [expr {$most eq "" ? $lag : max($most, $lag)}]
-        if {!$macro} {
-          set least [expr {$least eq "" ? $lag : min($least, $lag)}]
+        lassign $entry arrivals macro roots
+        lassign $arrivals mean earliest latest
+        if {$macro} {
+          set delay [expr {$macro_aim - $latest}]
+          set delay [expr {$delay > $::env(CLOCK_WINDOW_TOLERANCE) ? $delay : 0.0}]
+        } else {
+          set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
+          set least [expr {$least eq "" ? $delay : min($least, $delay)}]
         }
+        set over [expr {$latest - ($macro ? $macro_aim + $::env(CLOCK_WINDOW_TOLERANCE) : $end)}]
+        set need [expr {$start - $earliest}]
+        dict set groups $name [list $delay $over $roots $need [expr {$end - $latest}]]
+        incr early [expr {$delay > 0}]
+        incr late [expr {$over > $::env(CLOCK_WINDOW_TOLERANCE)}]
       }
-      puts [format "clock_balance: %s round %d %-20s groups lag by %.3f to %.3f ns" $clock $round $branch $least $most]
+      puts [format "clock_balance: %s round %d %-20s %d groups early, %d late, least delay %.3f ns" \
+        $clock $round $branch $early $late $least]
 
       # Pad the tap in the first padding round
       # The chain goes behind the branch buffer, beside it, so that the trunk
@@ -428,7 +581,7 @@ proc balance_clock {clock branches {lift_rounds ""}} {
       # off the trunk's layers, and the diode was left on the trunk net away
       # from the chain's first pad (29 of run 010's 38 trunk segments off the rule).
       if {$padding == 0} {
-        set count [expr {int(floor($least / $::env(CLOCK_TRUNK_STEP)))}]
+        set count [expr {$least eq "" ? 0 : int(floor($least / $::env(CLOCK_TRUNK_STEP)))}]
         set branch_inst [$block findInst $branch]
         set loads [net_loads [tree_output $branch_inst]]
         if {$count > 0 && [llength $loads] > 0} {
@@ -439,22 +592,31 @@ proc balance_clock {clock branches {lift_rounds ""}} {
         continue
       }
 
-      # Pad each group
-      # A group's first chain costs more than its buffers' steps, since its
-      # first buffer adds the wire to the middle of the roots and its last
-      # one drives them all. Groups that overshot in run 005 set that cost.
+      # Pad each early group and unpad each late one
       dict for {name entry} $groups {
-        lassign $entry lag roots
-        set driver [expr {[llength $roots] > 0 ? [[[lindex $roots 0] getNet] getFirstOutput] : "NULL"}]
-        if {$driver ne "NULL" && ![regexp {_pad_} [[$driver getInst] getName]]} {
-          set lag [expr {$lag - $::env(CLOCK_PAD_FIRST)}]
+        lassign $entry delay over roots need room
+        if {[llength $roots] == 0} {
+          continue
         }
-        set count [expr {int(floor($lag / $::env(CLOCK_PAD_STEP) + 0.3))}]
-        if {$count > 0 && [llength $roots] > 0} {
+        set input [chain_input $roots]
+        if {$over > $::env(CLOCK_WINDOW_TOLERANCE) && $input ne "NULL"} {
+          incr removed_total [unpad $input [fine_count $over]]
+        } elseif {$delay >= $::env(CLOCK_FINE_STEP) / 2.0 && $input ne "NULL"} {
+          incr count_total [llength [pad_in_front $input [pad_cells $clock $delay]]]
+        } elseif {$need > $::env(CLOCK_WINDOW_TOLERANCE) && $room >= $::env(CLOCK_PAD_FIRST)} {
+
+          # Start a chain at the middle of each cluster of roots
+          # A group before the window takes a chain once the chain's driver
+          # alone keeps the group inside the window.
           set clusters [root_clusters $roots [ord::microns_to_dbu $::env(CLOCK_PAD_REACH)]]
           foreach cluster $clusters {
-            pad_pins $cluster $count $pad_master ${clock}_pad
-            incr count_total $count
+            set nets [pad_pins $cluster 1 [pad_driver [llength $cluster]] ${clock}_pad]
+            set driver [[lindex $nets 0] getFirstOutput]
+            set cells [pad_cells $clock [expr {max($delay, $::env(CLOCK_PAD_FIRST)) - $::env(CLOCK_PAD_FIRST)}]]
+            if {[llength $cells] > 0} {
+              pad_in_front [[$driver getInst] findITerm A] $cells
+            }
+            incr count_total [expr {1 + [llength $cells] / 2}]
           }
           if {[llength $clusters] > 1} {
             incr ::split_groups
@@ -462,15 +624,116 @@ proc balance_clock {clock branches {lift_rounds ""}} {
         }
       }
     }
-    puts [format "clock_balance: %s round %d added %d padding buffers, %d groups split into clusters" \
-      $clock $round $count_total $::split_groups]
+    puts [format "clock_balance: %s round %d added %d padding cells, removed %d, %d groups split into clusters" \
+      $clock $round $count_total $removed_total $::split_groups]
     set ::split_groups 0
-    route_changes
-    if {$padding > 0 && $count_total == 0} {
+    if {$padding > 0 && $count_total == 0 && $removed_total == 0} {
       break
     }
+    route_changes
     incr padding
   }
+  set ::clock_window($clock) [list $start $end]
+}
+
+# Trim the leaves of one clock into its window
+# A group's sinks spread under the group's own tree, so its earliest leaves
+# can stay before the window once the group is padded. Each leaf net of
+# registers whose earliest sink comes before the window takes cells in front
+# of its buffer, and each early register on a net that also drives tree
+# cells takes them in front of its own clock pin. Leaves after the window
+# lose fine cells in front of them. Without a window, the latest register
+# sets its end. Each round but a single one is routed again and measured.
+proc trim_clock {clock rounds {aim ""}} {
+  set block [ord::get_db_block]
+  if {$aim eq ""} {
+    lassign $::clock_window($clock) start end
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+
+    # Gather each pad point's sinks
+    set points {}
+    set latest_sink ""
+    foreach sink [clock_tree_sinks [[$block findBTerm $clock] getNet]] {
+      set arrival [tree_latency $sink]
+      if {$arrival eq "" || [[[$sink getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {$latest_sink eq "" || $arrival > $latest_sink} {
+        set latest_sink $arrival
+      }
+      set net [$sink getNet]
+      set driver [tree_buffer $net]
+      if {$driver ne "NULL" && [leaf_net $net] && ![regexp {_pad_(fine|bulk|eco)_} [$driver getName]]} {
+        set point [$driver findITerm A]
+      } else {
+        set point $sink
+      }
+      set key [$point getName]
+      if {![dict exists $points $key]} {
+        dict set points $key [list $point $arrival $arrival]
+      }
+      lassign [dict get $points $key] point earliest latest
+      dict set points $key [list $point [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
+    }
+    if {$aim ne ""} {
+      set end $latest_sink
+      set start [expr {$end - $aim}]
+    }
+
+    # Pad the early leaves and unpad the late ones
+    set added 0
+    set removed 0
+    set early 0
+    set late 0
+    dict for {key entry} $points {
+      lassign $entry point earliest latest
+      set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
+      set over [expr {$latest - $end}]
+      if {$over > $::env(CLOCK_WINDOW_TOLERANCE)} {
+        incr late
+        incr removed [unpad $point [fine_count $over]]
+      } elseif {$delay >= $::env(CLOCK_FINE_STEP) / 2.0} {
+        incr early
+        set cells [pad_cells $clock $delay]
+        if {$rounds == 1} {
+          set cells [string map [list ${clock}_pad_fine ${clock}_pad_eco ${clock}_pad_bulk ${clock}_pad_eco] $cells]
+        }
+        incr added [llength [pad_in_front $point $cells]]
+      }
+    }
+    puts [format "clock_balance: %s trim round %d in %.3f to %.3f ns: %d pad points, %d early, %d late, added %d cells, removed %d"       $clock $round $start $end [dict size $points] $early $late $added $removed]
+    if {$added == 0 && $removed == 0} {
+      break
+    }
+    if {$rounds > 1} {
+      route_changes
+    }
+  }
+}
+
+# Clock pins below a net, through buffers, inverters and clock gates
+proc clock_tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    } elseif {[$inst findITerm GCLK] ne "NULL" || ($cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter]))} {
+      set output [tree_output $inst]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_tree_sinks $output]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
 }
 
 # Legalize new cells and route the design again

@@ -92,18 +92,31 @@ export CLOCK_TRUNK_DIODE_GAP = 25
 export CLOCK_TRUNK_SPAN = 1600
 export CLOCK_TRUNK_INSET = 15
 
+# Clock gates
+# A clock gate further than this from the middle of its loads is moved there.
+export CLOCK_GATE_REACH = 50
+
 # Balance
-# Padding buffers in front of the taps, clock gates, register trees and
-# macros bring every group to the latest one, and the macros this much ahead.
-export CLOCK_PAD_BUFFER = sg13g2_buf_8
+# The latest sink after the lift sets the end of a window as wide as the
+# aimed skew. Groups whose earliest sink comes before the window take a
+# driver at their roots behind fine cells, and later rounds add or take off
+# fine cells. The first chain costs the driver and its wire, 0.38 to 0.49 ns
+# on run 015's groups. Macros aim this much ahead of the window's middle.
 export CLOCK_TRUNK_STEP = 0.12
-export CLOCK_PAD_STEP = 0.105
-# A group's first chain of pads costs this much more than its steps.
-export CLOCK_PAD_FIRST = 0.2
+export CLOCK_PAD_DRIVERS = 2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8
+export CLOCK_PAD_FIRST = 0.3
+export CLOCK_BULK_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_BULK_STEP = 0.63
+export CLOCK_FINE_CELL = sg13g2_buf_1
+export CLOCK_FINE_STEP = 0.105
 # A group's roots further apart than this from their middle take chains of their own.
 export CLOCK_PAD_REACH = 100
+export CLOCK_SKEW_AIM = 0.34
+export CLOCK_WINDOW_TOLERANCE = 0.03
+export CLOCK_WINDOW_MARGIN = 0.06
 export CLOCK_MACRO_LEAD = 0.15
-export CLOCK_BALANCE_ROUNDS = 8
+export CLOCK_BALANCE_ROUNDS = 10
+export CLOCK_TRIM_ROUNDS = 4
 
 # Lift
 # Clock gates that arrive this much after the median group move up the tree.
@@ -183,6 +196,8 @@ export ECO_CLOCK_SLEW_CORNER = typ
 export ECO_CLOCK_SLEW_TARGET = 0.12
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REACH = 100
+# Skew aimed at when the clock leaves are trimmed on the routed wires
+export ECO_CLOCK_SKEW_AIM = 0.4
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and

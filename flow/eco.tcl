@@ -105,6 +105,15 @@ set split [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK
   $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_REACH)]
 puts "eco: $split clock buffers put at far leaf sinks"
 
+# Trim the clock leaves into the skew aim
+# The tree stage balances the groups on global routes, and detailed routing
+# moves each leaf by its own amount (run 016's spread grew from 0.567 ns on
+# global routes to 0.706 ns routed). On the routed wires, the latest register
+# sets the window's end, and each leaf before the window takes cells in front
+# of its buffer. The routing below lays their nets.
+source [file join [file dirname [info script]] clock_balance.tcl]
+trim_clock clk 1 $::env(ECO_CLOCK_SKEW_AIM)
+
 # Tie the macro pins within their own bins
 source [file join [file dirname [info script]] eco_ties.tcl]
 lassign [eco_retie_macro_pins $::env(TIE_SHARE_CELLS) $::env(TIE_SHARE_BIN) $::env(TIE_SHARE_FANOUT)] made removed
@@ -249,7 +258,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_buf_* $name] && ![string match eco_tie_* $name]} {
+      && [$inst getPlacementStatus] eq "PLACED" && ![string match eco_clock_buf_* $name] && ![string match eco_tie_* $name]
+      && ![string match *_pad_eco_* $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

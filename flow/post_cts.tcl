@@ -75,6 +75,8 @@ estimate_parasitics -global_routing
 # Balance both clocks
 balance_clock clk {clk_branch_west clk_branch_middle clk_branch_east clk_branch_strip}
 balance_clock ring_clk {ring_clk_branch_node}
+trim_clock clk $::env(CLOCK_TRIM_ROUNDS)
+trim_clock ring_clk $::env(CLOCK_TRIM_ROUNDS)
 
 # Read the constraints again with the built tree
 # Port budgets count from the mean clock arrival, which the constraints

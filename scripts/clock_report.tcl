@@ -107,6 +107,9 @@ set lines [list \
   [format "latest   %.3f ns at %s" $latest $latest_pin] \
   [format "insertion delay %.3f ns, limit %.3f ns" $latest $limit_delay] \
   [format "skew            %.3f ns, limit %.3f ns" $skew $limit_skew]]
+foreach entry [concat [lrange $arrivals 0 9] [lrange $arrivals end-9 end]] {
+  lappend lines [format "tail      %-56s %.3f ns" [lindex $entry 1] [lindex $entry 0]]
+}
 foreach entry $arrivals {
   if {[lindex $entry 2]} {
     lappend lines [format "macro pin %-56s %.3f ns" [lindex $entry 1] [lindex $entry 0]]
