@@ -50,7 +50,7 @@ FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call setti
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model-test fourstate fourstate-bad bench mutants coverage ci-flow check-floorplan-bad early ci-scan
+CI_STEPS = model-test fourstate fourstate-bad bench bench-random-start mutants coverage ci-flow check-floorplan-bad early ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -195,8 +195,20 @@ module mte_coarse (
     end
 
     // Check holding register never overflows
-    always_ff @(posedge clk) begin
-        assert ((hold_valid && tail_valid) !== 1'b1);
+    // Registers and the reset synchronizer may start at any value, so the
+    // check waits for the first reset, which sets reset_seen. The flag and
+    // the check are left out of synthesis, whose netlist would otherwise
+    // change with the extra variable.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
+            assert ((hold_valid && tail_valid) !== 1'b1);
+        end
     end
+`endif
 
 endmodule

@@ -183,19 +183,12 @@ module mte_counter_bank (
         end
 
         // Track FIFO occupancy
-        // The refetch holds one credit per entry, so a push into a full FIFO
-        // means the credit loop is broken. Ring accesses come only while the
-        // engine is idle, so they never meet a column in flight. Both checks
-        // pass on unknown values, which occur before the reset synchronizer
-        // has filled.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 write_pointer <= 3'd0;
                 read_pointer <= 3'd0;
                 fifo_count <= 4'd0;
             end else begin
-                assert ((bank_push[bank] && fifo_full && !pop) !== 1'b1);
-                assert (((access_bank_read[bank] || clearing) && (pop || update_write)) !== 1'b1);
                 if (bank_push[bank]) begin
                     write_pointer <= write_pointer + 3'd1;
                 end
@@ -209,6 +202,27 @@ module mte_counter_bank (
         // Flag empty and full
         assign fifo_empty = (fifo_count == 4'd0);
         assign fifo_full = fifo_count[3];
+
+        // Check the FIFO and the ring accesses
+        // The refetch holds one credit per entry, so a push into a full FIFO
+        // means the credit loop is broken. Ring accesses come only while the
+        // engine is idle, so they never meet a column in flight. Registers
+        // and the reset synchronizer may start at any value, so both checks
+        // wait for the first reset, which sets reset_seen. The flag and the
+        // checks are left out of synthesis, whose netlist would otherwise
+        // change with the extra variable.
+`ifndef SYNTHESIS
+        logic reset_seen = 1'b0;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                reset_seen <= 1'b1;
+            end else if (reset_seen) begin
+                assert ((bank_push[bank] && fifo_full && !pop) !== 1'b1);
+                assert (((access_bank_read[bank] || clearing) && (pop || update_write)) !== 1'b1);
+            end
+        end
+`endif
 
         // Read oldest entry
         assign head_address = fifo_entry[read_pointer][35:27];

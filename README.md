@@ -93,12 +93,32 @@ of 1,666 and 973 fewer hold buffers, read 48.74 mW against 56.11 mW.
 
 ## RTL freeze
 
-The RTL is frozen at commit `b464c33`, its last change, and the freeze was
-declared after run 004, whose clean pass (commit `80d0b65`) built this RTL.
-The pass called for no RTL change: its misses lie in the clock tree, the
-routing beside the SRAMs and the repair after routing. From the freeze on,
-CI runs the coverage check too, and any change to `rtl/` needs a reason from
-a report, a review or a failing test.
+The RTL was frozen at commit `b464c33`, and the freeze was declared after
+run 004, whose clean pass (commit `80d0b65`) built this RTL. The pass called
+for no RTL change: its misses lie in the clock tree, the routing beside the
+SRAMs and the repair after routing. From the freeze on, CI runs the coverage
+check too, and any change to `rtl/` needs a reason from a report, a review or
+a failing test.
+
+One change has reached `rtl/` since, for the failing test
+`make bench-random-start`. The immediate assertions in `mte_span_table`,
+`mte_coarse` and `mte_counter_bank` fired before reset had acted when a
+simulation started from random or all-ones values. Each check now waits for
+a flag that its own reset sets, so it is armed from the first reset on. The
+flags and the checks stand inside `ifndef SYNTHESIS`, because synthesis maps
+the same logic differently once a module declares one more variable, even
+one that it removes (23,664 cells against 23,733 with the flags visible).
+`make bench-random-start` now passes from zeros, three random starts and all
+ones, and CI runs it. Sign-off's coverage check (`make coverage`) then reads
+99.66% of lines and 97.75% of branches, against 98.68% in run 017. The three
+arms where `rst_n` is high before any reset are reached only from random
+starts, which the sign-off bench does not make.
+
+The synthesized netlist is unchanged: `make synth` on the changed RTL writes
+a `1_2_yosys.v` that differs from the one of `b464c33` only in the source
+line numbers of its `src` attributes (SHA-1 `b76e61cc` for both without those
+lines), and the same `1_synth.odb` (SHA-1 `294a1560`), so every later stage
+starts from the same database.
 
 The outline derived from the frozen RTL's synthesis (23,733 cells,
 473,692.7 um2 without ABC's buffers, and 1,504,310.4 um2 of macros at 53%
@@ -136,10 +156,11 @@ pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's tests, the four-state reset check and its failing twin,
-`signoff run --only lock,design,bench`, the mutants and coverage checks, the
-flow through global placement with its constraint and floorplan checks (and
-the floorplan check's failing twin), `signoff run --early` on the placed
-database, and the scan shift simulation with its broken-chain twin.
+`signoff run --only lock,design,bench`, the RTL bench from random starts, the
+mutants and coverage checks, the flow through global placement with its
+constraint and floorplan checks (and the floorplan check's failing twin),
+`signoff run --early` on the placed database, and the scan shift simulation
+with its broken-chain twin.
 
 | command | does |
 |---|---|
@@ -154,7 +175,8 @@ database, and the scan shift simulation with its broken-chain twin.
 | `make picture`, `make congestion-picture` | the layout and the global-route congestion as PNG |
 | `make views`, `make views-check` | the hand-off views under `build/views/`, and their read-back check against the layout and sign-off's timing (`views-check-bad` is its failing twin) |
 | `make cell-census` | placed cells by origin on the final database |
-| `make bench-wrap`, `make bench-stall`, `make bench-backlog`, `make bench-random-start` | RTL-only bench runs that reach inside the design, each with failing twins (`-bad`) |
+| `make bench-wrap`, `make bench-stall`, `make bench-backlog` | RTL-only bench runs that reach inside the design, each with failing twins (`-bad`) |
+| `make bench-random-start` | the RTL bench from a start of zeros, three random starts and all ones, which fails on any assertion that fires |
 
 `make signoff` writes `build/signoff/summary.txt` with the verdict, the
 figures, every failing item and the outcome of each step. A stage runs again
@@ -239,11 +261,6 @@ sign-off itself passes.
 - The repair stage's own report after its extraction counted no
   capacitance miss in run 009, where sign-off and a session that reads the
   same SPEF found one SRAM output at 64.76 fF; the cause was not found.
-- The immediate assertions in `mte_span_table`, `mte_coarse` and
-  `mte_counter_bank` fire before reset has acted when a simulation starts from
-  random or all-ones values. `make bench-random-start` shows it and fails, so
-  it stays out of `make ci` until the RTL arms these checks only after reset.
-  Runs that start from zeros, as the sign-off bench does, are not affected.
 - No legal traffic lowers `in_ready` for back-pressure, because the refetch
   reads one beat a clock and never falls behind the source. Over every
   sign-off bench run the refetch queue holds at most 16 entries against its
