@@ -561,7 +561,8 @@ views: finish
 # Read-back check of the views against the database and sign-off's flat timing
 # Output ports must agree within the tolerance both ways. Sign-off lists only the
 # worst path at each endpoint, so an input's figure there is an upper bound,
-# and the model may lie below it.
+# and the model may lie below it. Mask-test engine integration, section
+# Checking the views, derives the tolerance.
 VIEWS_TOLERANCE = 0.05
 VIEWS_CHECK = python3 scripts/views_check.py --db $(VIEWS_DB) --signoff $(VIEWS_SIGNOFF) \
   --tolerance $(VIEWS_TOLERANCE) --cells '$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib' \
@@ -570,11 +571,12 @@ VIEWS_CHECK = python3 scripts/views_check.py --db $(VIEWS_DB) --signoff $(VIEWS_
 views-check:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(VIEWS_DIR)/check
 
-# The same check on two bad copies, which must fail: an abstract without the
-# pin in_valid, and the fast model in place of the slow one
+# The same check on three bad copies, which must fail: an abstract without the
+# pin in_valid, the fast model in place of the slow one, and a slow model whose
+# input pins have no capacitance, so that the top's driver sees no load
 views-check-bad:
-	@rm -rf $(VIEWS_DIR)/bad && mkdir -p $(VIEWS_DIR)/bad/pin $(VIEWS_DIR)/bad/corner
-	@for copy in pin corner; do \
+	@rm -rf $(VIEWS_DIR)/bad && mkdir -p $(VIEWS_DIR)/bad/pin $(VIEWS_DIR)/bad/corner $(VIEWS_DIR)/bad/drive
+	@for copy in pin corner drive; do \
 	  for file in $(VIEWS_DIR)/mte*; do ln -s $(abspath $(VIEWS_DIR))/$$(basename $$file) $(VIEWS_DIR)/bad/$$copy/; done; \
 	done
 	rm $(VIEWS_DIR)/bad/pin/mte.lef
@@ -583,7 +585,11 @@ views-check-bad:
 	@! grep -q "PIN in_valid$$" $(VIEWS_DIR)/bad/pin/mte.lef
 	rm $(VIEWS_DIR)/bad/corner/mte_slow_1p08V_125C.lib
 	cp $(VIEWS_DIR)/mte_fast_1p32V_m40C.lib $(VIEWS_DIR)/bad/corner/mte_slow_1p08V_125C.lib
-	@failed=0; for copy in pin corner; do \
+	rm $(VIEWS_DIR)/bad/drive/mte_slow_1p08V_125C.lib
+	awk '/direction : input;/ {input = 1} input && /^ *capacitance : / {sub(/: .*/, ": 0.0000;"); input = 0} {print}' \
+	  $(VIEWS_DIR)/mte_slow_1p08V_125C.lib > $(VIEWS_DIR)/bad/drive/mte_slow_1p08V_125C.lib
+	@! grep -A1 "direction : input;" $(VIEWS_DIR)/bad/drive/mte_slow_1p08V_125C.lib | grep -v "0.0000;" | grep -q "capacitance"
+	@failed=0; for copy in pin corner drive; do \
 	  if $(VIEWS_CHECK) --views $(VIEWS_DIR)/bad/$$copy --work $(VIEWS_DIR)/bad/$$copy/check; then \
 	    echo "views-check-bad: the check passed the bad $$copy copy"; failed=1; \
 	  else echo "views-check-bad: the check failed on the bad $$copy copy, as it must"; fi; \

@@ -552,14 +552,150 @@ Hand-off views
        TopMetal1
    * - Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``
-     - timing model of the block at each corner; the input setup and hold
-       tables are taken at the slew of the block SDC's ``sg13g2_buf_4``
-       driver without that driver's delay, so that your timing counts your
-       own driver once
+     - timing model of the block at each corner; every input, the clock
+       pins included, is taken at the slew of the block SDC's
+       ``sg13g2_buf_4`` driver without that driver's delay, so that your
+       timing counts your own driver once
    * - SPEF, one per corner
      - parasitics of the final layout, for flat timing of the chip
    * - SDC for ``func`` and ``shift``
      - the block's constraints in each mode
+
+Each model input's capacitance is its port net's whole load, wire and pins,
+as the SPEF gives it. Drive every input of the model, clock pins included,
+from your own cell, and let your timing count that cell's delay into the pin.
+The clock latencies and clock arcs in the model already hold the slower edge
+that a driven clock pin sees.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views back. It holds the abstract and the
+netlists to the final layout, holds each model input's capacitance to its
+port net's load in the SPEF within 1 fF, and times each model in a top that
+instantiates it alone. At every corner it compares the worst slack of each
+port group with sign-off's flat timing of the block. Outputs must agree
+within 0.05 ns either way. An input may lie below flat timing by any amount,
+because sign-off lists only the worst path at each endpoint, but not above
+it by more than 0.05 ns.
+
+Both sides time every input behind the same driver, as the table shows. The
+top drives each model pin with the block SDC's ``sg13g2_buf_4`` and counts
+the port budgets from the model's clock pins, so that the clock driver's
+delay comes into launch and capture as it does in flat timing, where the
+budgets count from a register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - input
+     - flat timing (sign-off)
+     - model in the check's top
+   * - data and reset pins
+     - ``sg13g2_buf_4`` into the routed net
+     - ``sg13g2_buf_4`` into the pin's capacitance, then the model's
+       tables, taken at that driver's slew through the routed net
+   * - clock pins
+     - ``sg13g2_buf_4`` into the routed net, then the tree
+     - ``sg13g2_buf_4`` into the pin's capacitance, then the model's
+       latencies and arcs, taken at that driver's slew through the tree
+
+Until run 018 the models took the clock pins at an ideal edge, and the top
+left their driver out. Flat timing has both on every input, and at the reset
+ports, whose bound counts from a register's clock arrival without the
+capture latency, nothing cancels them. At ``slow_1p08V_125C`` in run 018 the
+driver's delay came to 0.031 ns and the slower edge to 0.039 ns of latency,
+so the models were 0.070 ns optimistic there. The check passed only because
+other terms offset it, with ``rst_n`` 0.025 ns above flat timing, and run
+016 read 0.064 ns above.
+
+With the drive alike, the terms below remain. The figures are for
+``slow_1p08V_125C`` in run 018, where the check's differences are largest.
+They come from ``make views-check`` on run 018's final layout and sign-off,
+and from ``report_checks`` on ``rst_n`` and ``ring_rst_n`` in OpenROAD
+sessions that read the same layout, the views' SPEF and the block SDC, once
+as flat timing and once as the model sessions time it. The flat session
+gives sign-off's slack to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - term
+     - sign
+     - ``rst_n``
+     - ``ring_rst_n``
+   * - late clock arrival at the reference register: the model carries
+       the net derate in the wire resistance, which slows the edges too
+     - either way
+     - 0.017 ns below
+     - 0.011 ns below
+   * - register taken as the mean clock arrival, chosen by each side in
+       its own session
+     - either way
+     - 0.002 ns below
+     - 0, the same register
+   * - reset synchronizer's early clock arrival against the reference
+       register's, which the top's reset bound uses
+     - either way
+     - 0.012 ns below
+     - 0.013 ns above
+   * - clock driver into the pin's capacitance against the routed net
+     - either way
+     - 0.001 ns above
+     - 0.001 ns above
+   * - input driver into the net's whole capacitance (0.064 and 0.22 pF),
+       then a ramp at its slew through the net, against the driver into
+       the routed net
+     - model below
+     - 0.015 ns below
+     - 0.060 ns below
+   * - extraction
+     - none
+     - 0
+     - 0
+
+Above means that the model's slack is the larger. The views' SPEF is
+sign-off's extraction, with the same rules, cut resistances and capacitance
+scale, so extraction adds nothing. The terms that can put the model above
+flat timing add up to 0.033 ns, the larger of the two ports for each, if
+they all fall the same way. The tolerance of 0.05 ns leaves 0.017 ns for the
+layout to move them, so it stays. The reset synchronizer's term depends on
+where the synchronizer sits in the clock tree. If its clock arrives farther
+from the reference register's than the margin allows, the check fails
+rather than passes a model whose reset bound is off.
+
+In run 018 the check gives these largest differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - corner
+     - inputs, most above flat timing
+     - inputs, before the change
+     - outputs, either way
+   * - ``slow_1p08V_125C``
+     - 0.003 ns
+     - 0.025 ns (``rst_n``)
+     - 0.006 ns
+   * - ``typ_1p20V_25C``
+     - 0.002 ns
+     - 0.006 ns
+     - 0.006 ns
+   * - ``fast_1p32V_m40C``
+     - 0.001 ns
+     - 0.004 ns
+     - 0.005 ns
+
+``make views-check-bad`` shows the check failing on an abstract without the
+pin ``in_valid``, on the fast model named as the slow one, and on a slow
+model without input capacitance, whose ``ring_rst_n`` reads 0.245 ns above
+flat timing. A slow model written with the driver kept in its tables, so
+that the top counts it twice, is not among those copies. It was checked
+once on run 018 and fails on the ``ring_node_id`` hold figure, 0.092 ns
+above flat timing, while its setup figures all lie below.
 
 Status
 ------

@@ -12,6 +12,9 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FREE = ["TopMetal2"]
 
+# Rounding of the model's capacitance and the spread between a pin's rise and fall values, in pF
+LOAD_TOLERANCE = 0.001
+
 # Database facts, one line a pin shape
 DATABASE_DUMP = """
 read_db $::env(CHECK_DB)
@@ -44,6 +47,9 @@ read_liberty $::env(CHECK_MODEL)
 read_verilog $::env(CHECK_WRAPPER)
 link_design mte_wrapper
 set mte_corner $::env(CHECK_CORNER)
+proc block_clock_pin {clock} {
+  get_pins u_mte/[get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+}
 source $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 set out [open $::env(CHECK_OUT) w]
@@ -320,6 +326,123 @@ def check_liberty_headers(check, views):
                  f"{path.name} is mte's with capacitance unit {scale} pF")
 
 
+def read_cell_inputs(path):
+    """{(cell, pin): largest input capacitance} from a cell library."""
+    capacitances = {}
+    cell = None
+    pin = None
+    for line in path.read_text().splitlines():
+        found = re.match(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", line)
+        if found:
+            cell, pin = found.group(1), None
+            continue
+        found = re.match(r"^\s*pin\s*\(\s*\"?([\w\[\].]+)\"?\s*\)", line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = re.match(r"^\s*(?:rise_|fall_)?capacitance\s*:\s*([-0-9.eE]+)", line)
+        if found and cell and pin:
+            key = (cell, pin)
+            capacitances[key] = max(float(found.group(1)), capacitances.get(key, 0.0))
+    return capacitances
+
+
+def read_port_loads(path, cell_inputs):
+    """{input port: wire and pin capacitance in pF} from a SPEF, and the load pins of unknown cells."""
+    names = {}
+    loads = {}
+    unknown = set()
+    scale = None
+    net = None
+    in_map = False
+    with path.open() as spef:
+        for line in spef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*C_UNIT":
+                scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
+            elif words[0] == "*NAME_MAP":
+                in_map = True
+            elif in_map and words[0].startswith("*") and len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1].replace("\\", "")
+            elif words[0] == "*D_NET":
+                in_map = False
+                net = {"total": float(words[2]), "port": None, "pins": 0.0, "unknown": set()}
+            elif words[0] == "*P" and net is not None and words[2] == "I":
+                net["port"] = names.get(words[1], words[1]).replace("\\", "")
+            elif words[0] == "*I" and net is not None and words[2] == "I" and "*D" in words:
+                cell = words[words.index("*D") + 1]
+                pin = words[1].rsplit(":", 1)[1]
+                if (cell, pin) in cell_inputs:
+                    net["pins"] += cell_inputs[(cell, pin)]
+                else:
+                    net["unknown"].add(f"{cell}/{pin}")
+            elif words[0] == "*END" and net is not None:
+                if net["port"] and scale is not None:
+                    loads[net["port"]] = net["total"] * scale + net["pins"]
+                    unknown |= net["unknown"]
+                net = None
+    return loads, unknown
+
+
+def read_model_inputs(path):
+    """{input pin: capacitance in pF} of a timing model."""
+    capacitances = {}
+    pin = None
+    direction = None
+    for line in path.read_text().splitlines():
+        found = re.match(r'^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if found:
+            pin, direction = (found.group(2) if found.group(1) == "pin" else None), None
+            continue
+        found = re.match(r"^\s*direction\s*:\s*(\w+)", line)
+        if found and pin:
+            direction = found.group(1)
+            continue
+        found = re.match(r"^\s*capacitance\s*:\s*([-0-9.eE]+)", line)
+        if found and pin and direction == "input":
+            capacitances[pin] = float(found.group(1))
+            pin = None
+    return capacitances
+
+
+def check_input_loads(check, views, ports, cells, tolerance):
+    print("views_check: each model input's capacitance against its port net's load in the SPEF")
+    inputs = {name for name, direction in ports.items() if direction == "INPUT"}
+    for corner in CORNERS:
+        model = views / f"mte_{corner}.lib"
+        spef = views / f"mte_{corner}.spef"
+        library = Path(cells.format(corner=corner))
+        if not check.ok(model.exists() and spef.exists() and library.exists(),
+                        f"input loads at {corner}: {model.name}, {spef.name} and {library.name} exist"):
+            continue
+
+        # Read the net loads and the model's pins
+        # A load counts its wire and the largest of each pin's capacitance
+        # values, as the model session's timer does.
+        loads, unknown = read_port_loads(spef, read_cell_inputs(library))
+        pins = read_model_inputs(model)
+        check.ok(not unknown, f"{spef.name}: every load on an input port net is a known cell pin; "
+                              f"unknown {sorted(unknown)[:3]}")
+        missing = sorted((inputs - set(pins)) | (inputs - set(loads)))
+        if not check.ok(not missing,
+                        f"{corner}: the model and the SPEF have every input ({len(inputs & set(pins))} and "
+                        f"{len(set(loads) & inputs)} of {len(inputs)}); missing {missing[:3]}"):
+            continue
+
+        # Compare each input
+        differences = {name: pins[name] - loads[name] for name in inputs}
+        worst = max(differences, key=lambda name: abs(differences[name]))
+        largest = max(inputs, key=lambda name: loads[name])
+        print(f"views_check:   {corner}: largest load {largest} {loads[largest]:.4f} pF, model "
+              f"{pins[largest]:.4f} pF")
+        over = sorted(name for name in inputs if abs(differences[name]) > tolerance)
+        check.ok(not over, f"{corner}: every input pin's capacitance within {tolerance * 1000:.1f} fF of its "
+                           f"net's load (worst {worst}, model {pins[worst]:.4f} against {loads[worst]:.4f} pF); "
+                           f"{len(over)} over {over[:3]}")
+
+
 def write_wrapper(ports, path):
     buses = {}
     for name, direction in ports.items():
@@ -335,6 +458,29 @@ def write_wrapper(ports, path):
     lines.append("  mte u_mte (" + ", ".join(f".{base}({base})" for base in buses) + ");")
     lines.append("endmodule")
     path.write_text("\n".join(lines) + "\n")
+
+
+def write_wrapper_constraints(check, views, path):
+    """The top's constraints with sign-off's drive on every input."""
+    text = (views / "mte_func.sdc").read_text()
+
+    # Drive the clock pins too
+    # Flat timing drives every input, clocks included, and the model holds its
+    # clock pins at that driver's slew without its delay.
+    text, driven = re.subn(r"^(set_driving_cell [^\n]*)\[all_inputs -no_clocks\]$", r"\1[all_inputs]", text,
+                           flags=re.M)
+
+    # Count the budgets from the model's clock pins
+    # Flat timing counts them from a register's clock pin, behind the clock
+    # port's driver, so the clock driver's delay must come into launch and
+    # capture alike.
+    text, counted = re.subn(r"^(set_(?:input|output)_delay .* -clock \$(\w+))( .*)$",
+                            r"\1 -reference_pin [block_clock_pin $\2]\3", text, flags=re.M)
+    budgets = len(re.findall(r"^set_(?:input|output)_delay ", text, flags=re.M))
+    path.write_text(text)
+    return check.ok(driven == 1 and counted == budgets and budgets > 0,
+                    f"wrapper constraints {path.name}: every input driven ({driven} driver line), "
+                    f"{counted} of {budgets} port budgets counted from the model's clock pins")
 
 
 def read_signoff(check, signoff, corner):
@@ -370,6 +516,9 @@ def check_timing(check, views, ports, signoff, work, tolerance, cells):
     write_wrapper(ports, wrapper)
     script = work / "wrapper_timing.tcl"
     script.write_text(WRAPPER_TIMING)
+    constraints = work / "mte_wrapper.sdc"
+    if not write_wrapper_constraints(check, views, constraints):
+        return
     for corner in CORNERS:
         model = views / f"mte_{corner}.lib"
         flat = read_signoff(check, signoff, corner)
@@ -380,7 +529,7 @@ def check_timing(check, views, ports, signoff, work, tolerance, cells):
         if not check.ok(run_tool(["sta", "-no_splash", "-no_init", "-exit", "-threads", "1", str(script)],
                                  {"CHECK_CELLS": cells.format(corner=corner), "CHECK_MODEL": str(model),
                                   "CHECK_WRAPPER": str(wrapper), "CHECK_CORNER": corner,
-                                  "CHECK_SDC": str(views / "mte_func.sdc"), "CHECK_OUT": str(figures)},
+                                  "CHECK_SDC": str(constraints), "CHECK_OUT": str(figures)},
                                  work / f"wrapper_{corner}.log", 600),
                         f"timed the wrapper at {corner}"):
             continue
@@ -451,6 +600,7 @@ def main():
         ports = check_layout(check, args.views, database, args.work, args.tech_lef)
     check_liberty_headers(check, args.views)
     if ports:
+        check_input_loads(check, args.views, ports, args.cells, LOAD_TOLERANCE)
         check_timing(check, args.views, ports, args.signoff, args.work, args.tolerance, args.cells)
     else:
         check.ok(False, "timing can't run without the netlist's ports")

@@ -96,7 +96,8 @@ def convert(source, mode, arrivals, derate_file):
         if count != 1:
             fail(f"{source}: expected one conditional case analysis of the test inputs, found {count}")
 
-    # Keep the clock pins free of a driver, as in the model
+    # Leave the clock pins to your clock tree
+    # The model holds them at the block driver's slew without its delay.
     body, count = re.subn(r"^(set_driving_cell [^\n]*)\[all_inputs\]$", r"\1[all_inputs -no_clocks]", body,
                           flags=re.M)
     if count != 1:

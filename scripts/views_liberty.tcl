@@ -45,27 +45,12 @@ foreach {side limit} {late max early min} {
 read_db $::env(VIEWS_DB)
 puts "views_liberty: $corner, reading $::env(VIEWS_DB)"
 
-# Copy the functional constraints without the clock ports' driver
-# write_timing_model counts a clock port's driving cell into every arc, which
-# would make the model's hold figures better than flat timing's.
-set sdc_file [open $::env(VIEWS_SDC)]
-set sdc [read $sdc_file]
-close $sdc_file
-set count [regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $sdc {\1[all_inputs -no_clocks]} sdc]
-if {$count != 1} {
-  error "views_liberty: expected one set_driving_cell on all inputs in $::env(VIEWS_SDC), found $count"
-}
-set model_sdc $folder/model_$corner.sdc
-set sdc_file [open $model_sdc w]
-puts -nonewline $sdc_file $sdc
-close $sdc_file
-
 # Read the constraints as sign-off's functional mode does
 # The test inputs are then held at 0, the state in which the top uses the model.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-source $model_sdc
-puts "views_liberty: read $model_sdc"
+source $::env(VIEWS_SDC)
+puts "views_liberty: read $::env(VIEWS_SDC)"
 
 # Take the derates out of the timer, since the views now carry them
 foreach side {late early} {
@@ -93,13 +78,14 @@ foreach {side limit} {late max early min} {
 unset spef scaled
 report_parasitic_annotation
 
-# Replace each input's driver by its slew
-# write_timing_model counts an input's driving cell into its setup and hold
-# tables, and the top times its own driver into the pin's capacitance again.
-# The tables hold one figure for any slew, so each input keeps its driver's
-# slew. OpenSTA has no command to remove a driving cell and ignores a
+# Replace each input's driver by its slew, clocks included
+# write_timing_model counts an input's driving cell into its arcs, and the top
+# times its own driver into the pin's capacitance again. The tables hold one
+# figure for any slew, so each input keeps its driver's slew. A clock pin keeps
+# it too, because the latencies and clock arcs change with the clock's slew at
+# the pin. OpenSTA has no command to remove a driving cell and ignores a
 # transition set under one, hence the null cell.
-set inputs [all_inputs -no_clocks]
+set inputs [all_inputs]
 
 # Read all slews before the first change, which would retime the design
 foreach port $inputs {
@@ -119,7 +105,7 @@ foreach port $inputs {
     set_input_transition -$edge -$limit $slew $port
   }
 }
-puts "views_liberty: [llength $inputs] inputs at their driver's slew, without its delay"
+puts "views_liberty: [llength $inputs] inputs, clocks included, at their driver's slew without its delay"
 
 # Write the delay tables
 if {$tables eq "delays"} {

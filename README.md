@@ -196,7 +196,7 @@ chip team how to use them.
 | `mte.gds` | the layout, SRAM layouts merged |
 | `mte.v`, `mte_pg.v` | the final netlist, without and with supply pins |
 | `mte.lef` | abstract: outline, signal pins on their edges and layers, `VDD` and `VSS` on the TopMetal1 straps, obstructions over Metal1 to TopMetal1, antenna areas on every pin |
-| `mte_slow_1p08V_125C.lib`, `mte_typ_1p20V_25C.lib`, `mte_fast_1p32V_m40C.lib` | timing models, each written with one corner loaded, without a driving cell on the clock ports, and with the input setup and hold tables at the input driver's slew without its delay |
+| `mte_slow_1p08V_125C.lib`, `mte_typ_1p20V_25C.lib`, `mte_fast_1p32V_m40C.lib` | timing models, each written with one corner loaded, with every input, clock pins included, at the block driver's slew without its delay |
 | `mte_slow_1p08V_125C.spef`, `mte_typ_1p20V_25C.spef`, `mte_fast_1p32V_m40C.spef` | parasitics, extracted as sign-off extracts them |
 | `mte_func.sdc`, `mte_shift.sdc`, `mte_clock.txt` | the block constraints as the top reads them, and the `clk` insertion delay and skew to balance against |
 
@@ -204,9 +204,13 @@ chip team how to use them.
 so their setup and hold tables come from derated Liberty and SPEF copies and
 their output delays from nominal ones, and the top's SDCs carry the derates
 for the output delays. `make views-check` holds the LEF's outline and pins to
-the database and the netlist's ports, and times each model in a wrapper
-against sign-off's flat slack at the ports, within 0.05 ns. It fails on a LEF
-with a pin dropped and on a fast model named as the slow one
+the database and the netlist's ports, holds each model input's capacitance to
+its port net's load in the SPEF, and times each model in a wrapper against
+sign-off's flat slack at the ports, within 0.05 ns. The wrapper drives every
+input, clocks included, with the block SDC's driving cell and counts the port
+budgets from the model's clock pins, as flat timing counts them from a
+register's clock pin. It fails on a LEF with a pin dropped, on a fast model
+named as the slow one and on a slow model without input capacitance
 (`make views-check-bad`).
 
 ## Own checks where sign-off has none
@@ -252,12 +256,20 @@ sign-off itself passes.
   result. Hold is judged on the first routes, and a net that the new route
   shortened left two SRAM pins 0.004 ns short in run 015; the stage's last
   round now puts a delay cell in front of such endpoints (one in run 017).
-- Views check: it passes, and the closest figures are the `rst_n` setup
-  model, 0.025 ns above flat timing, and the `ring_node_id` hold model,
-  0.011 ns above, at the slow corner (run 017). In run 016 the `rst_n`
-  setup model lay 0.064 ns above flat timing, over the 0.05 ns tolerance,
-  so the margin depends on the layout. Flat timing drives the ports through
-  sign-off's driving cell, which the models leave out.
+- Views check: up to run 018 the models took the clock pins at an ideal
+  edge and the check's top left their driver out, while flat timing has the
+  driver's delay and slew on every input. At the reset ports, whose bound
+  counts from a register's clock arrival without the capture latency, this
+  made the models 0.070 ns optimistic at the slow corner (run 018: 0.031 ns
+  of driver delay and 0.039 ns of latency from the slower edge), and
+  `rst_n` read 0.064 ns above flat timing in run 016 and 0.025 ns in runs
+  017 and 018. With the clock pins at the driver's slew and driven in the
+  check, run 018's layout passes with inputs at most 0.003 ns above flat
+  timing and outputs within 0.006 ns. Two terms still move with the layout:
+  which register each side takes as the mean clock arrival, and where the
+  reset synchronizers' clock arrives against it (0.018 and 0.012 ns in run
+  018). *Mask-test engine integration*, section *Checking the views*,
+  derives the tolerance from them.
 - The repair stage's own report after its extraction counted no
   capacitance miss in run 009, where sign-off and a session that reads the
   same SPEF found one SRAM output at 64.76 fF; the cause was not found.
