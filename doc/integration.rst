@@ -10,11 +10,10 @@ its ports and registers is specified in *Mask-test engine interface*, and its
 structure and floorplan in *Mask-test engine plan*. This document gives what
 you need to place, supply, clock and constrain the block in the chip.
 
-Every layout figure below was read from the final layout of run 011, which
-built release 1.1 (commit ``c0832eb``), and every timing and power figure
-comes from the same run. Release 1.1 passes sign-off; two of the
-requirements, the clock's insertion delay and skew and the trunk rule, are
-still missed (see `Status`_).
+Every layout figure below was read from the final layout of run 018, which
+built release 1.2 (commit ``97e3fa6``), and every timing and power figure
+comes from the same run. Release 1.2 passes sign-off; one of the
+requirements, the clock's insertion delay, is still missed (see `Status`_).
 
 Outline
 -------
@@ -45,7 +44,10 @@ in orientation R0.
 The six sample buffer macros stand in a column at the west side
 (x = 49.92 to 735.41 um), and the four span and counter macros in a column at
 the south-east (x = 1,595.52 to 2,380.00 um, y = 11.34 to 970.02 um). The
-logic fills the middle region and the north-east corner.
+logic fills the middle region between the two columns, from the south edge
+to the north edge, and reaches into the channels between the macros of both
+columns. The north-east corner, above the east column and east of about
+x = 1,900 um, holds no logic block, only scattered single cells.
 
 Pin map
 -------
@@ -217,14 +219,14 @@ straps lie at y = 50 + 200k um and the ``VSS`` straps at y = 150 + 200k um.
 This gives 255 feed points on ``VDD`` and 256 on ``VSS`` (the cut VDD strap
 misses the crossing at y = 250 um).
 
-With these feed points, run 011 gives a static IR drop of 0.153% (1.84 mV) on
-``VDD`` and 0.118% (1.42 mV) on ``VSS``, against the specification's 3%, at
-47.27 mW (27.71 mW of it clock) on the workload at the typical corner. The check takes
-every crossing as an ideal source, so the drop in your TopMetal2 grid and in
-the vias at the crossings comes on top. If your straps lie elsewhere or at
-another pitch, the figures do not hold. Change the strap pitch and offsets in
-``scripts/power_sources.tcl``, run ``make power-sources`` and run the
-sign-off's ``ir`` check again.
+With these feed points, run 018 gives a static IR drop of 0.155% (1.86 mV) on
+``VDD`` and 0.111% (1.33 mV) on ``VSS``, against the specification's 3%, at
+56.11 mW on the workload at the typical corner, 36.54 mW of it in the clock
+network. The check takes every crossing as an ideal source, so the drop in
+your TopMetal2 grid and in the vias at the crossings comes on top. If your
+straps lie elsewhere or at another pitch, the figures do not hold. Change the
+strap pitch and offsets in ``scripts/power_sources.tcl``, run
+``make power-sources`` and run the sign-off's ``ir`` check again.
 
 Routing over the block
 ----------------------
@@ -269,7 +271,7 @@ twice the kit's width and spacing.
      - ring node, asynchronous to ``clk``
 
 The ``clk`` figures to balance your own registers against are those of the
-clock report of run 011 (``make clock-report``). It measures every ``clk``
+clock report of run 018 (``make clock-report``). It measures every ``clk``
 sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
 long-life grade, on an extraction of the final layout made as sign-off makes
 it, with the slow corner's capacitance.
@@ -278,30 +280,76 @@ it, with the slow corner's capacitance.
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk`` pin to sink, run 011
+   * - ``clk`` pin to sink, run 018
      - ns
-   * - earliest sink
-     - 2.356
+   * - earliest sink (``pair_bank[1].upper.write_data_q[18]``)
+     - 2.557
    * - mean over all 6,564 sinks
-     - 2.779
+     - 2.840
    * - 1% and 99% of the sinks by
-     - 2.551 and 2.969
-   * - latest sink (insertion delay, limit 3.0)
-     - 3.253
+     - 2.647 and 2.945
+   * - latest sink (insertion delay, limit 3.0),
+       ``pair_bank[1].lower.write_data_q[22]``
+     - 3.020
    * - skew (limit 0.6)
-     - 0.898
+     - 0.463
    * - SRAM clock pins
-     - 2.531 to 2.916
+     - 2.632 to 2.840
 
-Both limits are missed (see `Status`_). Sign-off measures the same tree in
-its own way and gives a latency of 2.584 ns and a skew of 0.843 ns in run
-011. The port budgets below count from the mean arrival at the block's
-registers, not from the ``clk`` pin. To line them up, treat the ``clk`` pin
-as a clock sink with 2.779 ns of insertion delay when you balance the chip's
-tree; the hand-off view ``mte_clock.txt`` gives the reference register's
-early and late arrival at each corner. Run 011 has no insertion delay or skew
-figure for ``ring_clk`` from the clock report; sign-off's latency for it is
-1.291 ns at the slow corner.
+The insertion delay misses its limit by 0.020 ns and the skew meets its own
+(see `Status`_). Sign-off measures the same tree in its own way and gives a
+latency of 2.641 ns and a skew of 0.434 ns at ``slow_1p08V_125C`` in run 018.
+The port budgets below count from the mean arrival at the block's registers,
+not from the ``clk`` pin. To line them up, treat the ``clk`` pin as a clock
+sink with 2.840 ns of insertion delay when you balance the chip's tree; the
+hand-off view ``mte_clock.txt`` gives the reference register's early and late
+arrival at each corner.
+
+The 16 SRAM clock pins arrive as follows in the same report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - SRAM clock pin
+     - arrival (ns)
+   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/B_CLK``
+     - 2.632
+   * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/A_CLK``
+     - 2.675
+   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/A_CLK``
+     - 2.675
+   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/B_CLK``
+     - 2.688
+   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/B_CLK``
+     - 2.689
+   * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/B_CLK``
+     - 2.694
+   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/A_CLK``
+     - 2.698
+   * - ``u_span_table.odd_table.sram_macro/A_CLK``
+     - 2.708
+   * - ``u_span_table.even_table.sram_macro/A_CLK``
+     - 2.712
+   * - ``u_counter_bank.banks[1].sram.sram_macro/A_CLK``
+     - 2.713
+   * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/A_CLK``
+     - 2.717
+   * - ``u_counter_bank.banks[0].sram.sram_macro/A_CLK``
+     - 2.723
+   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/B_CLK``
+     - 2.758
+   * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/B_CLK``
+     - 2.758
+   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/A_CLK``
+     - 2.840
+   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/A_CLK``
+     - 2.840
+
+The clock report measures ``clk`` alone and gives no insertion delay or skew
+for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 018 is 1.318 ns
+at ``slow_1p08V_125C``, 0.864 ns at ``typ_1p20V_25C`` and 0.603 ns at
+``fast_1p32V_m40C``.
 
 Port budgets
 ------------
@@ -466,8 +514,10 @@ Scan
 Scan is full, in ten chains that shift on the rising edge. Chains 0 to 8 are
 on ``clk`` and chain 9 on ``ring_clk``, and no chain crosses between the
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below
-are those of the chain list of run 011, with which the shift simulation of the
-final netlist agreed on every chain.
+are those of the chain list of run 018. The shift simulation of that run's
+final netlist (``make scan-shift-final``) shifted every chain with its listed
+length, and its twin, with the scan inputs of two flip-flops of chain 4
+swapped, failed on chain 4 alone.
 
 .. list-table::
    :header-rows: 1
@@ -527,39 +577,68 @@ capture has no signed-off frequency. The flow leaves both pins free and gives
 them the whole ``clk`` period (an input delay of 0.0 ns), since ``scan_en``
 changes only between a shift and a capture. Allow at least one shift period
 for it to settle on either side of a capture. Runs up to 004 gave both pins
-the 3.8 ns budget of the sample inputs; releases 1.0 and 1.1 give them the
+the 3.8 ns budget of the sample inputs; releases 1.0 to 1.2 give them the
 period.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final layout under ``build/views/``.
+The sizes are those of run 018, in bytes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 50 20
 
-   * - view
+   * - file
      - contents
+     - size
    * - ``mte.gds``
-     - layout
-   * - Verilog netlist without supply pins
-     - final netlist for simulation and timing
-   * - Verilog netlist with supply pins
-     - final netlist with ``VDD`` and ``VSS`` for LVS at the chip
-   * - LEF abstract
-     - outline, pins, supply straps, and obstructions from Metal1 to
-       TopMetal1
-   * - Liberty at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
-     - timing model of the block at each corner; every input, the clock
-       pins included, is taken at the slew of the block SDC's
-       ``sg13g2_buf_4`` driver without that driver's delay, so that your
-       timing counts your own driver once
-   * - SPEF, one per corner
-     - parasitics of the final layout, for flat timing of the chip
-   * - SDC for ``func`` and ``shift``
+     - layout, with the SRAM layouts
+     - 51,729,592
+   * - ``mte.v``
+     - final netlist without supply pins, for simulation and timing
+     - 5,648,410
+   * - ``mte_pg.v``
+     - final netlist with ``VDD`` and ``VSS``, for LVS at the chip
+     - 6,818,472
+   * - ``mte.lef``
+     - LEF abstract: outline, pins, supply straps, and obstructions from
+       Metal1 to TopMetal1
+     - 94,845
+   * - ``mte_slow_1p08V_125C.lib``
+     - timing model at ``slow_1p08V_125C``
+     - 213,594
+   * - ``mte_typ_1p20V_25C.lib``
+     - timing model at ``typ_1p20V_25C``
+     - 213,589
+   * - ``mte_fast_1p32V_m40C.lib``
+     - timing model at ``fast_1p32V_m40C``
+     - 213,594
+   * - ``mte_slow_1p08V_125C.spef``
+     - parasitics of the final layout, capacitance times 1.12
+     - 42,658,031
+   * - ``mte_typ_1p20V_25C.spef``
+     - parasitics of the final layout, capacitance times 1
+     - 42,658,028
+   * - ``mte_fast_1p32V_m40C.spef``
+     - parasitics of the final layout, capacitance times 0.88
+     - 42,658,031
+   * - ``mte_func.sdc``, ``mte_shift.sdc``
      - the block's constraints in each mode
+     - 6,572 and 4,772
+   * - ``mte_clock.txt``
+     - the ``clk`` figures of `Clocks`_ and the reference register's arrival
+       at each corner
+     - 1,729
+
+Each timing model takes its input setup and hold tables at the slew of the
+block SDC's ``sg13g2_buf_4`` driver without that driver's delay, so that your
+timing counts your own driver once. The models of release 1.2 take the clock
+pins at an ideal edge; the view scripts after it take every input, the clock
+pins included, at that driver's slew (see `Checking the views`_). Use the
+SPEF files for flat timing of the chip. The other files in ``build/views/``
+are work files of the model sessions.
 
 Each model input's capacitance is its port net's whole load, wire and pins,
 as the SPEF gives it. Drive every input of the model, clock pins included,
@@ -700,32 +779,34 @@ above flat timing, while its setup figures all lie below.
 Status
 ------
 
-Run 011 built release 1.1 (commit ``c0832eb``) from a clean clone through
+Run 018 built release 1.2 (commit ``97e3fa6``) from a clean clone through
 every stage to GDS and ran the whole sign-off in both modes at every corner.
-The verdict is ``SIGNOFF PASS``, and the sign-off's release bars
-(``--release``) pass too. Setup holds by 0.024 ns at ``slow_1p08V_125C`` in
-``func`` and hold by 0.026 ns at ``fast_1p32V_m40C``; transition,
-capacitance, clock pin slew, routing, antennas, DRC (the kit's deck, no
-waiver; density not checked) and LVS pass, and the views read back within
-0.05 ns of flat timing at every corner. These misses of the requirements
-remain and concern you:
+The verdict is ``SIGNOFF PASS mte: 29 passed``, and with the sign-off's
+release bars (``--release``) it is ``SIGNOFF PASS mte: 30 passed``. Setup
+holds by 0.067 ns at ``slow_1p08V_125C`` in ``func`` and hold by 0.071 ns at
+``fast_1p32V_m40C``.
+Transition, capacitance, clock pin slew, routing, antennas, DRC (the kit's
+deck, no waiver; density not checked) and LVS pass. The trunks keep the
+double-width rule on Metal4 and Metal5 over their whole length, and the views
+read back within 0.05 ns of flat timing at every corner. One miss of the
+requirements remains and concerns you:
 
-* The ``clk`` insertion delay is 3.253 ns against 3.0 ns and the skew
-  0.898 ns against 0.6 ns (see `Clocks`_); balance against the mean
+* The ``clk`` insertion delay is 3.020 ns against 3.0 ns (see `Clocks`_),
+  while the skew of 0.463 ns meets its 0.6 ns. Balance against the mean
   arrival, as described there.
-* The trunks have 38 short segments on Metal2 and Metal3, off the
-  double-width rule, beside their buffers' pins and between the pads in
-  front of three branch buffers (115.6 um against 5,746.3 um on the rule).
-* At ``ring_rst_n`` the Liberty model's setup figure lies 0.043 ns above
-  flat timing at ``slow_1p08V_125C``, within the 0.05 ns tolerance but
-  close to it; the model leaves out the driving cell on ``ring_clk`` that
-  flat timing has, and the reset's bound ignores the capture clock's
-  latency.
 
-The record of run 011 (*Run 011: clean run, sign-off passes (release 1.1)*)
-gives the details. Release 1.0 (run 007, commit ``8c78b6b``) gave
-``SIGNOFF FAIL``, with a setup miss of 0.047 ns, two Metal5 shorts and
-transition misses; do not use its views.
+The views come closest to their tolerance at ``slow_1p08V_125C``, where the
+``rst_n`` setup model lies 0.025 ns and the ``ring_node_id`` hold model
+0.011 ns above flat timing. Flat timing drives the ports through sign-off's
+driving cell, which the models leave out.
+
+The record of run 018 (*Run 018: release 1.2, clean run of 97e3fa6*) gives
+the details. Release 1.1 (run 011, commit ``c0832eb``) also passed sign-off,
+but missed the insertion delay (3.253 ns), the skew (0.898 ns) and the trunk
+rule (38 segments off it); release 1.2's views replace its views. Release
+1.0 (run 007, commit ``8c78b6b``) gave ``SIGNOFF FAIL``, with a setup miss
+of 0.047 ns, two Metal5 shorts and transition misses; do not use its views.
+Later commits on the main line are not part of release 1.2.
 
 The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
 abstracts describe them, so every figure that involves a macro (its read
@@ -735,7 +816,7 @@ The following was not run:
 
 * Capture timing with ``test_mode`` at 1 and ``scan_en`` at 0, and the timing
   of ``scan_en`` itself, as described under `Scan`_.
-* The shift simulation of run 011 ran on the final netlist with lint
+* The shift simulation of run 018 ran on the final netlist with lint
   waivers for the clock tree's unconnected dummy loads and a width warning
   in the SRAM's behavioural model, each kept to its file and message.
 * Current density in the block's grid, and any IR drop outside the block.

@@ -174,3 +174,53 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off)
      - 806,421 (38,981 placed, final)
+   * - 018
+     - ``97e3fa6`` (release 1.2, tag ``v1.2``), clean clone
+     - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``, also with ``--release``; clock report fails on insertion delay (3.020 ns); repeats run 017
+     - +0.067 (sign-off)
+     - 0.000 (sign-off)
+     - +0.071 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 806,421 (38,981 placed, final)
+
+Releases
+--------
+
+Each release is the commit of a clean run through every stage and the
+whole sign-off. The verdict is the sign-off command's on that run, and the
+open misses are those of the requirements, from the sign-off and the
+project's own reports on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 8 34 40
+
+   * - release
+     - commit
+     - run
+     - verdict
+     - open misses
+   * - 1.0
+     - ``8c78b6b``
+     - 007
+     - ``SIGNOFF FAIL mte (not signed off): 24 passed; failed: routing, lvs,
+       clocks; open: slack, electrical``
+     - setup -0.047 ns; 2 Metal5 shorts and an LVS short; 3 clock pins over
+       150 ps (210.3 ps); slew on 17 pins at slow and 6 at typical, and
+       capacitance on 5 SRAM outputs; clock report 3.275 ns and 0.914 ns;
+       trunk report 39 segments off the rule; views check at the slow and
+       typical corners (``ring_node_id`` hold)
+   * - 1.1
+     - ``c0832eb``
+     - 011
+     - ``SIGNOFF PASS mte: 29 passed``; with ``--release``
+       ``SIGNOFF PASS mte: 30 passed``
+     - clock report 3.253 ns and 0.898 ns; trunk report 38 segments off the
+       rule
+   * - 1.2
+     - ``97e3fa6``
+     - 018
+     - ``SIGNOFF PASS mte: 29 passed``; with ``--release``
+       ``SIGNOFF PASS mte: 30 passed``
+     - clock report insertion delay 3.020 ns against 3.0 ns

@@ -10,38 +10,49 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 017](runs/017_layout_final.png)
+![Final layout, run 018 (release 1.2)](runs/018_layout_final.png)
 
 ## Status
 
-The `signoff` command passes, but the block is not signed off against its
-requirements: the clock's insertion delay, which the project's own clock
-report holds it to, misses by 0.020 ns. Run 017 took a clean clone of commit
-`e93c82c`, on an empty build folder, through every stage to GDS and ran the
-whole sign-off in both modes at every corner
-(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) without a stop. Its
-verdict is `SIGNOFF PASS mte: 29 passed`. Of the project's own checks on the
-final layout, the scan shift, the four-state check, the trunk report and the
-views check pass, each with its failing twin failing. The clock report gives
-an insertion delay of 3.020 ns against 3.0 ns and a skew of 0.463 ns against
-0.6 ns, and stands in `signoff/pending`. The record is
-`runs/017_clean_signoff_pass.rst`. Commits after `e93c82c` change records,
-documents and the cell census script only.
+Release 1.2 is commit `97e3fa6` (tag `v1.2`). The `signoff` command passes
+on it, but the block is not signed off against its requirements: the clock's
+insertion delay, which the project's own clock report holds it to, is
+3.020 ns against 3.0 ns. Run 018 took a clean clone of `97e3fa6`, on an empty
+build folder, through every stage to GDS and ran the whole sign-off in both
+modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
+without a stop. Its verdict is `SIGNOFF PASS mte: 29 passed`, and
+`signoff run signoff/mte.toml --release` on the same build gave
+`SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Of the project's own checks on the final layout, the scan shift, the
+four-state check, the trunk report and the views check pass, each with its
+failing twin failing. The clock report fails on insertion delay (its skew of
+0.463 ns passes against 0.6 ns) and stands in `signoff/pending`, so
+`make signoff` ends with exit status 2. The record is
+*Run 018: release 1.2, clean run of 97e3fa6*.
 
-Release 1.1 (commit `c0832eb`, tag `v1.1`, run 011) is the last release. It
-also gave `SIGNOFF PASS`, and `signoff run signoff/mte.toml --release` on its
-build gave `SIGNOFF PASS mte: 30 passed`; its clock report (3.253 ns and
-0.898 ns) and trunk report (38 segments off the rule) failed. Run 017 has
-not been run with `--release`.
+Run 018 repeats run 017 (commit `e93c82c`, the same flow): the routed
+database before the repair after routing has the same SHA-1, and every
+figure of the sign-off and of the project's own checks equals run 017's.
+Release 1.1 (commit `c0832eb`, tag `v1.1`, run 011) is the release before;
+its clock report (3.253 ns and 0.898 ns) and trunk report (38 segments off
+the rule) failed.
+
+The main line has moved on since `97e3fa6`. Commit `61446ea` adds
+*Clock padding cells* and its script, `9b6a1de` changes the clock balance
+and the repair after routing, and `7ffb9cb` arms the RTL's immediate
+assertions after the first reset (see [RTL freeze](#rtl-freeze)). None of
+them is in release 1.2, and no run under `runs/` has taken the main line
+after `97e3fa6` to a final layout, so the figures below do not describe what
+it builds now.
 
 ## Targets and results
 
-Figures come from run 011 (release 1.1, commit `c0832eb`) and run 017
-(commit `e93c82c`), each a clean run, from the sign-off of its final layout.
-The bench figures are sign-off's own. Release 1.0's figures are in the record
-of run 007.
+Figures come from run 011 (release 1.1, commit `c0832eb`) and run 018
+(release 1.2, commit `97e3fa6`), each a clean run, from the sign-off of its
+final layout. The bench figures are sign-off's own. Release 1.0's figures
+are in the record of run 007.
 
-| target | specification | release 1.1 (run 011) | run 017 (`e93c82c`) | source |
+| target | specification | release 1.1 (run 011) | release 1.2 (run 018) | source |
 |---|---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | 16.00 | sign-off `bench` (`workload`) |
 | record result latency | at most 34 clocks | 29 clocks | 29 clocks | sign-off `bench` (`workload`) |
@@ -52,25 +63,28 @@ of run 007.
 | setup slack, `shift` | at least 0 | +1.500 ns slow, +4.168 ns typ, +5.692 ns fast | +1.411 ns slow, +4.115 ns typ, +5.658 ns fast | sign-off `slack` |
 | hold slack, `func` | at least 0 | +0.030 ns slow, +0.041 ns typ, +0.026 ns fast | +0.224 ns slow, +0.123 ns typ, +0.071 ns fast | sign-off `slack` |
 | hold slack, `shift` | at least 0 | +0.216 ns slow, +0.122 ns typ, +0.065 ns fast | +0.224 ns slow, +0.123 ns typ, +0.073 ns fast | sign-off `slack` |
-| main clock insertion delay | at most 3.0 ns | 3.253 ns (fails; latest `pair_bank[1].upper.write_data_q[10]`) | 3.020 ns (fails; latest `pair_bank[1].lower.write_data_q[22]`, on a leaf of the strip tree) | `make clock-report`, final layout, slow corner with derates |
+| main clock insertion delay | at most 3.0 ns | 3.253 ns (fails; latest `pair_bank[1].upper.write_data_q[10]`) | 3.020 ns (fails; latest `pair_bank[1].lower.write_data_q[22]`) | `make clock-report`, final layout, slow corner with derates |
 | main clock skew | at most 0.6 ns | 0.898 ns (fails; earliest 2.356 ns at the min-max stage 1 registers, 98% of sinks between 2.551 and 2.969 ns) (sign-off's own: latency 2.584 ns, skew 0.843 ns) | 0.463 ns (earliest 2.557 ns at `pair_bank[1].upper.write_data_q[18]`, 98% of sinks between 2.647 and 2.945 ns) (sign-off's own: latency 2.641 ns, skew 0.434 ns) | `make clock-report`; sign-off `clocks` |
 | transition, data | 1.0 ns, and each SRAM pin's own limit | none over | none over | sign-off `electrical` |
 | capacitance | each pin's limit | none over | none over | sign-off `electrical` |
 | transition, clock pins at typical | 150 ps (sign-off) | 115.3 ps at most | 79.6 ps at most | sign-off `clocks` |
 | trunk segments on Metal4/Metal5 at double width and spacing | all | 38 segments off the rule (115.6 um, longest 10.08 um) against 5,746.3 um on it | none off the rule: 70 segments (6,509.6 um) on it, and 3 pin escapes within the allowance (1.39 um) | `make trunk-report` |
-| static IR drop per rail | at most 3% | VDD 0.153% (1.84 mV), VSS 0.118% | VDD 0.155% (1.86 mV), VSS 0.111% | sign-off `ir` |
+| static IR drop per rail | at most 3% | VDD 0.153% (1.84 mV), VSS 0.118% | VDD 0.155% (1.86 mV), VSS 0.111% (1.33 mV) | sign-off `ir` |
 | routing | no marker | no marker | no marker | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | sign-off `drc` |
 | LVS | clean | clean | clean | sign-off `lvs` |
 | antennas | none | none | none | sign-off `antenna` |
 | die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | 3,831,141.9 um2 | sign-off `goals` |
 | placed cells (estimate) | about 29,000 | 38,066 placed | 38,981 placed | sign-off `placement` |
-| power, workload at 8.533 ns, typical corner |  | 47.27 mW (clock 27.71 mW) | 56.11 mW | sign-off `power` |
+| wire length | | 2,819,464 um | 2,835,288 um | sign-off `routing` |
+| power, workload at 8.533 ns, typical corner |  | 47.27 mW (clock 27.71 mW) | 56.11 mW (clock 36.54 mW) | sign-off `power` |
 | scan shift through ten chains | every chain | passes on the final netlist; the twin fails | passes on the final netlist; the twin fails | `make scan-shift-final` |
 | control outputs known after reset | all | passes; the twin fails | passes; the twin fails | `make fourstate` |
-| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (`ring_node_id` hold +0.013 ns slow; closest `ring_rst_n` setup +0.043 ns slow); the twins fail | passes at every corner; the twins fail | `make views-check` |
+| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (`ring_node_id` hold +0.013 ns slow; closest `ring_rst_n` setup +0.043 ns slow); the twins fail | passes at every corner (closest `rst_n` setup +0.025 ns and `ring_node_id` hold +0.011 ns, slow); the twins fail | `make views-check` |
 
-Placed cells of the final layout by origin (`make cell-census`, run 017):
+Placed cells of the final layout by origin (`make cell-census`, run 017).
+Run 018 did not run the census; it places the same 38,981 cells with the
+same cell area (806,421 um2) as run 017.
 
 | origin | cells |
 |---|---|
@@ -215,47 +229,55 @@ named as the slow one and on a slow model without input capacitance
 
 ## Own checks where sign-off has none
 
-Sign-off does not trace scan chains, judge the trunk rule segment by segment,
-or measure the clock against the specification's insertion delay and skew, so
-the project's own scripts do, each seen to fail on a bad input
+Sign-off does not trace scan chains, judge the trunk rule segment by
+segment, or measure the clock against the specification's insertion delay
+and skew, so the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-runs 011 and 017 are in the table above and in `signoff/pending` where they miss.
+runs 011 and 018 are in the table above and in `signoff/pending` where they
+miss.
 
-Trunk report verdict on the final layout of run 017: PASS, 70 segments
-(6,509.6 um) on Metal4 and Metal5 at double width and spacing, and 3 pin
-escapes within the via-stack allowance (1.39 um in all). Release 1.1 (run
-011) had 38 segments off the rule (115.6 um), Metal2 and Metal3 jogs beside
-the trunk buffers' pins, between tap pads and at antenna diodes; the records
-of runs 012 and 014 follow how they went.
+Trunk report verdict on the final layout of run 018 (release 1.2): PASS, 70
+segments (6,509.6 um) on Metal4 and Metal5 at double width and spacing, and
+3 pin escapes within the via-stack allowance (1.39 um in all). Release 1.1
+(run 011) had 38 segments off the rule (115.6 um), Metal2 and Metal3 jogs
+beside the trunk buffers' pins, between tap pads and at antenna diodes; the
+records of runs 012 and 014 follow how they went.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the one miss of run 017, a project's own row; the
-sign-off itself passes.
+`signoff/pending` lists the one miss of release 1.2 (run 018), a project's
+own row; the sign-off itself passes.
 
 - Clock report: insertion delay 3.020 ns against 3.0 ns at the slow corner
-  with derates (runs 015 and 017); skew 0.463 ns passes, and 99% of the
-  sinks arrive by 2.945 ns. The balance pads every group up to the
-  transport clock gate's group, 0.9 ns after the median group, because the
-  placer leaves that gate 297 um from the middle of its registers; the
-  latest sinks, 13 registers on three strip-tree leaves, end 0.07 ns above
-  that target. Moving every clock gate to the middle of its registers (run
-  016) brought insertion delay to 2.705 ns, 676 fewer pads and 7.4 mW less,
-  but skew to 0.706 ns, so the flow does not move them. Two changes to the
-  padding rounds on top of that move left the spread at global routing at
-  0.553 and 0.655 ns: a group's first chain costs up to 0.49 ns on some
-  groups against the 0.305 ns that the balance assumes (run 015's record).
-  Sign-off's own clocks check passes (latency 2.641 ns, skew 0.434 ns).
-- Clock padding costs power: 1,666 pads in run 017, 56.11 mW on the
-  workload against 47.27 mW in release 1.1 (796 pads). Chains of smaller
-  buffers have not been tried.
+  with derates (runs 015, 017 and 018); skew 0.463 ns passes, and 99% of the
+  sinks arrive by 2.945 ns. The balance pads every group up to the transport
+  clock gate's group, 0.9 ns after the median group, because the placer
+  leaves that gate 297 um from the middle of its registers; the latest
+  sinks, 13 registers on three strip-tree leaves (run 017's record), end
+  0.07 ns above that target. Moving every clock gate to the middle of its
+  registers (run 016) brought insertion delay to 2.705 ns, 676 fewer pads
+  and 7.4 mW less, but skew to 0.706 ns, so the flow does not move them. Two
+  changes to the padding rounds on top of that move left the spread at
+  global routing at 0.553 and 0.655 ns: a group's first chain costs up to
+  0.49 ns on some groups against the 0.305 ns that the balance assumes (run
+  015's record). Sign-off's own clocks check passes (latency 2.641 ns, skew
+  0.434 ns). Commit `9b6a1de`, after release 1.2, changes the balance on the
+  main line; no run record covers it yet.
+- Clock padding costs power: 1,666 pads in runs 017 and 018, 56.11 mW on the
+  workload (36.54 mW of it clock) against 47.27 mW in release 1.1 (796
+  pads). Release 1.2 pads with `sg13g2_buf_8`, and `sg13g2_buf_16` at the
+  taps. *Clock padding cells* derives chains of delay cells and small
+  buffers for the same delay, which the main line's balance uses after
+  release 1.2.
 - The repair after routing routes every signal and clock net again, so the
-  clock nets do not keep their wires through it (0 of 3,236 in run 017);
-  the trunk guides are laid again, and the trunk report passes on the
-  result. Hold is judged on the first routes, and a net that the new route
-  shortened left two SRAM pins 0.004 ns short in run 015; the stage's last
-  round now puts a delay cell in front of such endpoints (one in run 017).
+  clock nets do not keep their wires through it (0 of 3,236 in runs 017 and
+  018); the trunk guides are laid again, and the trunk report passes on the
+  result. In run 018 the new routes took the latest clock sink from 3.074 to
+  3.020 ns and the skew from 0.511 to 0.463 ns. Hold is judged on the first
+  routes, and a net that the new route shortened left two SRAM pins 0.004 ns
+  short in run 015; the stage's last round now puts a delay cell in front of
+  such endpoints (one in runs 017 and 018).
 - Views check: up to run 018 the models took the clock pins at an ideal
   edge and the check's top left their driver out, while flat timing has the
   driver's delay and slew on every input. At the reset ports, whose bound
