@@ -3,7 +3,7 @@ Clock padding cells
 
 The clock balance brings every group of clock pins to the latest group by
 putting a chain of padding buffers in front of the group's roots (see
-*Mask-test engine plan*, section *Clock trunks*). Today every pad is an
+*Mask-test engine plan*, section *Clock trunks*). Up to release 1.2 every pad was an
 ``sg13g2_buf_8``. This document derives a padding of smaller cells that gives
 the same delay for a fraction of the power: delay cells and small buffers for
 the delay, ending in a driver sized for the group's load.
@@ -124,7 +124,7 @@ stage's input.
      - 0.035
      - 5.26
      - 0.008
-   * - ``sg13g2_buf_8`` (today's pad)
+   * - ``sg13g2_buf_8`` (the pad up to release 1.2)
      - 0.105
      - 0.115
      - 0.435
@@ -264,7 +264,7 @@ capacitance than a flop.
 The driver's power includes the switching of the roots' wire and pins, which
 the tree pays without padding too. Eight roots spread to the reach need an
 ``sg13g2_buf_8``: an ``sg13g2_buf_4`` there gives 0.160 ns at the clock pins.
-So today's pad is the right last stage for a full, wide group, and the saving
+So the ``sg13g2_buf_8`` pad is the right last stage for a full, wide group, and the saving
 lies in the stages ahead of it. A ``sg13g2_buf_8`` adds 0.037 ns to the stage
 ahead of it, against 0.006 ns for a ``sg13g2_buf_2``.
 
@@ -302,18 +302,27 @@ The driver follows from the number of roots alone, sized for roots spread to
 the reach. For a group that lags by ``L``, the trim stages make up ``L`` less
 the driver's first cost. Of the mixes that come within half a fine step of
 that, take the one of least power. The fine step for trimming is
-``sg13g2_buf_1``'s 0.103 ns, the resolution of today's 0.105 ns, so the
+``sg13g2_buf_1``'s 0.103 ns, the resolution of the 0.105 ns ``sg13g2_buf_8`` step, so the
 balance's rounding does not change.
 
 The first chain of a group costs the driver's first cost, 0.14 to 0.28 ns
-from 1 root on 50 um to 8 roots at the reach. Today the flow assumes 0.305 ns
-for a group's first ``sg13g2_buf_8`` (``CLOCK_PAD_STEP`` plus
-``CLOCK_PAD_FIRST``) and measured 0.38 to 0.49 ns on some groups. The first
+from 1 root on 50 um to 8 roots at the reach. Up to release 1.2 the flow
+assumed 0.305 ns for a group's first ``sg13g2_buf_8`` and measured 0.38 to
+0.49 ns on some groups. The first
 cost here covers only the driver and its wires to the roots. The rest of
 what the design measured comes from the new wire between the tree net and
 the chain at the middle of the roots, which this derivation does not model.
 Keep ``CLOCK_PAD_FIRST`` as that measured part beyond the driver, and take
 the driver's part from the table above.
+
+The flow's balance (``flow/clock_balance.tcl``) uses the coarse cell, the
+fine cell and the drivers by number of roots, and leaves the middle cells
+out. A delay between 0.2 and 0.6 ns then takes two to six ``sg13g2_buf_1``
+cells, at 0.018 uW per ps against 0.012 to 0.015 for the middle cells, and
+each of them can be taken off again by a later round of the balance, which
+measures every group on new global routes. ``CLOCK_PAD_FIRST`` is 0.3 ns, the
+driver with its wire from the tree net, and a group takes a first chain only
+if that much keeps it inside the balance window.
 
 Power against buf_8 pads
 ------------------------
@@ -422,7 +431,7 @@ The balance evens the groups at the slow corner, and a padding whose delay
 shrinks differently at the fast corner from the tree's buffers moves the
 skew there. The *Mask-test engine plan* chose one cell for the chains for
 that reason. The tree's buffers keep 0.435 to 0.442 of their slow delay at
-fast. For 1 ns, the whole new paddings keep 0.423 to 0.432, today's pads
+fast. For 1 ns, the whole new paddings keep 0.423 to 0.432, the ``sg13g2_buf_8`` pads
 0.428 to 0.438, on the same roots. A group padded by 1 ns with the new cells
 therefore arrives about 5 to 10 ps earlier at the fast corner than with
 ``sg13g2_buf_8`` pads, and a
