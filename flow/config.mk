@@ -194,6 +194,8 @@ export ECO_ESTIMATE_SLEW_LIMIT = 0.75
 # clock pin limit of 150 ps, get a buffer for each group within the reach.
 export ECO_CLOCK_SLEW_CORNER = typ
 export ECO_CLOCK_SLEW_TARGET = 0.12
+# Tree buffer inputs over this slew at that corner get a buffer the same way.
+export ECO_TREE_SLEW_TARGET = 0.45
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REACH = 100
 # Skew aimed at when the clock leaves are trimmed on the routed wires
@@ -208,7 +210,10 @@ export ECO_ROUTE_INCREMENTAL = 0
 # to the 64th, so the routing after the repair stops at the 40th.
 export ECO_ROUTE_END_ITERATION = 40
 # Rounds that route the nets in the last markers again
-export ECO_MARKER_ROUNDS = 2
+# From the second round on, the nets whose global routes pass within the
+# reach of a marker on its layer are routed again with them.
+export ECO_MARKER_ROUNDS = 3
+export ECO_MARKER_REACH = 5
 # Drive steps for a gate that still breaks an antenna rule after the diode
 # rounds: two take an sg13g2_buf_2 input from 0.213 to 0.725 um2
 export ECO_ANTENNA_SIZE_STEPS = 2

@@ -102,7 +102,7 @@ global_route -start_incremental
 # that the Liberty models don't carry, so the repair below never sees it.
 source [file join [file dirname [info script]] eco_sizing.tcl]
 set split [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK_SLEW_TARGET) \
-  $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_REACH)]
+  $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_REACH) $::env(ECO_TREE_SLEW_TARGET)]
 puts "eco: $split clock buffers put at far leaf sinks"
 
 # Trim the clock leaves into the skew aim
@@ -416,7 +416,7 @@ if {$violations > 0} {
 # iteration to the next; with the rest of the wiring in place, their nets
 # find other tracks.
 for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
-  set names [eco_marker_nets $markers]
+  set names [eco_marker_nets $markers [expr {$round > 1 ? $::env(ECO_MARKER_REACH) : 0}]]
   puts "eco: marker round $round: [llength $names] nets in the markers: $names"
   if {[llength $names] == 0} {
     break

@@ -203,7 +203,7 @@ proc eco_size_up {names skipped {rounds 6}} {
 
 # Clock pins over a slew target at one corner
 # Macro clock pins keep the macro's own limit. Returns pairs of pin and slew.
-proc eco_clock_slew_pins {corner target} {
+proc eco_clock_slew_pins {corner target {tree_target ""}} {
   set scene [sta::find_scene $corner]
   set found {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
@@ -217,6 +217,27 @@ proc eco_clock_slew_pins {corner target} {
       lappend found [list $iterm $slew]
     }
   }
+
+  # Add the tree buffers' inputs at the end of long wires
+  # A tree net that runs 700 um to its leaf buffers left their inputs at
+  # 1.05 ns at the typical corner in run 019 (the west strip's leaves).
+  if {$tree_target ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+      if {$cell eq "NULL" || ![$cell is_buffer]} {
+        continue
+      }
+      set pin [sta::find_pin [$input getName]]
+      set slew [[lindex [$pin vertices] 0] slew_scenes_string rise [list $scene] max 0 4]
+      if {$slew > $tree_target} {
+        lappend found [list $input $slew]
+      }
+    }
+  }
   return $found
 }
 
@@ -226,10 +247,10 @@ proc eco_clock_slew_pins {corner target} {
 # are grouped by distance, and each group gets a buffer halfway between the
 # net's driver and the group's centre, which splits the long wire in two.
 # Returns the number of buffers.
-proc eco_split_clock_leaves {corner target buffer reach} {
+proc eco_split_clock_leaves {corner target buffer reach {tree_target ""}} {
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set by_net {}
-  foreach pair [eco_clock_slew_pins $corner $target] {
+  foreach pair [eco_clock_slew_pins $corner $target $tree_target] {
     lassign $pair iterm slew
     dict lappend by_net [[$iterm getNet] getName] $iterm
     puts [format "eco: clock pin %s at %.3f ns on %s" [$iterm getName] $slew [[$iterm getNet] getName]]
@@ -284,25 +305,57 @@ proc eco_split_clock_leaves {corner target buffer reach} {
 }
 
 # Nets named in the router's markers
-proc eco_marker_nets {report} {
+proc eco_marker_nets {report {reach 0}} {
+  set block [ord::get_db_block]
   set names {}
   if {![file exists $report]} {
     return $names
   }
   set input [open $report]
+  set boxes {}
   foreach line [split [read $input] \n] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach source [split [string trim $sources]] {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [[ord::get_db_block] findNet $name]
+          set net [$block findNet $name]
           if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $names $name] < 0} {
             lappend names $name
           }
         }
       }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - $reach}]] [ord::microns_to_dbu [expr {$y0 - $reach}]] \
+        [ord::microns_to_dbu [expr {$x1 + $reach}]] [ord::microns_to_dbu [expr {$y1 + $reach}]] $layer]
     }
   }
   close $input
+
+  # Add the nets whose global routes pass the markers on their layer
+  # Nets that short each other again on every new route of their own wires
+  # find other tracks once their neighbours are routed again with them.
+  if {$reach > 0} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $names [$net getName]] >= 0} {
+        continue
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        set near 0
+        foreach marker $boxes {
+          lassign $marker x0 y0 x1 y1 marker_layer
+          if {$layer eq $marker_layer && [$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend names [$net getName]
+          break
+        }
+      }
+    }
+  }
   return $names
 }
 
