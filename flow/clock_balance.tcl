@@ -657,15 +657,21 @@ proc trim_clock {clock rounds {aim ""}} {
     set latest_sink ""
     foreach sink [clock_tree_sinks [[$block findBTerm $clock] getNet]] {
       set arrival [tree_latency $sink]
-      if {$arrival eq "" || [[[$sink getInst] getMaster] isBlock]} {
+      set macro [[[$sink getInst] getMaster] isBlock]
+      if {$arrival eq "" || ($macro && $rounds > 1)} {
         continue
       }
-      if {$latest_sink eq "" || $arrival > $latest_sink} {
+      if {!$macro && ($latest_sink eq "" || $arrival > $latest_sink)} {
         set latest_sink $arrival
       }
       set net [$sink getNet]
       set driver [tree_buffer $net]
-      if {$driver ne "NULL" && [leaf_net $net] && ![regexp {_pad_(fine|bulk|eco)_} [$driver getName]]} {
+      if {$macro} {
+        set point [chain_input [list $sink]]
+        if {$point eq "NULL"} {
+          set point $sink
+        }
+      } elseif {$driver ne "NULL" && [leaf_net $net] && ![regexp {_pad_(fine|bulk|eco)_} [$driver getName]]} {
         set point [$driver findITerm A]
       } else {
         set point $sink
@@ -696,14 +702,24 @@ proc trim_clock {clock rounds {aim ""}} {
         incr removed [unpad $point [fine_count $over]]
       } elseif {$delay >= $::env(CLOCK_FINE_STEP) / 2.0} {
         incr early
-        set cells [pad_cells $clock $delay]
+
+        # Drive an SRAM clock pin from a buffer
+        # A chain without a driver of its own would leave the pin on a small
+        # cell. The driver takes about half a first chain's cost.
+        if {[[[$point getInst] getMaster] isBlock]} {
+          set cells [pad_cells $clock [expr {max(0.0, $delay - $::env(CLOCK_PAD_FIRST) / 2.0)}]]
+          lappend cells [pad_driver 1] ${clock}_pad_fine
+        } else {
+          set cells [pad_cells $clock $delay]
+        }
         if {$rounds == 1} {
           set cells [string map [list ${clock}_pad_fine ${clock}_pad_eco ${clock}_pad_bulk ${clock}_pad_eco] $cells]
         }
         incr added [llength [pad_in_front $point $cells]]
       }
     }
-    puts [format "clock_balance: %s trim round %d in %.3f to %.3f ns: %d pad points, %d early, %d late, added %d cells, removed %d"       $clock $round $start $end [dict size $points] $early $late $added $removed]
+    puts [format "clock_balance: %s trim round %d in %.3f to %.3f ns: %d pad points, %d early, %d late, added %d cells, removed %d" \
+      $clock $round $start $end [dict size $points] $early $late $added $removed]
     if {$added == 0 && $removed == 0} {
       break
     }

@@ -199,7 +199,7 @@ export ECO_TREE_SLEW_TARGET = 0.45
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REACH = 100
 # Skew aimed at when the clock leaves are trimmed on the routed wires
-export ECO_CLOCK_SKEW_AIM = 0.4
+export ECO_CLOCK_SKEW_AIM = 0.36
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and
