@@ -463,6 +463,20 @@ proc chain_input {roots} {
   return [$driver findITerm A]
 }
 
+# Whether a pin is the input of a buffer that drives an SRAM clock pin alone
+proc macro_chain {pin} {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set output [tree_output $inst]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set loads [net_loads $output]
+  return [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+}
+
 # Number of fine cells for a delay, at least one
 proc fine_count {delay} {
   return [expr {max(1, int(round($delay / $::env(CLOCK_FINE_STEP))))}]
@@ -644,7 +658,7 @@ proc balance_clock {clock branches {lift_rounds ""}} {
 # cells takes them in front of its own clock pin. Leaves after the window
 # lose fine cells in front of them. Without a window, the latest register
 # sets its end. Each round but a single one is routed again and measured.
-proc trim_clock {clock rounds {aim ""}} {
+proc trim_clock {clock rounds {aim ""} {macro_reach ""}} {
   set block [ord::get_db_block]
   if {$aim eq ""} {
     lassign $::clock_window($clock) start end
@@ -696,6 +710,15 @@ proc trim_clock {clock rounds {aim ""}} {
     dict for {key entry} $points {
       lassign $entry point earliest latest
       set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
+
+      # Let an SRAM clock pin lead the window
+      # An SRAM's read path to its capture registers takes most of the
+      # period, and trimmed up to the window in run 019's repair it missed
+      # setup by 0.08 ns. On the routed wires an SRAM clock pin only takes
+      # what it lacks to come within the macro reach of the window's end.
+      if {$macro_reach ne "" && ([[[$point getInst] getMaster] isBlock] || [macro_chain $point])} {
+        set delay [expr {$end - $macro_reach - $earliest}]
+      }
       set over [expr {$latest - $end}]
       if {$over > $::env(CLOCK_WINDOW_TOLERANCE)} {
         incr late

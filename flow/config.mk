@@ -200,6 +200,8 @@ export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REACH = 100
 # Skew aimed at when the clock leaves are trimmed on the routed wires
 export ECO_CLOCK_SKEW_AIM = 0.36
+# SRAM clock pins come within this much of the latest register
+export ECO_CLOCK_MACRO_REACH = 0.48
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and
@@ -210,10 +212,9 @@ export ECO_ROUTE_INCREMENTAL = 0
 # to the 64th, so the routing after the repair stops at the 40th.
 export ECO_ROUTE_END_ITERATION = 40
 # Rounds that route the nets in the last markers again
-# From the second round on, the nets whose global routes pass within the
-# reach of a marker on its layer are routed again with them.
-export ECO_MARKER_ROUNDS = 3
-export ECO_MARKER_REACH = 5
+# Each round's nets are those of the markers and those whose global routes
+# pass within that round's reach of a marker on its layer, in um.
+export ECO_MARKER_REACH = 0 5 15 30
 # Drive steps for a gate that still breaks an antenna rule after the diode
 # rounds: two take an sg13g2_buf_2 input from 0.213 to 0.725 um2
 export ECO_ANTENNA_SIZE_STEPS = 2

@@ -112,7 +112,7 @@ puts "eco: $split clock buffers put at far leaf sinks"
 # sets the window's end, and each leaf before the window takes cells in front
 # of its buffer. The routing below lays their nets.
 source [file join [file dirname [info script]] clock_balance.tcl]
-trim_clock clk 1 $::env(ECO_CLOCK_SKEW_AIM)
+trim_clock clk 1 $::env(ECO_CLOCK_SKEW_AIM) $::env(ECO_CLOCK_MACRO_REACH)
 
 # Tie the macro pins within their own bins
 source [file join [file dirname [info script]] eco_ties.tcl]
@@ -415,8 +415,8 @@ if {$violations > 0} {
 # The last few shorts of a route over the whole block stand from one
 # iteration to the next; with the rest of the wiring in place, their nets
 # find other tracks.
-for {set round 1} {$round <= $::env(ECO_MARKER_ROUNDS)} {incr round} {
-  set names [eco_marker_nets $markers [expr {$round > 1 ? $::env(ECO_MARKER_REACH) : 0}]]
+for {set round 1} {$round <= [llength $::env(ECO_MARKER_REACH)]} {incr round} {
+  set names [eco_marker_nets $markers [lindex $::env(ECO_MARKER_REACH) [expr {$round - 1}]]]
   puts "eco: marker round $round: [llength $names] nets in the markers: $names"
   if {[llength $names] == 0} {
     break
