@@ -483,6 +483,20 @@ CLOCK_REPORT_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 CLOCK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC) FLOW_SCRIPTS=flow \
   CLOCK_REPORT_MAX_DELAY=3.0 CLOCK_REPORT_MAX_SKEW=0.6
 
+# Clock figures of any database: the clock report, the clock power estimate
+# on global routes and the setup slack at the clock gate enables
+CLOCK_STUDY_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CLOCK_STUDY_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
+.PHONY: clock-study gate-enables
+clock-study:
+	$(ORFS_RUN) RUN_SCRIPT=scripts/clock_power_estimate.tcl RUN_LOG_NAME_STEM=clock_power_estimate \
+	  CLOCK_REPORT_DB=$(CLOCK_STUDY_DB) CLOCK_REPORT_SDC=$(CLOCK_STUDY_SDC)
+	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_study CLOCK_REPORT_DB=$(CLOCK_STUDY_DB) \
+	  CLOCK_REPORT_SDC=$(CLOCK_STUDY_SDC) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_study.rpt
+gate-enables:
+	$(ORFS_RUN) RUN_SCRIPT=scripts/clock_gate_enables.tcl RUN_LOG_NAME_STEM=clock_gate_enables FLOW_SCRIPTS=flow \
+	  CLOCK_REPORT_DB=$(FINAL_DB) CLOCK_REPORT_SDC=$(FLOW_RESULTS)/6_final.sdc
+
 clock-report: finish
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_report CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) \
 	  CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_report.rpt

@@ -768,117 +768,75 @@ that window, never trail them.
 
 The tool balances each tree that it builds, but not the trees against each
 other: a gated branch, an SRAM clock pin and a tap's ungated registers start
-at different depths. After the trees are built, the tree step balances them
-on global routes:
+at different depths. The tree step therefore moves the clock gates before the
+trees are built and balances the trees after, on global routes. The repair
+after routing trims the leaves once more on the routed wires.
 
+* Clock gates. The placer leaves a clock gate by its enable logic, up to
+  447 um from the registers that it clocks, and the gate's single drive then
+  drives a long wire to its tree. In run 015 the transport gate's group
+  arrived 0.9 ns after the median group and set the balance's target. Every
+  gate further than 50 um from the middle of its loads is moved to that middle
+  before the tree is built (``CLOCK_GATE_REACH``), and its enable net takes
+  the distance instead.
 * Groups. Every clock sink below the branch buffers falls in one group: the
-  registers behind one clock gate, one SRAM clock pin, or one subtree of a
-  tap's ungated registers (the leaves below one buffer). A group's roots are
-  the tree pins that lead only to its sinks, so padding in front of them
-  delays no other group.
-* Lift. A clock gate or register subtree that arrives more than 0.15 ns after
-  the median group moves one level up its tree, where the parent net has room
-  under the fanout limit, for up to three rounds.
-* Pad. The latest group sets the target. Each tap is first padded by the lag
-  of its latest group, and then each group by its own lag, in buffers of about
-  0.1 ns, until no group lags by a buffer. SRAM clock pins are held 0.15 ns
-  ahead of the registers, so that an SRAM never trails its capture flops.
-  A tap's chain stands beside its branch buffer and behind it, so that the
-  trunk ends at the branch buffer's input; up to release 1.1 the chain stood
-  in front of the buffer, where the hops between its pads and the branch
-  buffer's diode, left on the trunk net, were 29 of run 011's 38 trunk
-  segments off the rule. A group's pads stand at the middle of its roots.
+  registers behind one clock gate, one SRAM clock pin, one subtree of a tap's
+  ungated registers (the leaves below one buffer), or one register on a net
+  that also drives tree buffers. A group's roots are the tree pins that lead
+  only to its sinks, so padding in front of them delays no other group.
+* Lift. A clock gate or register subtree whose mean arrives more than 0.15 ns
+  after the median group moves one level up its tree, where the parent net
+  has room under the fanout limit, for up to three rounds.
+* Window. After the lift, the latest sink sets the end of a window as wide as
+  the aimed skew, 0.34 ns (``CLOCK_SKEW_AIM``). A group whose sinks all lie
+  in the window is left alone. A group whose earliest sink comes before the
+  window is padded by what it lacks, plus half of its room up to the window's
+  end but no more than 0.06 ns, and never past the end. SRAM clock pins aim
+  0.15 ns ahead of the window's middle and never before its start, so an
+  SRAM leads its capture flops inside the window.
+* Taps. In the first padding round each tap is padded by the least lack of
+  its groups, in ``sg13g2_buf_16`` stages behind the branch buffer, so that
+  the trunk still ends at the branch buffer's input and its diode; up to
+  release 1.1 the chain stood in front of the buffer, where the hops between
+  its pads and the diode were 29 of run 011's 38 trunk segments off the rule.
+* Chains. A group's first chain is a driver at the middle of its roots,
+  sized for their number (``sg13g2_buf_2`` up to 2 roots, ``_4`` up to 4,
+  ``_8`` up to 8), behind ``sg13g2_dlygate4sd3_1`` delay cells for each
+  0.63 ns and ``sg13g2_buf_1`` cells for the rest in steps of 0.105 ns. A
+  group takes a chain only if the driver alone, about 0.3 ns with its wire,
+  keeps the group inside the window. Later rounds add or take off
+  ``sg13g2_buf_1`` cells in front of the driver, measured again on new global
+  routes each round, so that a first chain's cost need not be known exactly.
   Roots further than 100 um from the middle of their cluster take a chain of
-  their own (``CLOCK_PAD_REACH``): one chain for roots that lie apart adds
-  a wire out to the middle and back, and in run 011 the latest sinks hung on
-  three pads 470 um north of the leaves that they drove. A single pad beside
-  one root is no answer either (run 004 had a pad beside one root drive
-  another 460 um away, at 278 ps of slew at the typical corner).
-* Registers on mixed nets. A register on a net that also drives tree buffers
-  is a group of its own; in the group of the net's buffer its arrival went
-  into the mean of that buffer's leaves, and in run 011 the two earliest
-  sinks were such registers, 320 um from their buffer.
+  their own (``CLOCK_PAD_REACH``), since one chain for roots that lie apart
+  adds a wire out to the middle and back (in run 011 the latest sinks hung on
+  pads 470 um north of the leaves that they drove). *Mask-test engine clock
+  padding cells* derives the cells, their steps and their power.
+* Leaves. A group's own tree spreads its sinks, so after the group rounds each
+  leaf buffer whose earliest register still comes before the window takes
+  ``sg13g2_buf_1`` cells in front of its input, and each early register on a
+  net that also drives tree cells takes them in front of its clock pin, for
+  up to four rounds, each measured on new global routes.
 * Fanout. Tree nets that the tool left with more than 8 loads are split by
   position behind new buffers before the balance.
-
-The padding is ``sg13g2_buf_8``, because the last buffer of a chain drives
-all the roots of its group (up to 8 pins and 0.2 pF) within the clock slew
-limit, and a chain of one cell gives the same step at every corner, so the
-balance found at the slow corner holds at the others. Its cost is power. In
-run 005 the 919 padding buffers took 11.5 mW at the typical corner with the
-clock toggling every cycle, a third of the clock network's 35.8 mW at that
-activity, 9.5 uW of it internal to each buffer. Only the last buffer of a
-chain needs the drive: chains of a smaller buffer that end in a
-``sg13g2_buf_8`` would keep the balance for less power, but have not been
-tried.
 
 The groups are measured on global routes with the routing stage's own
 congestion iterations, since a quicker route detours where it overflows.
 
-Run 012 took the tap chains behind the branch buffers, the clusters and the
-registers on mixed nets from run 007's placement through the tree stage and
-global routing, at one thread. On the global routes at the slow corner with
-derates, the clock report's figures moved as follows (the final layout of
-run 011 reads about 0.1 ns earlier on average than its global routes, 0.19 ns
-at the earliest sink and 0.07 ns at the latest):
-
-.. list-table::
-   :header-rows: 1
-
-   * - global routes of
-     - earliest (ns)
-     - mean (ns)
-     - 99% of sinks by (ns)
-     - latest (ns)
-     - spread (ns)
-     - pads
-   * - run 011 (release 1.1)
-     - 2.542
-     - 2.880
-     - 3.160
-     - 3.326
-     - 0.784
-     - 796
-   * - run 012, trial D
-     - 2.606
-     - 2.873
-     - 2.974
-     - 3.120
-     - 0.514
-     - 1,424
-   * - run 012, trial E (the flow as committed)
-     - 2.724
-     - 2.943
-     - 3.110
-     - 3.154
-     - 0.430
-     - 1,666
-
-Trial E is trial D with the trunk diodes' placement described under
-`Clock trunks`_, which moved the target from 2.904 to 2.954 ns. The
-clusters cost pads: 1,653 ``sg13g2_buf_8`` and 13 ``sg13g2_buf_16`` tap
-pads in trial E against 796, about 11 mW more at the typical corner at run
-005's 12.5 uW a pad. A wider reach would take fewer; no other reach was
-tried. Setup at global routing was +0.133 ns and hold -0.043 ns in trial E
-(+0.126 and +0.005 ns in D). The design has not been routed in detail with
-this balance, and a mean of 2.943 ns on global routes leaves little room
-under the 3.0 ns insertion limit for the spread.
-
-Routed, trial E's balance gives 3.020 ns of insertion delay and 0.463 ns of
-skew on the final layout (*Run 015: clean run of the routed clock balance,
-two hold misses*). The target comes from the transport clock gate, whose
-group arrives 0.9 ns after the median group: the placer leaves each gate by
-its enable logic, up to 447 um from the middle of its registers, and the
-gate's single-drive output drives that wire. Moving every gate to the
-middle of its registers before the tree lowers the target to 2.534 ns and
-saves 676 pads and 7.4 mW, but the final layout then reads 2.705 ns and
-0.706 ns (*Run 016: clock gates at their registers, a clean run*), so the
-flow keeps the gates where the placer leaves them. Two changes to the
-padding rounds on top of the move (a first chain for groups that lag by
-more than half its cost, and a first chain of one pad) left the spread at
-global routing at 0.655 and 0.553 ns, because a group's first chain cost
-0.38 to 0.49 ns on some groups, against the 0.305 ns that the balance
-assumes, and groups move when their neighbours are padded and routed again.
+Detailed routing moves each leaf by its own amount. In run 018 (the balance
+of release 1.2, padded to the latest group's mean in ``sg13g2_buf_8`` pads)
+the spread read 0.429 ns on global routes, 0.511 ns on the detailed routes
+and 0.463 ns on the final layout, whose repair routes every net again; in
+run 016 it grew from 0.567 to 0.706 ns. So the repair after routing measures
+the leaves once more on its extraction of the routed wires: the latest
+register ends a window of 0.36 ns (``ECO_CLOCK_SKEW_AIM``), and each leaf
+or SRAM clock pin before it takes cells in front of its buffer or its
+chain's driver, which the repair's routing then lays with the rest, the
+SRAM clock pins only as far as 0.48 ns from the latest register (see
+`Repair after routing`_). The window is narrower than the limit because the repair's own new routes still
+move the sinks: in run 019, trimmed to 0.4 ns, the registers read 0.545 ns
+on the final layout, and the SRAM clock pins, which that run's trim left
+out, arrived up to 0.15 ns before the earliest register.
 
 Repair after routing
 --------------------
@@ -911,7 +869,16 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    holds every clock pin to 150 ps at that corner, a limit that no Liberty
    view carries, so no repair sees it. The pins over it (up to 0.215 ns) lay
    200 to 980 um from the tree buffer that drives them, where the wire
-   itself slows the edge, so a stronger driver would not help.
+   itself slows the edge, so a stronger driver would not help. A tree
+   buffer's input over 0.45 ns gets a buffer the same way: in run 019 the
+   west strip's seven leaf buffers hung on one net 700 um from its driver,
+   at 1.05 ns, once the balance no longer padded that group.
+#. Clock trim. The leaves and SRAM clock pins are trimmed into the window
+   described under `Clock trunks`_, on this stage's extraction. An SRAM
+   clock pin takes only what it lacks to come within 0.48 ns of the latest
+   register, since its read path to the capture registers takes most of the
+   period: trimmed into the 0.36 ns window, a sample buffer's read path
+   missed setup by 0.08 ns.
 #. Tie cells of the macro pins. Each tied SRAM pin is tied again from a cell
    beside its own 25 um bin of the pin edge, at most 8 pins to a cell (see
    `Size`_ for the fault in the sharing at placement).
@@ -944,7 +911,12 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    rule (ratio 220 against 200 at sign-off). This step was tried on run
    010's routed database in a session of its own, not yet in a full run.
 #. Marker rounds. The nets named in the router's last markers lose their
-   wires and are routed again, for at most two rounds.
+   wires and are routed again, for at most four rounds. From the second
+   round on, every net whose global route passes within 5, 15 and then 30 um
+   of a marker on its layer is routed again with them, because in run 019
+   three data nets shorted each other on Metal5 over the west SRAM column in
+   both rounds of their own, and on the same routed database with the
+   repair of commit ``c3340a0`` one short stood through a round at 5 um.
 #. Hold cells. The repair judges hold on the first routes, and a net that
    the router had detoured can come back shorter from the new route. An
    endpoint that is then under 0.02 ns of hold slack at any corner gets an
