@@ -121,7 +121,10 @@ Run 019
 -------
 
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clean clone of
-``9b6a1de``. Its tree stage and global routes repeat trial B. The repair
+``9b6a1de``. Its tree stage and global routes repeat trial B.
+
+.. image:: 019_layout_final.png
+ The repair
 after routing trimmed the leaves into a window of 0.4 ns on its extraction::
 
    eco: routed: slow setup WNS -0.149 ns, TNS -0.270 ns; fast hold WNS -0.127 ns, TNS -0.533 ns
