@@ -220,4 +220,38 @@ during placement.
 
 Commit ``a09625c`` lets an SRAM clock pin take only what it lacks to come
 within 0.48 ns of the latest register, and widens the marker rounds to 5,
-15 and 30 um. Run 021 is its clean run.
+15 and 30 um. Run 021 is its clean run. Its repair was also run on run 019's
+routed database first, in the same way, and a second time with the SRAM
+reach at 0.42 ns (a setting changed in that build folder only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair on run 019's routed database
+     - ``a09625c`` (0.48 ns)
+     - SRAM reach 0.42 ns
+   * - trim
+     - 704 points, 1,139 cells
+     - 706 points, 1,143 cells
+   * - hold buffers, markers left
+     - 930, none
+     - 932, none
+   * - setup / hold after the repair (ns)
+     - +0.121 / +0.040
+     - +0.016 / +0.041
+   * - clock report: earliest / mean / latest (ns)
+     - 2.106 / 2.384 / 2.726
+     - 2.109 / 2.386 / 2.726
+   * - skew (ns)
+     - 0.620
+     - 0.616
+
+Both miss the skew limit by about 0.02 ns. The repair's new routes move the
+sinks once more after its trim: the latest register, ``u_input.beat_data`` on
+the west strip's leaves behind the new halfway buffers, from 2.661 to
+2.726 ns, and the sample buffers' ``B_CLK`` pins about 0.07 ns earlier than
+the trim placed them. With the reach at 0.42 ns every ``B_CLK`` but
+``pair_bank[2].lower``'s came later, and the setup slack of the sample
+buffers' read paths fell to +0.016 ns, so the SRAM reach is not the lever.
+The skew is set by the strip's leaves at the top and one SRAM clock pin at
+the bottom.
