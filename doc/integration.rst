@@ -10,10 +10,9 @@ its ports and registers is specified in *Mask-test engine interface*, and its
 structure and floorplan in *Mask-test engine plan*. This document gives what
 you need to place, supply, clock and constrain the block in the chip.
 
-Every layout figure below was read from the final layout of run 018, which
-built release 1.2 (commit ``97e3fa6``), and every timing and power figure
-comes from the same run. Release 1.2 passes sign-off; one of the
-requirements, the clock's insertion delay, is still missed (see `Status`_).
+Every layout figure below was read from the final layout of run 021, which
+built release 1.3 (commit ``a09625c``), and every timing and power figure
+comes from the same run. Release 1.3 passes sign-off; one of the requirements, the clock's skew, is still missed, so the block is not signed off against it (see `Status`_).
 
 Outline
 -------
@@ -219,9 +218,9 @@ straps lie at y = 50 + 200k um and the ``VSS`` straps at y = 150 + 200k um.
 This gives 255 feed points on ``VDD`` and 256 on ``VSS`` (the cut VDD strap
 misses the crossing at y = 250 um).
 
-With these feed points, run 018 gives a static IR drop of 0.155% (1.86 mV) on
-``VDD`` and 0.111% (1.33 mV) on ``VSS``, against the specification's 3%, at
-56.11 mW on the workload at the typical corner, 36.54 mW of it in the clock
+With these feed points, run 021 gives a static IR drop of 0.160% (1.92 mV) on
+``VDD`` and 0.112% (1.34 mV) on ``VSS``, against the specification's 3%, at
+41.62 mW on the workload at the typical corner, 22.05 mW of it in the clock
 network. The check takes every crossing as an ideal source, so the drop in
 your TopMetal2 grid and in the vias at the crossings comes on top. If your
 straps lie elsewhere or at another pitch, the figures do not hold. Change the
@@ -271,7 +270,7 @@ twice the kit's width and spacing.
      - ring node, asynchronous to ``clk``
 
 The ``clk`` figures to balance your own registers against are those of the
-clock report of run 018 (``make clock-report``). It measures every ``clk``
+clock report of run 021 (``make clock-report``). It measures every ``clk``
 sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
 long-life grade, on an extraction of the final layout made as sign-off makes
 it, with the slow corner's capacitance.
@@ -280,28 +279,31 @@ it, with the slow corner's capacitance.
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk`` pin to sink, run 018
+   * - ``clk`` pin to sink, run 021
      - ns
-   * - earliest sink (``pair_bank[1].upper.write_data_q[18]``)
-     - 2.557
+   * - earliest sink (``pair_bank[2].upper.sram_macro/B_CLK``)
+     - 2.106
    * - mean over all 6,564 sinks
-     - 2.840
+     - 2.384
    * - 1% and 99% of the sinks by
-     - 2.647 and 2.945
+     - 2.259 and 2.647
    * - latest sink (insertion delay, limit 3.0),
-       ``pair_bank[1].lower.write_data_q[22]``
-     - 3.020
+       ``u_input.beat_data[34]``
+     - 2.726
    * - skew (limit 0.6)
-     - 0.463
+     - 0.620
    * - SRAM clock pins
-     - 2.632 to 2.840
+     - 2.106 to 2.368
 
-The insertion delay misses its limit by 0.020 ns and the skew meets its own
-(see `Status`_). Sign-off measures the same tree in its own way and gives a
-latency of 2.641 ns and a skew of 0.434 ns at ``slow_1p08V_125C`` in run 018.
+The insertion delay meets its limit, but the skew misses its own by
+0.020 ns, so the block is not signed off against the skew limit (see
+`Status`_). The five earliest sinks are the ``B_CLK`` pins of five sample
+buffers, at 2.106 to 2.174 ns, and the registers alone spread over 0.521 ns,
+from 2.205 to 2.726 ns. Sign-off measures the same tree in its own way and gives a
+latency of 2.216 ns and a skew of 0.485 ns at ``slow_1p08V_125C`` in run 021.
 The port budgets below count from the mean arrival at the block's registers,
 not from the ``clk`` pin. To line them up, treat the ``clk`` pin as a clock
-sink with 2.840 ns of insertion delay when you balance the chip's tree; the
+sink with 2.384 ns of insertion delay when you balance the chip's tree; the
 hand-off view ``mte_clock.txt`` gives the reference register's early and late
 arrival at each corner.
 
@@ -313,42 +315,48 @@ The 16 SRAM clock pins arrive as follows in the same report.
 
    * - SRAM clock pin
      - arrival (ns)
-   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/B_CLK``
-     - 2.632
-   * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/A_CLK``
-     - 2.675
-   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/A_CLK``
-     - 2.675
-   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/B_CLK``
-     - 2.688
-   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/B_CLK``
-     - 2.689
    * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/B_CLK``
-     - 2.694
-   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/A_CLK``
-     - 2.698
-   * - ``u_span_table.odd_table.sram_macro/A_CLK``
-     - 2.708
-   * - ``u_span_table.even_table.sram_macro/A_CLK``
-     - 2.712
-   * - ``u_counter_bank.banks[1].sram.sram_macro/A_CLK``
-     - 2.713
-   * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/A_CLK``
-     - 2.717
-   * - ``u_counter_bank.banks[0].sram.sram_macro/A_CLK``
-     - 2.723
-   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/B_CLK``
-     - 2.758
+     - 2.106
+   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/B_CLK``
+     - 2.110
    * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/B_CLK``
-     - 2.758
+     - 2.142
+   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/B_CLK``
+     - 2.153
+   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/B_CLK``
+     - 2.174
+   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/A_CLK``
+     - 2.202
+   * - ``u_counter_bank.banks[1].sram.sram_macro/A_CLK``
+     - 2.212
    * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/A_CLK``
-     - 2.840
+     - 2.227
+   * - ``u_counter_bank.banks[0].sram.sram_macro/A_CLK``
+     - 2.229
    * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/A_CLK``
-     - 2.840
+     - 2.232
+   * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/A_CLK``
+     - 2.237
+   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/B_CLK``
+     - 2.263
+   * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/A_CLK``
+     - 2.283
+   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/A_CLK``
+     - 2.287
+   * - ``u_span_table.odd_table.sram_macro/A_CLK``
+     - 2.357
+   * - ``u_span_table.even_table.sram_macro/A_CLK``
+     - 2.368
+
+The sample buffers' clock pins lead the registers on purpose: the repair
+after routing lets an SRAM clock pin come only within 0.48 ns of the latest
+register, so that the read paths from the macros meet setup. The repair's
+own new routes then moved these pins about 0.07 ns earlier and the latest
+register about 0.065 ns later, which gives the skew of 0.620 ns.
 
 The clock report measures ``clk`` alone and gives no insertion delay or skew
-for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 018 is 1.318 ns
-at ``slow_1p08V_125C``, 0.864 ns at ``typ_1p20V_25C`` and 0.603 ns at
+for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 021 is 1.236 ns
+at ``slow_1p08V_125C``, 0.806 ns at ``typ_1p20V_25C`` and 0.558 ns at
 ``fast_1p32V_m40C``.
 
 Port budgets
@@ -514,7 +522,7 @@ Scan
 Scan is full, in ten chains that shift on the rising edge. Chains 0 to 8 are
 on ``clk`` and chain 9 on ``ring_clk``, and no chain crosses between the
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below
-are those of the chain list of run 018. The shift simulation of that run's
+are those of the chain list of run 021. The shift simulation of that run's
 final netlist (``make scan-shift-final``) shifted every chain with its listed
 length, and its twin, with the scan inputs of two flip-flops of chain 4
 swapped, failed on chain 4 alone.
@@ -577,14 +585,14 @@ capture has no signed-off frequency. The flow leaves both pins free and gives
 them the whole ``clk`` period (an input delay of 0.0 ns), since ``scan_en``
 changes only between a shift and a capture. Allow at least one shift period
 for it to settle on either side of a capture. Runs up to 004 gave both pins
-the 3.8 ns budget of the sample inputs; releases 1.0 to 1.2 give them the
+the 3.8 ns budget of the sample inputs; releases 1.0 to 1.3 give them the
 period.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final layout under ``build/views/``.
-The sizes are those of run 018, in bytes.
+The sizes are those of run 021, in bytes.
 
 .. list-table::
    :header-rows: 1
@@ -595,48 +603,48 @@ The sizes are those of run 018, in bytes.
      - size
    * - ``mte.gds``
      - layout, with the SRAM layouts
-     - 51,729,592
+     - 51,573,954
    * - ``mte.v``
      - final netlist without supply pins, for simulation and timing
-     - 5,648,410
+     - 5,641,868
    * - ``mte_pg.v``
      - final netlist with ``VDD`` and ``VSS``, for LVS at the chip
-     - 6,818,472
+     - 6,799,210
    * - ``mte.lef``
      - LEF abstract: outline, pins, supply straps, and obstructions from
        Metal1 to TopMetal1
      - 94,845
    * - ``mte_slow_1p08V_125C.lib``
      - timing model at ``slow_1p08V_125C``
-     - 213,594
+     - 213,531
    * - ``mte_typ_1p20V_25C.lib``
      - timing model at ``typ_1p20V_25C``
-     - 213,589
+     - 213,539
    * - ``mte_fast_1p32V_m40C.lib``
      - timing model at ``fast_1p32V_m40C``
-     - 213,594
+     - 213,572
    * - ``mte_slow_1p08V_125C.spef``
      - parasitics of the final layout, capacitance times 1.12
-     - 42,658,031
+     - 42,316,414
    * - ``mte_typ_1p20V_25C.spef``
      - parasitics of the final layout, capacitance times 1
-     - 42,658,028
+     - 42,316,411
    * - ``mte_fast_1p32V_m40C.spef``
      - parasitics of the final layout, capacitance times 0.88
-     - 42,658,031
+     - 42,316,414
    * - ``mte_func.sdc``, ``mte_shift.sdc``
      - the block's constraints in each mode
      - 6,572 and 4,772
    * - ``mte_clock.txt``
      - the ``clk`` figures of `Clocks`_ and the reference register's arrival
        at each corner
-     - 1,729
+     - 1,658
 
 Each timing model takes its input setup and hold tables at the slew of the
 block SDC's ``sg13g2_buf_4`` driver without that driver's delay, so that your
-timing counts your own driver once. The models of release 1.2 take the clock
-pins at an ideal edge; the view scripts after it take every input, the clock
-pins included, at that driver's slew (see `Checking the views`_). Use the
+timing counts your own driver once. The models of release 1.3 take every
+input, the clock pins included, at that driver's slew, where those of release
+1.2 took the clock pins at an ideal edge (see `Checking the views`_). Use the
 SPEF files for flat timing of the chip. The other files in ``build/views/``
 are work files of the model sessions.
 
@@ -680,10 +688,10 @@ budgets count from a register's clock pin.
      - ``sg13g2_buf_4`` into the pin's capacitance, then the model's
        latencies and arcs, taken at that driver's slew through the tree
 
-Until run 018 the models took the clock pins at an ideal edge, and the top
-left their driver out. Flat timing has both on every input, and at the reset
-ports, whose bound counts from a register's clock arrival without the
-capture latency, nothing cancels them. At ``slow_1p08V_125C`` in run 018 the
+In release 1.2 (run 018) the models took the clock pins at an ideal edge,
+and the top left their driver out. Flat timing has both on every input, and
+at the reset ports, whose bound counts from a register's clock arrival
+without the capture latency, nothing cancels them. At ``slow_1p08V_125C`` in run 018 the
 driver's delay came to 0.031 ns and the slower edge to 0.039 ns of latency,
 so the models were 0.070 ns optimistic there. The check passed only because
 other terms offset it, with ``rst_n`` 0.025 ns above flat timing, and run
@@ -745,27 +753,25 @@ where the synchronizer sits in the clock tree. If its clock arrives farther
 from the reference register's than the margin allows, the check fails
 rather than passes a model whose reset bound is off.
 
-In run 018 the check gives these largest differences.
+In run 021 the check gives these largest differences. The models of
+release 1.2, which took the clock pins at an ideal edge, read up to
+0.025 ns above flat timing at ``slow_1p08V_125C`` in run 018 (``rst_n``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 30 35 35
 
    * - corner
      - inputs, most above flat timing
-     - inputs, before the change
      - outputs, either way
    * - ``slow_1p08V_125C``
-     - 0.003 ns
-     - 0.025 ns (``rst_n``)
      - 0.006 ns
-   * - ``typ_1p20V_25C``
-     - 0.002 ns
-     - 0.006 ns
-     - 0.006 ns
-   * - ``fast_1p32V_m40C``
-     - 0.001 ns
      - 0.004 ns
+   * - ``typ_1p20V_25C``
+     - 0.004 ns
+     - 0.007 ns
+   * - ``fast_1p32V_m40C``
+     - 0.003 ns
      - 0.005 ns
 
 ``make views-check-bad`` shows the check failing on an abstract without the
@@ -779,34 +785,40 @@ above flat timing, while its setup figures all lie below.
 Status
 ------
 
-Run 018 built release 1.2 (commit ``97e3fa6``) from a clean clone through
+Run 021 built release 1.3 (commit ``a09625c``) from a clean clone through
 every stage to GDS and ran the whole sign-off in both modes at every corner.
 The verdict is ``SIGNOFF PASS mte: 29 passed``, and with the sign-off's
 release bars (``--release``) it is ``SIGNOFF PASS mte: 30 passed``. Setup
-holds by 0.067 ns at ``slow_1p08V_125C`` in ``func`` and hold by 0.071 ns at
+holds by 0.121 ns at ``slow_1p08V_125C`` in ``func`` and hold by 0.040 ns at
 ``fast_1p32V_m40C``.
 Transition, capacitance, clock pin slew, routing, antennas, DRC (the kit's
 deck, no waiver; density not checked) and LVS pass. The trunks keep the
 double-width rule on Metal4 and Metal5 over their whole length, and the views
 read back within 0.05 ns of flat timing at every corner. One miss of the
-requirements remains and concerns you:
+requirements remains and concerns you. The block is not signed off against
+it:
 
-* The ``clk`` insertion delay is 3.020 ns against 3.0 ns (see `Clocks`_),
-  while the skew of 0.463 ns meets its 0.6 ns. Balance against the mean
-  arrival, as described there.
+* The ``clk`` skew is 0.620 ns against 0.6 ns (see `Clocks`_), while the
+  insertion delay of 2.726 ns meets its 3.0 ns. The SRAM clock pins of the
+  sample buffers lead the window so that their read paths meet setup: the
+  repair lets an SRAM clock pin come only within 0.48 ns of the latest
+  register, and the repair's own new routes then moved them about 0.07 ns
+  earlier and the latest register about 0.065 ns later. Balance against the
+  mean arrival, as described there.
 
-The views come closest to their tolerance at ``slow_1p08V_125C``, where the
-``rst_n`` setup model lies 0.025 ns and the ``ring_node_id`` hold model
-0.011 ns above flat timing. Flat timing drives the ports through sign-off's
-driving cell, which the models leave out.
+The views come closest to their tolerance at ``slow_1p08V_125C``, where an input group
+lies 0.006 ns above flat timing, and at ``typ_1p20V_25C``, where the outputs
+differ by 0.007 ns. Both are far inside the tolerance of 0.05 ns.
 
-The record of run 018 (*Run 018: release 1.2, clean run of 97e3fa6*) gives
-the details. Release 1.1 (run 011, commit ``c0832eb``) also passed sign-off,
-but missed the insertion delay (3.253 ns), the skew (0.898 ns) and the trunk
-rule (38 segments off it); release 1.2's views replace its views. Release
-1.0 (run 007, commit ``8c78b6b``) gave ``SIGNOFF FAIL``, with a setup miss
-of 0.047 ns, two Metal5 shorts and transition misses; do not use its views.
-Later commits on the main line are not part of release 1.2.
+The record of run 021 (*Run 021: release 1.3, clean run of a09625c*) gives
+the details. Release 1.2 (run 018, commit ``97e3fa6``) also passed sign-off,
+but missed the insertion delay (3.020 ns, with a skew of 0.463 ns), and its
+models took the clock pins at an ideal edge; release 1.3's views replace its
+views. Release 1.1 (run 011, commit ``c0832eb``) missed the insertion delay
+(3.253 ns), the skew (0.898 ns) and the trunk rule (38 segments off it).
+Release 1.0 (run 007, commit ``8c78b6b``) gave ``SIGNOFF FAIL``, with a setup
+miss of 0.047 ns, two Metal5 shorts and transition misses; do not use its
+views. Later commits on the main line are not part of release 1.3.
 
 The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
 abstracts describe them, so every figure that involves a macro (its read
@@ -816,7 +828,7 @@ The following was not run:
 
 * Capture timing with ``test_mode`` at 1 and ``scan_en`` at 0, and the timing
   of ``scan_en`` itself, as described under `Scan`_.
-* The shift simulation of run 018 ran on the final netlist with lint
+* The shift simulation of run 021 ran on the final netlist with lint
   waivers for the clock tree's unconnected dummy loads and a width warning
   in the SRAM's behavioural model, each kept to its file and message.
 * Current density in the block's grid, and any IR drop outside the block.

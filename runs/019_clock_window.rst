@@ -124,8 +124,8 @@ Run 019
 ``9b6a1de``. Its tree stage and global routes repeat trial B.
 
 .. image:: 019_layout_final.png
- The repair
-after routing trimmed the leaves into a window of 0.4 ns on its extraction::
+
+The repair after routing trimmed the leaves into a window of 0.4 ns on its extraction::
 
    eco: routed: slow setup WNS -0.149 ns, TNS -0.270 ns; fast hold WNS -0.127 ns, TNS -0.533 ns
    clock_balance: clk trim round 0 in 2.261 to 2.661 ns: 1177 pad points, 529 early, 0 late, added 760 cells, removed 0
@@ -216,7 +216,7 @@ window: the read path from ``pair_bank[1].upper`` to its ``read_data``
 registers (7.342 ns from clock to ``B_DOUT`` at the slow corner) missed
 setup by 0.079 ns on the stage's final timing. The run was stopped there,
 and run 020, a clean run of ``c3340a0`` started beside it, was stopped
-during placement.
+42 s into detailed routing.
 
 Commit ``a09625c`` lets an SRAM clock pin take only what it lacks to come
 within 0.48 ns of the latest register, and widens the marker rounds to 5,

@@ -183,6 +183,33 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off)
      - 806,421 (38,981 placed, final)
+   * - 019
+     - ``9b6a1de``, clean clone; then the repairs of ``c3340a0`` and ``a09625c`` on its routed database
+     - GDS; sign-off stopped after its first checks (three Metal5 shorts, slew at the west strip's leaf buffers, clock report 2.716 ns and 0.696 ns)
+     - +0.108 (repair stage)
+     - 0.000 (repair stage)
+     - +0.025 (repair stage)
+     - 0
+     - 3 Metal5 shorts (repair stage)
+     - not read
+   * - 020
+     - ``c3340a0``, clean clone
+     - detailed routing, stopped after 42 s; superseded by ``a09625c``
+     - +0.027 (global route)
+     - 0.000
+     - +0.015 (global route)
+     - 0
+     - not routed
+     - not kept
+   * - 021
+     - ``a09625c`` (release 1.3, tag ``v1.3``), clean clone
+     - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``, also with ``--release``; clock report fails on skew (0.620 ns); final layout equals the preview on run 019's routes
+     - +0.121 (sign-off)
+     - 0.000 (sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 771,762 (38,557 placed, final)
 
 Releases
 --------
@@ -224,3 +251,9 @@ project's own reports on the final layout.
      - ``SIGNOFF PASS mte: 29 passed``; with ``--release``
        ``SIGNOFF PASS mte: 30 passed``
      - clock report insertion delay 3.020 ns against 3.0 ns
+   * - 1.3
+     - ``a09625c``
+     - 021
+     - ``SIGNOFF PASS mte: 29 passed``; with ``--release``
+       ``SIGNOFF PASS mte: 30 passed``
+     - clock report skew 0.620 ns against 0.6 ns

@@ -10,100 +10,94 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 018 (release 1.2)](runs/018_layout_final.png)
+![Final layout, run 021 (release 1.3)](runs/021_layout_final.png)
 
 ## Status
 
-Release 1.2 is commit `97e3fa6` (tag `v1.2`). The `signoff` command passes
+Release 1.3 is commit `a09625c` (tag `v1.3`). The `signoff` command passes
 on it, but the block is not signed off against its requirements: the clock's
-insertion delay, which the project's own clock report holds it to, is
-3.020 ns against 3.0 ns. Run 018 took a clean clone of `97e3fa6`, on an empty
-build folder, through every stage to GDS and ran the whole sign-off in both
-modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
-without a stop. Its verdict is `SIGNOFF PASS mte: 29 passed`, and
+skew, which the project's own clock report holds it to, is 0.620 ns against
+0.6 ns. The clock report's insertion delay, 2.726 ns, meets its 3.0 ns. Run
+021 took a clean clone of `a09625c`, on an empty build folder, through every
+stage to GDS and ran the whole sign-off in both modes at every corner
+(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) without a stop. Its
+verdict is `SIGNOFF PASS mte: 29 passed`, and
 `signoff run signoff/mte.toml --release` on the same build gave
 `SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 Of the project's own checks on the final layout, the scan shift, the
 four-state check, the trunk report and the views check pass, each with its
-failing twin failing. The clock report fails on insertion delay (its skew of
-0.463 ns passes against 0.6 ns) and stands in `signoff/pending`, so
-`make signoff` ends with exit status 2. The record is
-*Run 018: release 1.2, clean run of 97e3fa6*.
+failing twin failing. The clock report fails on skew and stands in
+`signoff/pending`, so `make signoff` ends with exit status 2. The record is
+*Run 021: release 1.3, clean run of a09625c*.
 
-Run 018 repeats run 017 (commit `e93c82c`, the same flow): the routed
-database before the repair after routing has the same SHA-1, and every
-figure of the sign-off and of the project's own checks equals run 017's.
-Release 1.1 (commit `c0832eb`, tag `v1.1`, run 011) is the release before;
-its clock report (3.253 ns and 0.898 ns) and trunk report (38 segments off
-the rule) failed.
+The skew miss comes from the SRAM clock pins of the sample buffers. They
+lead the window so that their read paths meet setup: the repair after
+routing lets an SRAM clock pin come only within 0.48 ns of the latest
+register, and the repair's own new routes then moved them about 0.07 ns
+earlier and the latest register about 0.065 ns later. The registers alone
+spread over 0.521 ns.
 
-The main line has moved on since `97e3fa6`. Commit `61446ea` adds
-*Clock padding cells* and its script, `9b6a1de` changes the clock balance
-and the repair after routing, and `7ffb9cb` arms the RTL's immediate
-assertions after the first reset (see [RTL freeze](#rtl-freeze)). None of
-them is in release 1.2, and no run under `runs/` has taken the main line
-after `97e3fa6` to a final layout, so the figures below do not describe what
-it builds now.
+Release 1.2 (commit `97e3fa6`, tag `v1.2`, run 018) is the release before;
+its clock report failed on insertion delay (3.020 ns, skew 0.463 ns).
 
 ## Targets and results
 
-Figures come from run 011 (release 1.1, commit `c0832eb`) and run 018
-(release 1.2, commit `97e3fa6`), each a clean run, from the sign-off of its
-final layout. The bench figures are sign-off's own. Release 1.0's figures
-are in the record of run 007.
+Figures come from run 018 (release 1.2, commit `97e3fa6`) and run 021
+(release 1.3, commit `a09625c`), each a clean run, from the sign-off of its
+final layout. The bench figures are sign-off's own. The figures of releases
+1.0 and 1.1 are in the records of runs 007 and 011.
 
-| target | specification | release 1.1 (run 011) | release 1.2 (run 018) | source |
+| target | specification | release 1.2 (run 018) | release 1.3 (run 021) | source |
 |---|---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | 16.00 | sign-off `bench` (`workload`) |
 | record result latency | at most 34 clocks | 29 clocks | 29 clocks | sign-off `bench` (`workload`) |
-| mutants caught | 85% and 70% | 100% and 100% | 100% and 100% | sign-off `mutants` |
-| RTL lines and branches covered | 90% | 99.65% and 98.68% | 99.65% and 98.68% | sign-off `coverage` |
+| mutants caught | 85% and 70% | 100% and 100% | 97% and 100% | sign-off `mutants` |
+| RTL lines and branches covered | 90% | 99.65% and 98.68% | 99.66% and 97.76% | sign-off `coverage` |
 | bench on the synthesized and final netlists | every run, every start | passes (24 of 24) | passes (24 of 24) | sign-off `gatesim` |
-| setup slack, `func` | at least 0 | +0.024 ns slow, +2.498 ns typ, +3.217 ns fast | +0.067 ns slow, +2.535 ns typ, +3.243 ns fast | sign-off `slack` |
-| setup slack, `shift` | at least 0 | +1.500 ns slow, +4.168 ns typ, +5.692 ns fast | +1.411 ns slow, +4.115 ns typ, +5.658 ns fast | sign-off `slack` |
-| hold slack, `func` | at least 0 | +0.030 ns slow, +0.041 ns typ, +0.026 ns fast | +0.224 ns slow, +0.123 ns typ, +0.071 ns fast | sign-off `slack` |
-| hold slack, `shift` | at least 0 | +0.216 ns slow, +0.122 ns typ, +0.065 ns fast | +0.224 ns slow, +0.123 ns typ, +0.073 ns fast | sign-off `slack` |
-| main clock insertion delay | at most 3.0 ns | 3.253 ns (fails; latest `pair_bank[1].upper.write_data_q[10]`) | 3.020 ns (fails; latest `pair_bank[1].lower.write_data_q[22]`) | `make clock-report`, final layout, slow corner with derates |
-| main clock skew | at most 0.6 ns | 0.898 ns (fails; earliest 2.356 ns at the min-max stage 1 registers, 98% of sinks between 2.551 and 2.969 ns) (sign-off's own: latency 2.584 ns, skew 0.843 ns) | 0.463 ns (earliest 2.557 ns at `pair_bank[1].upper.write_data_q[18]`, 98% of sinks between 2.647 and 2.945 ns) (sign-off's own: latency 2.641 ns, skew 0.434 ns) | `make clock-report`; sign-off `clocks` |
+| setup slack, `func` | at least 0 | +0.067 ns slow, +2.535 ns typ, +3.243 ns fast | +0.121 ns slow, +2.650 ns typ, +3.275 ns fast | sign-off `slack` |
+| setup slack, `shift` | at least 0 | +1.411 ns slow, +4.115 ns typ, +5.658 ns fast | +1.896 ns slow, +4.433 ns typ, +5.891 ns fast | sign-off `slack` |
+| hold slack, `func` | at least 0 | +0.224 ns slow, +0.123 ns typ, +0.071 ns fast | +0.111 ns slow, +0.071 ns typ, +0.040 ns fast | sign-off `slack` |
+| hold slack, `shift` | at least 0 | +0.224 ns slow, +0.123 ns typ, +0.073 ns fast | +0.111 ns slow, +0.071 ns typ, +0.040 ns fast | sign-off `slack` |
+| main clock insertion delay | at most 3.0 ns | 3.020 ns (fails; latest `pair_bank[1].lower.write_data_q[22]`) | 2.726 ns (passes; latest `u_input.beat_data[34]`) | `make clock-report`, final layout, slow corner with derates |
+| main clock skew | at most 0.6 ns | 0.463 ns (earliest 2.557 ns at `pair_bank[1].upper.write_data_q[18]`, 98% of sinks between 2.647 and 2.945 ns) (sign-off's own: latency 2.641 ns, skew 0.434 ns) | 0.620 ns (fails; earliest 2.106 ns at `pair_bank[2].upper` `B_CLK`, earliest register 2.205 ns, 98% of sinks between 2.259 and 2.647 ns) (sign-off's own: latency 2.216 ns, skew 0.485 ns) | `make clock-report`; sign-off `clocks` |
 | transition, data | 1.0 ns, and each SRAM pin's own limit | none over | none over | sign-off `electrical` |
 | capacitance | each pin's limit | none over | none over | sign-off `electrical` |
-| transition, clock pins at typical | 150 ps (sign-off) | 115.3 ps at most | 79.6 ps at most | sign-off `clocks` |
-| trunk segments on Metal4/Metal5 at double width and spacing | all | 38 segments off the rule (115.6 um, longest 10.08 um) against 5,746.3 um on it | none off the rule: 70 segments (6,509.6 um) on it, and 3 pin escapes within the allowance (1.39 um) | `make trunk-report` |
-| static IR drop per rail | at most 3% | VDD 0.153% (1.84 mV), VSS 0.118% | VDD 0.155% (1.86 mV), VSS 0.111% (1.33 mV) | sign-off `ir` |
+| transition, clock pins at typical | 150 ps (sign-off) | 79.6 ps at most | 83.3 ps at most | sign-off `clocks` |
+| trunk segments on Metal4/Metal5 at double width and spacing | all | none off the rule: 70 segments (6,509.6 um) on it, and 3 pin escapes within the allowance (1.39 um) | none off the rule: 67 segments (6,512.0 um) on it, and 3 pin escapes within the allowance (1.39 um) | `make trunk-report` |
+| static IR drop per rail | at most 3% | VDD 0.155% (1.86 mV), VSS 0.111% (1.33 mV) | VDD 0.160% (1.92 mV), VSS 0.112% (1.34 mV) | sign-off `ir` |
 | routing | no marker | no marker | no marker | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | sign-off `drc` |
 | LVS | clean | clean | clean | sign-off `lvs` |
 | antennas | none | none | none | sign-off `antenna` |
 | die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | 3,831,141.9 um2 | sign-off `goals` |
-| placed cells (estimate) | about 29,000 | 38,066 placed | 38,981 placed | sign-off `placement` |
-| wire length | | 2,819,464 um | 2,835,288 um | sign-off `routing` |
-| power, workload at 8.533 ns, typical corner |  | 47.27 mW (clock 27.71 mW) | 56.11 mW (clock 36.54 mW) | sign-off `power` |
+| placed cells (estimate) | about 29,000 | 38,981 placed | 38,557 placed | sign-off `placement` |
+| wire length | | 2,835,288 um | 2,797,732 um | sign-off `routing` |
+| power, workload at 8.533 ns, typical corner |  | 56.11 mW (clock 36.54 mW) | 41.62 mW (clock 22.05 mW) | sign-off `power` |
 | scan shift through ten chains | every chain | passes on the final netlist; the twin fails | passes on the final netlist; the twin fails | `make scan-shift-final` |
 | control outputs known after reset | all | passes; the twin fails | passes; the twin fails | `make fourstate` |
-| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (`ring_node_id` hold +0.013 ns slow; closest `ring_rst_n` setup +0.043 ns slow); the twins fail | passes at every corner (closest `rst_n` setup +0.025 ns and `ring_node_id` hold +0.011 ns, slow); the twins fail | `make views-check` |
+| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (closest `rst_n` setup +0.025 ns and `ring_node_id` hold +0.011 ns, slow); the twins fail | passes at every corner (inputs at most 0.006 ns above flat timing, outputs within 0.007 ns); the twins fail | `make views-check` |
 
-Placed cells of the final layout by origin (`make cell-census`, run 017).
-Run 018 did not run the census; it places the same 38,981 cells with the
-same cell area (806,421 um2) as run 017.
+Placed cells of the final layout by origin (`make cell-census`, run 021).
 
 | origin | cells |
 |---|---|
-| synthesized logic | 23,750 |
-| tie cells, shared within 25 um bins | 2,651 |
-| clock tree (the tool's buffers and dummy loads) | 2,071 |
+| synthesized logic | 23,756 |
+| tie cells, shared within 25 um bins | 2,649 |
+| clock tree (the tool's buffers and dummy loads) | 2,069 |
 | clock trunks and branches | 10 |
-| clock padding (`sg13g2_buf_8`, and `sg13g2_buf_16` at the taps) | 1,666 |
-| hold buffers and delay cells | 3,345 |
-| slew, capacitance and setup repair | 5,294 |
-| antenna diodes | 194 |
-| placed, all | 38,981 |
-| placed, without tie, tree, trunk, padding, hold and repair cells | 23,944 |
+| clock padding (`sg13g2_buf_1` to `sg13g2_buf_16`, 1,850 on `clk` and 2 on `ring_clk`) | 1,852 |
+| hold buffers and delay cells | 2,742 |
+| slew, capacitance and setup repair | 5,280 |
+| antenna diodes | 199 |
+| placed, all | 38,557 |
+| placed, without tie, tree, trunk, padding, hold and repair cells | 23,955 |
 
-The ten SRAM macros and 109,554 filler cells are not counted. The
+The ten SRAM macros and 112,590 filler cells are not counted. The
 requirements estimate about 29,000 cells; synthesis alone gives 23,731 at the
 largest refetch queue, and the rest follows from the tree, the repairs and
-the tie cells. The clock padding costs power: run 016, with 990 pads instead
-of 1,666 and 973 fewer hold buffers, read 48.74 mW against 56.11 mW.
+the tie cells. The clock padding is now mostly `sg13g2_buf_1` fine
+steps (1,594 of the 1,850 on `clk`), and run 021 reads 41.62 mW against 56.11 mW
+in release 1.2.
 
 ## RTL freeze
 
@@ -123,16 +117,16 @@ flags and the checks stand inside `ifndef SYNTHESIS`, because synthesis maps
 the same logic differently once a module declares one more variable, even
 one that it removes (23,664 cells against 23,733 with the flags visible).
 `make bench-random-start` now passes from zeros, three random starts and all
-ones, and CI runs it. Sign-off's coverage check (`make coverage`) then reads
-99.66% of lines and 97.75% of branches, against 98.68% in run 017. The three
-arms where `rst_n` is high before any reset are reached only from random
-starts, which the sign-off bench does not make.
+ones, and CI runs it. Sign-off's coverage check then reads 99.66% of
+lines and 97.76% of branches in run 021, against 99.65% and 98.68% in run 018.
+The three arms where `rst_n` is high before any reset are reached only from
+random starts, which the sign-off bench does not make.
 
 The synthesized netlist is unchanged: `make synth` on the changed RTL writes
 a `1_2_yosys.v` that differs from the one of `b464c33` only in the source
 line numbers of its `src` attributes (SHA-1 `b76e61cc` for both without those
-lines), and the same `1_synth.odb` (SHA-1 `294a1560`), so every later stage
-starts from the same database.
+lines), and the same `1_synth.odb` (SHA-1 `294a1560`, also in run 021), so
+every later stage starts from the same database.
 
 The outline derived from the frozen RTL's synthesis (23,733 cells,
 473,692.7 um2 without ABC's buffers, and 1,504,310.4 um2 of macros at 53%
@@ -234,11 +228,11 @@ segment, or measure the clock against the specification's insertion delay
 and skew, so the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-runs 011 and 018 are in the table above and in `signoff/pending` where they
+runs 018 and 021 are in the table above and in `signoff/pending` where they
 miss.
 
-Trunk report verdict on the final layout of run 018 (release 1.2): PASS, 70
-segments (6,509.6 um) on Metal4 and Metal5 at double width and spacing, and
+Trunk report verdict on the final layout of run 021 (release 1.3): PASS, 67
+segments (6,512.0 um) on Metal4 and Metal5 at double width and spacing, and
 3 pin escapes within the via-stack allowance (1.39 um in all). Release 1.1
 (run 011) had 38 segments off the rule (115.6 um), Metal2 and Metal3 jogs
 beside the trunk buffers' pins, between tap pads and at antenna diodes; the
@@ -246,52 +240,46 @@ records of runs 012 and 014 follow how they went.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the one miss of release 1.2 (run 018), a project's
+`signoff/pending` lists the one miss of release 1.3 (run 021), a project's
 own row; the sign-off itself passes.
 
-- Clock report: insertion delay 3.020 ns against 3.0 ns at the slow corner
-  with derates (runs 015, 017 and 018); skew 0.463 ns passes, and 99% of the
-  sinks arrive by 2.945 ns. The balance pads every group up to the transport
-  clock gate's group, 0.9 ns after the median group, because the placer
-  leaves that gate 297 um from the middle of its registers; the latest
-  sinks, 13 registers on three strip-tree leaves (run 017's record), end
-  0.07 ns above that target. Moving every clock gate to the middle of its
-  registers (run 016) brought insertion delay to 2.705 ns, 676 fewer pads
-  and 7.4 mW less, but skew to 0.706 ns, so the flow does not move them. Two
-  changes to the padding rounds on top of that move left the spread at
-  global routing at 0.553 and 0.655 ns: a group's first chain costs up to
-  0.49 ns on some groups against the 0.305 ns that the balance assumes (run
-  015's record). Sign-off's own clocks check passes (latency 2.641 ns, skew
-  0.434 ns). Commit `9b6a1de`, after release 1.2, changes the balance on the
-  main line; no run record covers it yet.
-- Clock padding costs power: 1,666 pads in runs 017 and 018, 56.11 mW on the
-  workload (36.54 mW of it clock) against 47.27 mW in release 1.1 (796
-  pads). Release 1.2 pads with `sg13g2_buf_8`, and `sg13g2_buf_16` at the
-  taps. *Clock padding cells* derives chains of delay cells and small
-  buffers for the same delay, which the main line's balance uses after
-  release 1.2.
+- Clock report: skew 0.620 ns against 0.6 ns at the slow corner with
+  derates (run 021); insertion delay 2.726 ns passes. The block is not
+  signed off against the skew limit. The five earliest sinks are the sample
+  buffers' `B_CLK` pins at 2.106 to 2.174 ns, and the registers alone spread
+  over 0.521 ns (2.205 to 2.726 ns). The SRAM clock pins of the sample
+  buffers lead the window so that their read paths meet setup: the repair
+  after routing lets an SRAM clock pin come only within 0.48 ns of the latest
+  register, and the repair's own new routes then moved them about 0.07 ns
+  earlier and the latest register about 0.065 ns later. Sign-off's own
+  clocks check passes (latency 2.216 ns, skew 0.485 ns).
+- Clock padding costs power: run 021 reads 41.62 mW on the workload
+  (22.05 mW of it clock) with 1,850 pads on `clk`, against 47.27 mW in
+  release 1.1 (796 pads) and 56.11 mW in release 1.2 (1,666 `sg13g2_buf_8`
+  and `sg13g2_buf_16` pads). The pads are now mostly `sg13g2_buf_1` fine
+  steps (*Clock padding cells*).
 - The repair after routing routes every signal and clock net again, so the
-  clock nets do not keep their wires through it (0 of 3,236 in runs 017 and
-  018); the trunk guides are laid again, and the trunk report passes on the
-  result. In run 018 the new routes took the latest clock sink from 3.074 to
-  3.020 ns and the skew from 0.511 to 0.463 ns. Hold is judged on the first
-  routes, and a net that the new route shortened left two SRAM pins 0.004 ns
-  short in run 015; the stage's last round now puts a delay cell in front of
-  such endpoints (one in runs 017 and 018).
-- Views check: up to run 018 the models took the clock pins at an ideal
+  clock nets do not keep their wires through it (0 of 3,428 in run 021);
+  the trunk guides are laid again, and the trunk report passes on the
+  result. It trims the leaves into the window on its extraction of the
+  routed wires, but its own new routes still move sinks after the trim (run
+  021: latest register 2.661 ns before, 2.726 ns after). Hold is judged on
+  the first routes, and the stage's last round puts a delay cell in front of
+  an endpoint that the new routes leave under 0.02 ns.
+- Views check: the models of release 1.2 took the clock pins at an ideal
   edge and the check's top left their driver out, while flat timing has the
   driver's delay and slew on every input. At the reset ports, whose bound
   counts from a register's clock arrival without the capture latency, this
   made the models 0.070 ns optimistic at the slow corner (run 018: 0.031 ns
   of driver delay and 0.039 ns of latency from the slower edge), and
   `rst_n` read 0.064 ns above flat timing in run 016 and 0.025 ns in runs
-  017 and 018. With the clock pins at the driver's slew and driven in the
-  check, run 018's layout passes with inputs at most 0.003 ns above flat
-  timing and outputs within 0.006 ns. Two terms still move with the layout:
-  which register each side takes as the mean clock arrival, and where the
-  reset synchronizers' clock arrives against it (0.018 and 0.012 ns in run
-  018). *Mask-test engine integration*, section *Checking the views*,
-  derives the tolerance from them.
+  017 and 018. Release 1.3's models take the clock pins at the driver's
+  slew and the check drives them; in run 021 inputs lie at most 0.006 ns
+  above flat timing and outputs within 0.004 ns at the slow corner. Two terms
+  still move with the layout: which register each side takes as the mean
+  clock arrival, and where the reset synchronizers' clock arrives against
+  it (0.018 and 0.012 ns in run 018). *Mask-test engine integration*,
+  section *Checking the views*, derives the tolerance from them.
 - The repair stage's own report after its extraction counted no
   capacitance miss in run 009, where sign-off and a session that reads the
   same SPEF found one SRAM output at 64.76 fF; the cause was not found.
