@@ -41,8 +41,9 @@ CTS_KEY := $(call key,$(PLACE_KEY) $(call digest,$(CTS_INPUTS)) $(call settings,
 GLOBAL_ROUTE_KEY := $(call key,$(CTS_KEY) $(call digest,$(GLOBAL_ROUTE_INPUTS)) $(call settings,Routing))
 ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY))
 ECO_KEY := $(call key,$(ROUTE_KEY) $(call digest,flow/eco.tcl flow/eco_sizing.tcl flow/eco_ties.tcl flow/eco_hold.tcl flow/trunk_guides.tcl flow/extract.tcl \
-  flow/clock_balance.tcl) \
+  flow/clock_balance.tcl flow/eco_clock.tcl) \
   $(call settings,Extraction) $(call settings,Repair after routing))
+ECO_CLOCK_ROUNDS := $(shell sed -n 's/^export ECO_CLOCK_ROUNDS = //p' flow/config.mk)
 FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 
 .PHONY: synth floorplan global-place place check-floorplan check-floorplan-bad check-constraints ci-flow
@@ -387,6 +388,8 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global-route-$(GLOBAL_ROUTE_KEY)
 
 # Repair after routing, then fill
 # The repair reads the router's database and writes the one that fill reads.
+# Then each round of flow/eco_clock.tcl, a session of its own, mends hold and
+# trims the clock on that database, until a round changes nothing.
 # Should the repair stop, the router's database goes on unrepaired, so that
 # the layout still reaches sign-off, and eco_failed.txt says so.
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
@@ -397,6 +400,14 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	  (echo "eco: FAILED, the repair after routing stopped; the router's database goes on unrepaired" \
 	    | tee $(FLOW_RESULTS)/eco_failed.txt && \
 	   cp $(FLOW_RESULTS)/5_2_route_pre_eco.odb $(FLOW_RESULTS)/5_2_route.odb)
+	@rm -f $(FLOW_RESULTS)/5_2_route_clock_done.txt $(FLOW_RESULTS)/eco_clock_failed.txt
+	@test -f $(FLOW_RESULTS)/eco_failed.txt || for round in $$(seq 1 $(ECO_CLOCK_ROUNDS)); do \
+	  test -f $(FLOW_RESULTS)/5_2_route_clock_done.txt && break; \
+	  echo "eco_clock: round $$round"; \
+	  $(ORFS_RUN) RUN_SCRIPT=flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_$$round ECO_CLOCK_ROUND=$$round || \
+	    { echo "eco_clock: round $$round stopped; the database written before it stands" \
+	      | tee -a $(FLOW_RESULTS)/eco_clock_failed.txt; break; }; \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
@@ -484,15 +495,19 @@ CLOCK_REPORT = $(ORFS_RUN) RUN_SCRIPT=scripts/clock_report.tcl CLOCK_REPORT_SDC=
   CLOCK_REPORT_MAX_DELAY=3.0 CLOCK_REPORT_MAX_SKEW=0.6
 
 # Clock figures of any database: the clock report, the clock power estimate
-# on global routes and the setup slack at the clock gate enables
+# on global routes, the SRAM read paths in full and the setup slack at the
+# clock gate enables
 CLOCK_STUDY_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
 CLOCK_STUDY_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
-.PHONY: clock-study gate-enables
+.PHONY: clock-study gate-enables read-paths
 clock-study:
 	$(ORFS_RUN) RUN_SCRIPT=scripts/clock_power_estimate.tcl RUN_LOG_NAME_STEM=clock_power_estimate \
 	  CLOCK_REPORT_DB=$(CLOCK_STUDY_DB) CLOCK_REPORT_SDC=$(CLOCK_STUDY_SDC)
 	$(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_study CLOCK_REPORT_DB=$(CLOCK_STUDY_DB) \
 	  CLOCK_REPORT_SDC=$(CLOCK_STUDY_SDC) CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_study.rpt
+read-paths:
+	$(ORFS_RUN) RUN_SCRIPT=scripts/read_paths.tcl RUN_LOG_NAME_STEM=read_paths FLOW_SCRIPTS=flow \
+	  CLOCK_REPORT_DB=$(CLOCK_STUDY_DB) CLOCK_REPORT_SDC=$(CLOCK_STUDY_SDC) READ_PATHS_FILE=$(FLOW_REPORTS)/read_paths.rpt
 gate-enables:
 	$(ORFS_RUN) RUN_SCRIPT=scripts/clock_gate_enables.tcl RUN_LOG_NAME_STEM=clock_gate_enables FLOW_SCRIPTS=flow \
 	  CLOCK_REPORT_DB=$(FINAL_DB) CLOCK_REPORT_SDC=$(FLOW_RESULTS)/6_final.sdc

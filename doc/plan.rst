@@ -224,11 +224,72 @@ Memories and read paths
 -----------------------
 
 At the slow corner the macros give read data 6.4 to 6.7 ns after the clock,
-so with the 1.113 late derate the read takes 7.3 to 7.5 ns of the 8.533 ns
+so with the 1.113 late derate the read takes 7.2 to 7.5 ns of the 8.533 ns
 period. The capture flop's setup and 0.26 ns of uncertainty leave 0.5 to
 0.7 ns. Every read port is therefore captured in flip-flops placed within
 50 um of its ``DOUT`` pins, with no logic between, and each macro's clock pin
 must not arrive later than its capture flops.
+
+The layouts up to release 1.3 kept far less. Run 021's worst read path
+(``pair_bank[1].upper``, ``B_DOUT[7]`` to ``read_data[7]``, +0.121 ns;
+``make read-paths`` on its final database, which lists the worst path of
+every read clock pin in full) spends the period so:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part of the path
+     - ns
+   * - period
+     - 8.533
+   * - read, ``B_CLK`` to ``B_DOUT[7]`` (6.598 from the slow Liberty at
+       0.046 ns of clock slew and 11 fF, times 1.113)
+     - -7.343
+   * - setup of the capture flop (``sg13g2_sdfrbpq_1``, a scan flop)
+     - -0.325
+   * - uncertainty
+     - -0.260
+   * - margin with both clocks together and no wire
+     - 0.605
+   * - wire from ``B_DOUT[7]`` to the flop: the flop stands 500 um east of
+       the pin, behind two repeaters (``sg13g2_buf_8``, ``sg13g2_buf_16``)
+     - -0.356
+   * - launch clock at ``B_CLK``, late: 2.153, through the strip's tree and
+       five fine pads
+     - -2.153
+   * - capture clock at the flop, early: 1.920, through the west branch, the
+       capture gate and two tree levels
+     - +1.920
+   * - credit for the common clock path, which ends at the west trunk turn,
+       0.746 ns in
+     - +0.104
+   * - slack (rounded)
+     - +0.121
+
+So the plan's 50 um does not hold in the layout: the placer puts the read
+data registers by their loads, 450 to 500 um from their pins on the three
+sample paths read, which costs up to 0.36 ns. The two clock paths part high
+in the tree, so that the derates (late 1.113, early 0.95) fall on 1.4 ns of
+the one and 1.3 ns of the other and the common-path credit is small. Up to
+release 1.3 the read clock pins therefore led their capture flops by up to
+0.6 ns to meet setup, and they were the earliest sinks of the clock.
+
+Since release 1.4 each read clock pin shares a buffer with its wrapper's
+capture gate (see `Clock trunks`_), so the common path ends at that buffer
+and its credit covers the whole clock path above it. With the pin arriving
+at L and the earliest capture flop at C, both late, and D the late delay
+from the shared buffer through the capture gate and the capture tree to the
+flop (about 0.6 ns), the slack is
+
+  (period - uncertainty - setup - read) - wire + (C - L) - (1 - 0.95/1.113) D
+
+which for the sample buffers is 0.605 - wire + (C - L) - 0.09 ns, and for
+the single-port macros (6.46 ns read, 7.19 ns derated) 0.15 ns more. The
+tree stage aims each read clock pin at C - 0.1 ns (``CLOCK_READ_LEAD``), and
+so does the clock trim after routing: with run 021's worst wire of 0.36 ns
+that leaves 0.26 ns, twice run 021's slack, and the pin stays inside the
+clock's window, a lead behind the flops that it feeds.
 
 Every macro sits behind a wrapper, which registers the request beside the
 macro and captures the read data there. A request presented in cycle k is
@@ -734,13 +795,21 @@ Clock trunks
 ------------
 
 The ``clk`` trunk is a chain of placed buffers from the north-east corner
-along the north of the middle region to four branch buffers: at the east
-mouth of the middle sample channel, at the centre of the middle region, at
-the east column, and in the middle of the west strip. The strip's run leaves
-the trunk at its west turn, passes north of the sample column and runs down
-the strip. The strip has its own branch because its input registers lie a
-column's width (about 700 um) west of the channel mouth, and in run 004,
-driven from there, they were the latest group of the tree. It is routed on Metal4 and Metal5 at twice the kit's width
+along the north of the middle region to branch buffers at the east mouth of
+the middle sample channel, at the centre of the middle region and at the
+east column, and to a spine down the west strip. The strip's run leaves the
+trunk at its west turn, passes north of the sample column and runs down the
+strip to a spine buffer, whose net feeds three branch buffers in the strip,
+one at the height of each sample channel. The strip has branches of its own
+because its input registers lie a column's width (about 700 um) west of the
+channel mouth, and in run 004, driven from there, they were the latest group
+of the tree. Up to release 1.3 the strip had one branch buffer at its
+middle; the tool stood that tree's upper levels at the middle of all its
+sinks, east of the sample column, and the strip's leaf buffers hung on wires
+of up to 700 um: the nine latest registers of run 021. The strip's
+registers now go to the nearest of the three strip branches, and every other
+sink to the nearest branch of all, so that the west half of each sample
+channel hangs on the strip branch at its mouth. It is routed on Metal4 and Metal5 at twice the kit's width
 and spacing, and does not cross an SRAM. Each trunk buffer's input has an
 antenna diode: on run 010's routed layout with them disconnected, the input of
 ``clk_branch_middle``, at the foot of a 777 um Metal4 run, stands at ratio
@@ -784,16 +853,28 @@ after routing trims the leaves once more on the routed wires.
   ungated registers (the leaves below one buffer), or one register on a net
   that also drives tree buffers. A group's roots are the tree pins that lead
   only to its sinks, so padding in front of them delays no other group.
+* Read branches. Before the balance, each SRAM's read clock pin (port B of a
+  sample buffer, the single port of the others) and its wrapper's capture
+  gate are put behind one new ``sg13g2_buf_8`` at the gate
+  (``CLOCK_LOCAL_BUFFER``), and tree buffers left without loads are removed.
+  The read path's launch and capture clocks then part only there, so the
+  setup check credits the whole clock path above it (see *Memories and read
+  paths*). Up to release 1.3 the sample buffers' read clock pins hung on the
+  strip's tree and their capture gates on the west branch, which parted at
+  the west trunk turn.
 * Lift. A clock gate or register subtree whose mean arrives more than 0.15 ns
   after the median group moves one level up its tree, where the parent net
-  has room under the fanout limit, for up to three rounds.
+  has room under the fanout limit, for up to three rounds. A capture gate
+  lifts with its SRAM read clock pin, by moving their shared buffer.
 * Window. After the lift, the latest sink sets the end of a window as wide as
   the aimed skew, 0.34 ns (``CLOCK_SKEW_AIM``). A group whose sinks all lie
   in the window is left alone. A group whose earliest sink comes before the
   window is padded by what it lacks, plus half of its room up to the window's
-  end but no more than 0.06 ns, and never past the end. SRAM clock pins aim
-  0.15 ns ahead of the window's middle and never before its start, so an
-  SRAM leads its capture flops inside the window.
+  end but no more than 0.06 ns, and never past the end. An SRAM write clock
+  pin (port A of a sample buffer) aims 0.15 ns ahead of the window's middle
+  and never before its start. An SRAM read clock pin aims 0.1 ns before the
+  earliest of its own capture registers (``CLOCK_READ_LEAD``), as they will
+  stand after the round, which *Memories and read paths* derives.
 * Taps. In the first padding round each tap is padded by the least lack of
   its groups, in ``sg13g2_buf_16`` stages behind the branch buffer, so that
   the trunk still ends at the branch buffer's input and its diode; up to
@@ -827,16 +908,15 @@ Detailed routing moves each leaf by its own amount. In run 018 (the balance
 of release 1.2, padded to the latest group's mean in ``sg13g2_buf_8`` pads)
 the spread read 0.429 ns on global routes, 0.511 ns on the detailed routes
 and 0.463 ns on the final layout, whose repair routes every net again; in
-run 016 it grew from 0.567 to 0.706 ns. So the repair after routing measures
-the leaves once more on its extraction of the routed wires: the latest
-register ends a window of 0.36 ns (``ECO_CLOCK_SKEW_AIM``), and each leaf
-or SRAM clock pin before it takes cells in front of its buffer or its
-chain's driver, which the repair's routing then lays with the rest, the
-SRAM clock pins only as far as 0.48 ns from the latest register (see
-`Repair after routing`_). The window is narrower than the limit because the repair's own new routes still
-move the sinks: in run 019, trimmed to 0.4 ns, the registers read 0.545 ns
-on the final layout, and the SRAM clock pins, which that run's trim left
-out, arrived up to 0.15 ns before the earliest register.
+run 016 it grew from 0.567 to 0.706 ns. So the clock is trimmed once more
+on the final wires, as the last edit after routing: where its spread is
+wider than 0.5 ns, the latest register ends a window of 0.5 ns
+(``ECO_CLOCK_SKEW_AIM``) and each leaf before it takes cells in front of its
+buffer, and only the nets that the trim changes are routed again (see
+`Repair after routing`_). The aim leaves the limit a margin for what those
+routes move. Up to release 1.3 this trim came before the repair's route of
+every net, to a window of 0.36 ns, and that route moved the sinks again: in
+run 021 the final layout read 0.620 ns.
 
 Repair after routing
 --------------------
@@ -873,12 +953,6 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    buffer's input over 0.45 ns gets a buffer the same way: in run 019 the
    west strip's seven leaf buffers hung on one net 700 um from its driver,
    at 1.05 ns, once the balance no longer padded that group.
-#. Clock trim. The leaves and SRAM clock pins are trimmed into the window
-   described under `Clock trunks`_, on this stage's extraction. An SRAM
-   clock pin takes only what it lacks to come within 0.48 ns of the latest
-   register, since its read path to the capture registers takes most of the
-   period: trimmed into the 0.36 ns window, a sample buffer's read path
-   missed setup by 0.08 ns.
 #. Tie cells of the macro pins. Each tied SRAM pin is tied again from a cell
    beside its own 25 um bin of the pin edge, at most 8 pins to a cell (see
    `Size`_ for the fault in the sharing at placement).
@@ -917,16 +991,44 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    three data nets shorted each other on Metal5 over the west SRAM column in
    both rounds of their own, and on the same routed database with the
    repair of commit ``c3340a0`` one short stood through a round at 5 um.
+The hold cells and the clock's last trim follow on the repair's database
+in sessions of their own (``flow/eco_clock.tcl``), up to two rounds, each
+reading the database from disk and the parasitics of its last extraction:
+
 #. Hold cells. The repair judges hold on the first routes, and a net that
    the router had detoured can come back shorter from the new route. An
    endpoint that is then under 0.02 ns of hold slack at any corner gets an
    ``sg13g2_dlygate4sd3_1`` in front of it, or in front of the buffer that
-   drives it where the endpoint is a macro pin, so that no SRAM pin's net is
-   routed again. Only the delay cells' nets are routed, with up to three
-   diode rounds. In run 015 the write data net of both span tables fell from
-   0.262 to 0.141 pF on the new route, and the two ``A_DIN[32]`` pins missed
-   hold by 0.004 ns at the fast corner. On that database one delay cell and
-   one diode took them to +0.069 ns, with setup at +0.071 ns.
+   drives it where the endpoint is a macro pin. In run 015 the write data
+   net of both span tables fell from 0.262 to 0.141 pF on the new route, and
+   the two ``A_DIN[32]`` pins missed hold by 0.004 ns at the fast corner. On
+   that database one delay cell and one diode took them to +0.069 ns, with
+   setup at +0.071 ns.
+#. Clock trim. Where the clock's spread is wider than 0.5 ns
+   (``ECO_CLOCK_SKEW_AIM``) plus the window tolerance, the latest register
+   ends a window of 0.5 ns, each leaf before it takes cells in front of its
+   buffer, each SRAM write clock pin comes within 0.5 ns of the latest
+   register, and each SRAM read clock pin aims 0.1 ns before its earliest
+   capture register, as at the tree stage.
+#. Routing. The new cells are legalized with every other cell locked. Only
+   the nets that the round made or whose pins it changed are routed again,
+   with the nets at SRAM pins and ports and the trunk nets on their guides,
+   then one round of antenna diodes, gates sized up for what the diodes
+   leave, and the marker rounds. The round fails, and the database before it
+   stands, if a net is left in the markers, or if a clock net outside the
+   round lost half of its wire.
+
+Three findings set this form, all on run 021's routed database. Up to
+release 1.3 the trim came before the repair's full route: it added 1,139
+cells, and the new routes of every clock net then moved the latest
+registers 0.065 ns later and one read clock pin 0.075 ns earlier. Routed
+in the same session after an extraction, which drops the router's patches
+from the database in memory, the round met 367,375 violations in the
+router's first iteration; read from disk with its parasitics from the SPEF,
+2,251. The router stops on the off-track stubs at SRAM pins and ports when
+it reads them back (``DRT-1010``), so those nets are routed afresh; and
+left in place, three trunk nets came out with a fraction of their wire
+(``clk_trunk_turn_east_net`` 1,374 um before, 79 um after).
 
 On run 007's routed database (runs 009 and 010) sizing cleared 18 of the 20
 slew misses before any buffer was added. In run 009 the last 5 router

@@ -155,6 +155,93 @@ proc net_loads {net} {
   return $loads
 }
 
+# SRAM read clock pin: port B of a two-port macro, the single port of the others
+proc read_clock_pin {inst} {
+  set pin [$inst findITerm B_CLK]
+  return [expr {$pin ne "NULL" ? $pin : [$inst findITerm A_CLK]}]
+}
+
+# Clock gate of the registers that capture an SRAM's read data
+# Each wrapper has one, named capture_gate, beside the macro.
+proc capture_gate {inst} {
+  return [[ord::get_db_block] findInst [regsub {\.sram_macro$} [$inst getName] {}].capture_gate.gate_cell]
+}
+
+# Whether a pin is an SRAM read clock pin whose wrapper has a capture gate
+proc read_pin_gate {pin} {
+  set inst [$pin getInst]
+  if {![[$inst getMaster] isBlock] || [[read_clock_pin $inst] getName] ne [$pin getName]} {
+    return NULL
+  }
+  return [capture_gate $inst]
+}
+
+# Earliest late arrival at the registers behind a clock gate
+proc capture_earliest {gate} {
+  return [lindex [group_arrivals [clock_tree_sinks [tree_output $gate]]] 1]
+}
+
+# Hang each SRAM read clock pin on its capture gate's branch
+# The read path runs from the macro's clock pin through the read to the
+# capture registers, and its setup check credits only the clock path that
+# both ends share. In run 021 the sample buffers' read clock pins hung on the
+# strip's tree and their capture gates on the west branch, which parted at
+# the west trunk turn, 0.746 ns into the clock path: the late and early
+# derates then fell on 1.4 ns of one path and 1.3 ns of the other, and the
+# pins had to lead the rest of the tree by up to 0.6 ns to meet setup. A
+# buffer at the capture gate now drives both the gate and the macro's read
+# clock pin, so that the two paths part only there. Tree buffers left
+# without loads are removed.
+proc local_read_branches {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [capture_gate $inst]
+    if {$gate eq "NULL"} {
+      error "clock_balance: [$inst getName] has no capture gate"
+    }
+    set gate_pin [$gate findITerm CLK]
+    set macro_pin [read_clock_pin $inst]
+    set old_net [$macro_pin getNet]
+    set name clk_local_[incr count]
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set parent [$gate_pin getNet]
+    $gate_pin disconnect
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $gate_pin connect $net
+    $macro_pin disconnect
+    $macro_pin connect $net
+    puts [format "clock_balance: %s drives %s and %s" $name [$gate_pin getName] [$macro_pin getName]]
+
+    # Remove the tree buffers that drove nothing else
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set driver [$old_net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst_old [$driver getInst]
+      set input [[$inst_old findITerm A] getNet]
+      [$inst_old findITerm A] disconnect
+      odb::dbInst_destroy $inst_old
+      odb::dbNet_destroy $old_net
+      incr removed
+      set old_net $input
+    }
+  }
+  return [list $count $removed]
+}
+
 set ::split_groups 0
 
 # Split a group's roots into clusters that lie within a reach of their middle
@@ -321,7 +408,7 @@ proc lift_gate {root} {
   }
   set buffer [$driver getInst]
   set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
-  if {$cell eq "NULL" || ![$cell is_buffer]} {
+  if {$cell eq "NULL" || ![$cell is_buffer] || [string match clk_local_* [$buffer getName]]} {
     return 0
   }
   set parent [[$buffer findITerm A] getNet]
@@ -349,6 +436,12 @@ proc lift_pin {roots} {
     return NULL
   }
   if {[llength $roots] == 1 && [[$root getInst] findITerm GCLK] ne "NULL"} {
+
+    # A capture gate lifts with its SRAM read clock pin, by their shared buffer
+    set driver [tree_buffer [$root getNet]]
+    if {$driver ne "NULL" && [string match clk_local_* [$driver getName]]} {
+      return [$driver findITerm A]
+    }
     return $root
   }
   set buffer [tree_buffer [$root getNet]]
@@ -569,21 +662,33 @@ proc balance_clock {clock branches {lift_rounds ""}} {
       set least ""
       set early 0
       set late 0
-      dict for {name entry} $groups {
-        lassign $entry arrivals macro roots
-        lassign $arrivals mean earliest latest
-        if {$macro} {
-          set delay [expr {$macro_aim - $latest}]
-          set delay [expr {$delay > $::env(CLOCK_WINDOW_TOLERANCE) ? $delay : 0.0}]
-        } else {
-          set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
-          set least [expr {$least eq "" ? $delay : min($least, $delay)}]
+      foreach pass {registers macros} {
+        dict for {name entry} $groups {
+          lassign $entry arrivals macro roots
+          if {$macro != ($pass eq "macros")} {
+            continue
+          }
+          lassign $arrivals mean earliest latest
+          set aim $macro_aim
+
+          # SRAM read clock pins are aimed after the balance (aim_read_pins)
+          if {$macro && [read_pin_gate [lindex $roots 0]] ne "NULL"} {
+            dict set groups $name [list 0.0 0.0 $roots 0.0 0.0]
+            continue
+          }
+          if {$macro} {
+            set delay [expr {$aim - $latest}]
+            set delay [expr {$delay > $::env(CLOCK_WINDOW_TOLERANCE) ? $delay : 0.0}]
+          } else {
+            set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
+            set least [expr {$least eq "" ? $delay : min($least, $delay)}]
+          }
+          set over [expr {$latest - ($macro ? $aim + $::env(CLOCK_WINDOW_TOLERANCE) : $end)}]
+          set need [expr {$start - $earliest}]
+          dict set groups $name [list $delay $over $roots $need [expr {$end - $latest}]]
+          incr early [expr {$delay > 0}]
+          incr late [expr {$over > $::env(CLOCK_WINDOW_TOLERANCE)}]
         }
-        set over [expr {$latest - ($macro ? $macro_aim + $::env(CLOCK_WINDOW_TOLERANCE) : $end)}]
-        set need [expr {$start - $earliest}]
-        dict set groups $name [list $delay $over $roots $need [expr {$end - $latest}]]
-        incr early [expr {$delay > 0}]
-        incr late [expr {$over > $::env(CLOCK_WINDOW_TOLERANCE)}]
       }
       puts [format "clock_balance: %s round %d %-20s %d groups early, %d late, least delay %.3f ns" \
         $clock $round $branch $early $late $least]
@@ -672,6 +777,7 @@ proc trim_clock {clock rounds {aim ""} {macro_reach ""}} {
     foreach sink [clock_tree_sinks [[$block findBTerm $clock] getNet]] {
       set arrival [tree_latency $sink]
       set macro [[[$sink getInst] getMaster] isBlock]
+      set gate [expr {$macro ? [read_pin_gate $sink] : "NULL"}]
       if {$arrival eq "" || ($macro && $rounds > 1)} {
         continue
       }
@@ -692,10 +798,10 @@ proc trim_clock {clock rounds {aim ""} {macro_reach ""}} {
       }
       set key [$point getName]
       if {![dict exists $points $key]} {
-        dict set points $key [list $point $arrival $arrival]
+        dict set points $key [list $point $arrival $arrival $gate]
       }
       lassign [dict get $points $key] point earliest latest
-      dict set points $key [list $point [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
+      dict set points $key [list $point [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}] $gate]
     }
     if {$aim ne ""} {
       set end $latest_sink
@@ -708,18 +814,26 @@ proc trim_clock {clock rounds {aim ""} {macro_reach ""}} {
     set early 0
     set late 0
     dict for {key entry} $points {
-      lassign $entry point earliest latest
+      lassign $entry point earliest latest gate
       set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
+      set over [expr {$latest - $end}]
 
       # Let an SRAM clock pin lead the window
       # An SRAM's read path to its capture registers takes most of the
       # period, and trimmed up to the window in run 019's repair it missed
       # setup by 0.08 ns. On the routed wires an SRAM clock pin only takes
       # what it lacks to come within the macro reach of the window's end.
-      if {$macro_reach ne "" && ([[[$point getInst] getMaster] isBlock] || [macro_chain $point])} {
+      if {$gate eq "NULL" && $macro_reach ne "" && ([[[$point getInst] getMaster] isBlock] || [macro_chain $point])} {
         set delay [expr {$end - $macro_reach - $earliest}]
       }
-      set over [expr {$latest - $end}]
+
+      # Aim an SRAM read clock pin at its capture registers
+      # It comes a lead before the earliest of them (flow/config.mk).
+      if {$gate ne "NULL"} {
+        set aim_pin [expr {[capture_earliest $gate] - $::env(CLOCK_READ_LEAD)}]
+        set delay [expr {$aim_pin - $earliest}]
+        set over [expr {$latest - $aim_pin}]
+      }
       if {$over > $::env(CLOCK_WINDOW_TOLERANCE)} {
         incr late
         incr removed [unpad $point [fine_count $over]]
@@ -773,6 +887,77 @@ proc clock_tree_sinks {net} {
     }
   }
   return $sinks
+}
+
+# Aim each SRAM read clock pin at its capture registers
+# After the balance and the leaf trim, each read clock pin loses every
+# padding cell between it and its shared buffer, and takes one chain again:
+# a driver at the pin behind fine cells for what it lacks to come a lead
+# before the earliest capture register. Later rounds add or take off fine
+# cells in front of the driver. The balance's own rounds, which aimed the
+# pin as a group of its own, left two drivers in one chain on the first try
+# (trial of run 022), and the fine cells in front of the first were out of
+# reach of later rounds: a read clock pin stood 0.25 ns after its capture
+# registers, and its read path missed setup by 0.034 ns on global routes.
+proc aim_read_pins {clock rounds} {
+  set block [ord::get_db_block]
+  set lead $::env(CLOCK_READ_LEAD)
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [capture_gate $inst] ne "NULL"} {
+      lappend pins [read_clock_pin $inst]
+    }
+  }
+
+  # Take the padding off
+  set removed 0
+  foreach pin $pins {
+    set net [$pin getNet]
+    set driver [tree_buffer $net]
+    while {$driver ne "NULL" && [string match *_pad_* [$driver getName]]
+           && [llength [net_loads [tree_output $driver]]] == 1} {
+      set input [[$driver findITerm A] getNet]
+      $pin disconnect
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      $pin connect $input
+      incr removed
+      set net $input
+      set driver [tree_buffer $net]
+    }
+  }
+  puts "clock_balance: $clock read clock pins: $removed padding cells taken off [llength $pins] pins"
+  route_changes
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set added 0
+    set taken 0
+    foreach pin $pins {
+      set gate [capture_gate [$pin getInst]]
+      set aim [expr {[capture_earliest $gate] - $lead}]
+      set arrival [tree_latency $pin]
+      set point [chain_input [list $pin]]
+      if {$arrival - $aim > $::env(CLOCK_WINDOW_TOLERANCE) && $point ne "NULL"} {
+        incr taken [unpad $point [fine_count [expr {$arrival - $aim}]]]
+      } elseif {$aim - $arrival >= $::env(CLOCK_FINE_STEP) / 2.0} {
+        if {$point eq "NULL"} {
+          set cells [pad_cells $clock [expr {max(0.0, $aim - $arrival - $::env(CLOCK_PAD_FIRST) / 2.0)}]]
+          lappend cells [pad_driver 1] ${clock}_pad
+          incr added [llength [pad_in_front $pin $cells]]
+        } else {
+          incr added [llength [pad_in_front $point [pad_cells $clock [expr {$aim - $arrival}]]]]
+        }
+      }
+      puts [format "clock_balance: %s round %d %s at %.3f ns, aim %.3f ns" $clock $round [$pin getName] $arrival $aim]
+    }
+    puts "clock_balance: $clock read clock pins round $round: added $added cells, removed $taken"
+    if {$added == 0 && $taken == 0} {
+      break
+    }
+    route_changes
+  }
 }
 
 # Legalize new cells and route the design again

@@ -115,6 +115,11 @@ export CLOCK_SKEW_AIM = 0.34
 export CLOCK_WINDOW_TOLERANCE = 0.03
 export CLOCK_WINDOW_MARGIN = 0.06
 export CLOCK_MACRO_LEAD = 0.15
+# An SRAM read clock pin shares a buffer of this kind with its capture gate,
+# and aims this much before the earliest of its capture registers. The Mask-
+# test engine plan, section Memories and read paths, derives the lead.
+export CLOCK_LOCAL_BUFFER = sg13g2_buf_8
+export CLOCK_READ_LEAD = 0.1
 export CLOCK_BALANCE_ROUNDS = 10
 export CLOCK_TRIM_ROUNDS = 4
 
@@ -198,10 +203,15 @@ export ECO_CLOCK_SLEW_TARGET = 0.12
 export ECO_TREE_SLEW_TARGET = 0.45
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REACH = 100
-# Skew aimed at when the clock leaves are trimmed on the routed wires
-export ECO_CLOCK_SKEW_AIM = 0.36
-# SRAM clock pins come within this much of the latest register
-export ECO_CLOCK_MACRO_REACH = 0.48
+# Clock trim on the final wires (flow/eco_clock.tcl)
+# The leaves outside a window of the aim, which ends at the latest register,
+# take or lose cells, for at most this many rounds. The aim leaves the
+# specification's 0.6 ns limit a margin for what the trim's own routes move.
+export ECO_CLOCK_SKEW_AIM = 0.5
+export ECO_CLOCK_ROUNDS = 2
+# SRAM write clock pins come within this much of the latest register; read
+# clock pins aim at their capture registers (CLOCK_READ_LEAD).
+export ECO_CLOCK_MACRO_REACH = 0.5
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and

@@ -20,72 +20,6 @@ proc eco_extract {stem} {
   extract_corners $stem $::env(RESULTS_DIR)
 }
 
-# Report the slack at the slow and fast corners and the limit violations at each
-proc eco_report {when} {
-  set figures {}
-  foreach {scene side} {slow max fast min} {
-    lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
-  }
-  puts [format "eco: %s: slow setup WNS %.3f ns, TNS %.3f ns; fast hold WNS %.3f ns, TNS %.3f ns" $when {*}$figures]
-  foreach corner $::env(CORNERS) {
-    set report $::env(REPORTS_DIR)/eco_limits_$corner.rpt
-    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -scenes $corner > $report
-    set counts {slew 0 capacitance 0}
-    set kind ""
-    set input [open $report]
-    foreach line [split [read $input] \n] {
-      if {[regexp {^max (slew|capacitance)} $line -> section]} {
-        set kind $section
-      } elseif {$kind ne "" && [string match *VIOLATED* $line]} {
-        dict incr counts $kind
-      }
-    }
-    close $input
-    puts [format "eco: %s: %s corner, %d slew and %d capacitance violations" $when $corner \
-      [dict get $counts slew] [dict get $counts capacitance]]
-  }
-}
-
-# Describe each wire by its shapes, length and path data
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {0 0 {}}
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set shapes 0
-  set length 0
-  set previous {}
-  set data {}
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    switch -- $opcode \
-      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
-        set previous {}
-        lappend data P [[$decoder getLayer] getName]
-      } $odb::dbWireDecoder_JUNCTION {
-        set previous [lrange [$decoder getPoint] 0 1]
-        lappend data J [[$decoder getLayer] getName] {*}$previous
-      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {[llength $previous] == 2 && $point ne $previous} {
-          incr shapes
-          incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-        }
-        set previous $point
-        lappend data {*}$point
-      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
-        incr shapes
-        lappend data V [[$decoder getLayer] getName]
-      } $odb::dbWireDecoder_RECT {
-        incr shapes
-        lappend data R
-      }
-  }
-  return [list $shapes [ord::dbu_to_microns $length] $data]
-}
-
 eco_extract 5_2_route_eco_before
 eco_report "routed"
 
@@ -104,15 +38,6 @@ source [file join [file dirname [info script]] eco_sizing.tcl]
 set split [eco_split_clock_leaves $::env(ECO_CLOCK_SLEW_CORNER) $::env(ECO_CLOCK_SLEW_TARGET) \
   $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_REACH) $::env(ECO_TREE_SLEW_TARGET)]
 puts "eco: $split clock buffers put at far leaf sinks"
-
-# Trim the clock leaves into the skew aim
-# The tree stage balances the groups on global routes, and detailed routing
-# moves each leaf by its own amount (run 016's spread grew from 0.567 ns on
-# global routes to 0.706 ns routed). On the routed wires, the latest register
-# sets the window's end, and each leaf before the window takes cells in front
-# of its buffer. The routing below lays their nets.
-source [file join [file dirname [info script]] clock_balance.tcl]
-trim_clock clk 1 $::env(ECO_CLOCK_SKEW_AIM) $::env(ECO_CLOCK_MACRO_REACH)
 
 # Tie the macro pins within their own bins
 source [file join [file dirname [info script]] eco_ties.tcl]
@@ -460,65 +385,6 @@ write_db $::env(RESULTS_DIR)/5_2_route.odb
 eco_extract 5_2_route_eco_after
 eco_report "after the repair"
 
-# Mend the hold misses that the new routes left
-# The repair judges hold on the first routes, and a net that the router had
-# detoured can come back shorter: in run 015 the write data net of both span
-# tables fell from 0.262 to 0.141 pF, and 0.092 ns of hold slack went with it
-# (-0.004 ns at the fast corner). Only the nets of the new delay cells are
-# routed again. The database written above stands should this round fail.
-source [file join [file dirname [info script]] eco_hold.tcl]
-set loads [eco_hold_loads $::env(ECO_ROUTED_HOLD_MARGIN)]
-if {[llength $loads] > 0} {
-  if {[catch {
-    route_setup
-    global_route -start_incremental
-    set made [eco_hold_cells $loads $::env(ECO_HOLD_CELL)]
-    puts "eco: [llength $made] delay cells put in front of hold endpoints: $made"
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $made [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion
-    route_restore
-    foreach name $made {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    file delete -force $markers
-    detailed_route {*}$arguments
-    for {set round 1} {1} {incr round} {
-      check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_hold_$round.log
-      set violations [ant::antenna_violation_count]
-      puts "eco: hold antenna round $round: $violations nets violate"
-      if {$violations == 0 || $round > 3 || ![repair_antennas]} {
-        break
-      }
-      file delete -force $markers
-      detailed_route {*}$arguments
-    }
-    set left [llength [eco_marker_nets $markers]]
-    if {$violations > 0 || $left > 0 || ![design_is_routed]} {
-      error "$violations antenna nets, $left nets in the markers or unrouted nets after the delay cells"
-    }
-    global_connect
-  } message]} {
-    puts "eco: the hold round stopped ($message); the database written before it stands"
-  } else {
-    write_db $::env(RESULTS_DIR)/5_2_route.odb
-    eco_extract 5_2_route_eco_hold
-    eco_report "after the delay cells"
-  }
-}
+# The hold misses that the new routes leave and the clock's last trim are
+# mended on this database in sessions of their own (flow/eco_clock.tcl).
 puts [format "eco: the stage took %.1f min" [expr {([clock seconds] - $started) / 60.0}]]

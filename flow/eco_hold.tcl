@@ -37,11 +37,11 @@ proc eco_hold_loads {margin} {
 }
 
 # Put a delay cell in front of each load pin, beside it
-proc eco_hold_cells {loads cell} {
+proc eco_hold_cells {loads cell {prefix eco_hold_}} {
   set made {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    set name eco_hold_[llength $made]
+    set name $prefix[llength $made]
     insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin [$iterm getName]]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $name -net_name ${name}_net

@@ -34,3 +34,69 @@ proc extract_corners {stem folder} {
     read_spef -corner $corner $folder/${stem}_$corner.spef
   }
 }
+
+# Report the slack at the slow and fast corners and the limit violations at each
+proc eco_report {when} {
+  set figures {}
+  foreach {scene side} {slow max fast min} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+  }
+  puts [format "eco: %s: slow setup WNS %.3f ns, TNS %.3f ns; fast hold WNS %.3f ns, TNS %.3f ns" $when {*}$figures]
+  foreach corner $::env(CORNERS) {
+    set report $::env(REPORTS_DIR)/eco_limits_$corner.rpt
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000 -scenes $corner > $report
+    set counts {slew 0 capacitance 0}
+    set kind ""
+    set input [open $report]
+    foreach line [split [read $input] \n] {
+      if {[regexp {^max (slew|capacitance)} $line -> section]} {
+        set kind $section
+      } elseif {$kind ne "" && [string match *VIOLATED* $line]} {
+        dict incr counts $kind
+      }
+    }
+    close $input
+    puts [format "eco: %s: %s corner, %d slew and %d capacitance violations" $when $corner \
+      [dict get $counts slew] [dict get $counts capacitance]]
+  }
+}
+
+# Describe each wire by its shapes, length and path data
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {0 0 {}}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes 0
+  set length 0
+  set previous {}
+  set data {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+        set previous {}
+        lappend data P [[$decoder getLayer] getName]
+      } $odb::dbWireDecoder_JUNCTION {
+        set previous [lrange [$decoder getPoint] 0 1]
+        lappend data J [[$decoder getLayer] getName] {*}$previous
+      } $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $previous] == 2 && $point ne $previous} {
+          incr shapes
+          incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+        lappend data {*}$point
+      } $odb::dbWireDecoder_VIA - $odb::dbWireDecoder_TECH_VIA {
+        incr shapes
+        lappend data V [[$decoder getLayer] getName]
+      } $odb::dbWireDecoder_RECT {
+        incr shapes
+        lappend data R
+      }
+  }
+  return [list $shapes [ord::dbu_to_microns $length] $data]
+}

@@ -63,6 +63,10 @@ proc split_tree_fanout {} {
   detailed_placement
   puts "post_cts: $count buffers split tree nets over $limit loads"
 }
+
+# Hang each SRAM read clock pin on its capture gate's branch
+lassign [local_read_branches $::env(CLOCK_LOCAL_BUFFER)] made removed
+puts "post_cts: $made SRAM read clock pins share a buffer with their capture gates; $removed tree buffers left without loads removed"
 split_tree_fanout
 
 # Route the design for the balance
@@ -73,9 +77,11 @@ global_route -congestion_iterations $::env(CLOCK_BALANCE_ROUTE_ITERATIONS) -allo
 estimate_parasitics -global_routing
 
 # Balance both clocks
-balance_clock clk {clk_branch_west clk_branch_middle clk_branch_east clk_branch_strip}
+balance_clock clk {clk_branch_west clk_branch_middle clk_branch_east clk_branch_strip_1 clk_branch_strip_2
+  clk_branch_strip_3}
 balance_clock ring_clk {ring_clk_branch_node}
 trim_clock clk $::env(CLOCK_TRIM_ROUNDS)
+aim_read_pins clk $::env(CLOCK_TRIM_ROUNDS)
 trim_clock ring_clk $::env(CLOCK_TRIM_ROUNDS)
 
 # Read the constraints again with the built tree

@@ -209,14 +209,50 @@ set middle_tap [trunk_run clk_trunk_middle $middle_net [list $middle_turn $middl
 set west_tap [trunk_run clk_trunk_west $west_net [list $west_turn [list [lindex $west_turn 0] [lindex $west_point 1]] \
   $west_point] clk_branch_west]
 
-# Lay a run to the middle of the west strip
+# Lay a run to the middle of the west strip, and a spine along it
 # The strip's input registers lie a column's width west of the west branch,
-# and their leaves arrived last when the west branch drove them.
-set strip_point [list [expr {([$core xMin] + [lindex $sample_slots 0 0]) / 2}] [lindex $west_point 1]]
-set strip_tap [trunk_run clk_trunk_strip $west_net [list $west_turn [list [lindex $strip_point 0] [lindex $west_turn 1]] \
-  $strip_point] clk_branch_strip]
-trunk_sinks $clock_sinks [list $west_tap $west_point $middle_tap $middle_point $east_tap $east_point \
-  $strip_tap $strip_point]
+# and their leaves arrived last when the west branch drove them. With one
+# branch buffer at the strip's middle, the tree builder stood the strip's
+# upper levels at the middle of all its sinks, east of the sample column at
+# (361, 748) in run 021, and its leaf buffers in the strip then hung on
+# wires of up to 700 um: the nine latest registers of that run. The run ends
+# at a spine buffer, whose trunk net feeds a branch buffer in the strip at
+# the height of each sample channel. The strip's registers go to the nearest
+# of these, so that each tree stays within a third of the strip, and every
+# other sink to the nearest branch buffer of all. A channel's west half then
+# hangs on the strip branch at its own mouth: with only the middle one
+# open to them, the write data registers of the lowest pair hung on a leaf
+# 500 um from its driver and were the latest sinks (2.795 ns on global
+# routes, where the strip's own registers came early enough to take four
+# tap pads).
+set strip_x [expr {([$core xMin] + [lindex $sample_slots 0 0]) / 2}]
+
+# The spine buffer stands two diode gaps above the middle branch buffer, so
+# that their diodes, held where they stand, don't overlap.
+set spine_point [list $strip_x [expr {[lindex $west_point 1] + 2 * [floorplan_dbu $::env(CLOCK_TRUNK_DIODE_GAP)]}]]
+set spine_net [trunk_run clk_trunk_strip $west_net [list $west_turn [list $strip_x [lindex $west_turn 1]] \
+  $spine_point] clk_trunk_strip_spine]
+set strip_taps {}
+for {set pair 0} {$pair < 3} {incr pair} {
+  set point [list $strip_x [expr {([lindex $sample_slots [expr {2 * $pair}] 1] + $sample_height
+    + [lindex $sample_slots [expr {2 * $pair + 1}] 1]) / 2}]]
+  set name clk_branch_strip_[expr {$pair + 1}]
+  lappend strip_taps [trunk_buffer $name $spine_net $point ${name}_net] $point
+}
+set column_west [lindex $sample_slots 0 0]
+set strip_sinks {}
+set other_sinks {}
+foreach sink $clock_sinks {
+  lassign [$sink getAvgXY] found x y
+  if {$x < $column_west} {
+    lappend strip_sinks $sink
+  } else {
+    lappend other_sinks $sink
+  }
+}
+trunk_sinks $strip_sinks $strip_taps
+trunk_sinks $other_sinks [list $west_tap $west_point $middle_tap $middle_point $east_tap $east_point \
+  {*}$strip_taps]
 
 # Lay the ring_clk trunk from its pin to the middle of its sinks
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -238,6 +274,7 @@ set ring_tap [trunk_run ring_clk_trunk $ring_root_net [list $ring_root $ring_poi
 trunk_sinks $ring_sinks [list $ring_tap $ring_point]
 
 # Route the trunks at double width and spacing
+set ::trunk_nets [lsort -unique $::trunk_nets]
 foreach name $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
@@ -267,8 +304,8 @@ global_connect
 # Build the trees below the taps and behind the clock gates
 # The tree builder rebuffers any clock net that it is given, so only the
 # taps and the gated clocks are listed, and the trunks are left as laid.
-set tree_nets [list [$west_tap getName] [$middle_tap getName] [$east_tap getName] [$strip_tap getName] \
-  [$ring_tap getName]]
+set tree_nets [list [$west_tap getName] [$middle_tap getName] [$east_tap getName] \
+  {*}[lmap {net point} $strip_taps {$net getName}] [$ring_tap getName]]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
   if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {

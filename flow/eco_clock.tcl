@@ -1,0 +1,311 @@
+# Last edits on the final wires: hold cells and the clock's trim
+#
+# The clock tree stage balances the sinks on global routes, and detailed
+# routing moves each of them by its own few hundredths. In run 021 the repair
+# trimmed the leaves before it routed the whole block again, added 1,139
+# cells for it, and the new routes of every clock net then moved the sinks
+# once more (the latest registers 0.065 ns later, one sample buffer's read
+# clock pin 0.075 ns earlier). Here the trim is the repair's last edit: each
+# round is a session of its own that reads the routed database and the
+# parasitics extracted from it, puts delay cells at the hold endpoints that
+# the new routes left under a margin, pads or unpads only the clock leaves
+# outside the aim, legalizes the new cells with every other cell locked, and
+# routes again only the nets that it made or whose pins it changed, so that
+# every other wire stays as it was.
+#
+# The round reads the database from disk, since the extraction drops the
+# router's patches from the database in memory: routed after an extraction,
+# the first try of this round on run 021's database met 367,375 violations
+# in the router's first iteration (Metal3 shorts and Metal2 minimum areas),
+# and 2,251 when the same round read its parasitics from the SPEF instead.
+
+# Late arrival spread of the clk sinks at the slow corner
+# Returns the earliest, the latest, the 1% and 99% figures and the names of
+# the earliest and latest sink.
+proc eco_clock_spread {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach sink [clock_tree_sinks [[[ord::get_db_block] findBTerm clk] getNet]] {
+    set arrival [tree_latency $sink]
+    if {$arrival eq ""} {
+      error "eco_clock: [$sink getName] has no clock arrival"
+    }
+    lappend arrivals [list $arrival [$sink getName]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set count [llength $arrivals]
+  return [list [lindex $arrivals 0 0] [lindex $arrivals end 0] [lindex $arrivals [expr {$count / 100}] 0] \
+    [lindex $arrivals [expr {$count * 99 / 100}] 0] [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+}
+
+proc eco_clock_report {when} {
+  lassign [eco_clock_spread] earliest latest low high first last
+  puts [format "eco_clock: %s: clk sinks %.3f to %.3f ns, skew %.3f ns, 1%% and 99%% by %.3f and %.3f ns;\
+    earliest %s, latest %s" $when $earliest $latest [expr {$latest - $earliest}] $low $high $first $last]
+  return [expr {$latest - $earliest}]
+}
+
+# One trim round on the routed database
+# Returns the cells added and removed and the nets routed again.
+proc eco_clock_round {round aim macro_reach markers arguments} {
+  set block [ord::get_db_block]
+
+  # Note each instance and each net's pins
+  set before_insts {}
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set before_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+  }
+
+  # Put delay cells at the hold endpoints, trim the clock, then legalize the
+  # new cells with every other cell locked
+  route_setup
+  global_route -start_incremental
+  set before_count [llength [$block getInsts]]
+  set loads [eco_hold_loads $::env(ECO_ROUTED_HOLD_MARGIN)]
+  if {[llength $loads] > 0} {
+    set made [eco_hold_cells $loads $::env(ECO_HOLD_CELL) eco_hold_${round}_]
+    puts "eco_clock: round $round: [llength $made] delay cells put in front of hold endpoints: $made"
+  }
+
+  # Trim only where the spread is outside the aim
+  lassign [eco_clock_spread] earliest latest
+  if {$latest - $earliest > $aim + $::env(CLOCK_WINDOW_TOLERANCE)} {
+    trim_clock clk 1 $aim $macro_reach
+  } else {
+    puts [format "eco_clock: round %d: skew %.3f ns is within the aim of %.3f ns, no trim" $round \
+      [expr {$latest - $earliest}] $aim]
+  }
+  set added 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_insts [$inst getName]]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set removed [expr {$before_count + $added - [llength [$block getInsts]]}]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  route_restore
+  source [file join [file dirname [info script]] trunk_guides.tcl]
+
+  # Route again only the nets that the trim made or whose pins it changed
+  set changed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]
+        && [dict get $before_insts $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      error "eco_clock: $name moved or changed its master in the trim's legalization"
+    }
+  }
+  if {[dict size $changed] == 0} {
+    puts "eco_clock: round $round changed no net"
+    return [list $added $removed 0]
+  }
+
+  # Route the nets at SRAM pins and ports afresh too
+  # The router leaves an off-track stub at each of them and stops when a
+  # routing region reads it back (DRT-1010, non-orthogonal wire), as the
+  # first try of this round did on run 021's routed database.
+  set stubs 0
+  set off_track [lmap bterm [$block getBTerms] {$bterm getNet}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        lappend off_track [$iterm getNet]
+      }
+    }
+  }
+  foreach net $off_track {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
+      dict set changed [$net getName] 1
+      incr stubs
+    }
+  }
+
+  # Route the trunk nets afresh on their guides too
+  # Left in place, three trunk nets of run 021 came out of this round's
+  # first try with a fraction of their wire (clk_trunk_turn_east_net 1,374 um
+  # before, 79 um after) and the clock 0.2 ns early: the router had cut them.
+  set trunks 0
+  foreach port {clk ring_clk} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    foreach inst [$block getInsts] {
+      if {[string match ${port}_trunk_* [$inst getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+    foreach net $nets {
+      if {![dict exists $changed [$net getName]]} {
+        dict set changed [$net getName] 1
+        incr trunks
+      }
+    }
+  }
+
+  # Note the wire length of every clock net that keeps its wire
+  set kept_clocks {}
+  foreach net [sta::find_all_clk_nets] {
+    set name [$net getName]
+    if {![dict exists $changed $name]} {
+      dict set kept_clocks $name [lindex [wire_shapes [$block findNet $name]] 1]
+    }
+  }
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "eco_clock: round %d added %d cells and removed %d; %d nets routed again of %d, %d of them at SRAM pins\
+    and ports and %d trunk nets" $round $added $removed [dict size $changed] [llength [$block getNets]] $stubs $trunks]
+  file delete -force $markers
+  detailed_route {*}$arguments
+  for {set antenna 1} {1} {incr antenna} {
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_clock_${round}_antennas_$antenna.log
+    set violations [ant::antenna_violation_count]
+    puts "eco_clock: round $round antenna round $antenna: $violations nets violate"
+    if {$violations == 0 || $antenna > 1 || ![repair_antennas]} {
+      break
+    }
+    file delete -force $markers
+    detailed_route {*}$arguments
+  }
+
+  # Size up the gates that the diodes left unprotected, as the repair does
+  if {$violations > 0} {
+    set resized [eco_size_antenna_gates $::env(REPORTS_DIR)/eco_clock_${round}_antennas_$antenna.log \
+      $::env(ECO_ANTENNA_SIZE_STEPS)]
+    puts "eco_clock: round $round: [llength $resized] gates sized up for antennas: $resized"
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $resized [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach name $resized {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    file delete -force $markers
+    detailed_route {*}$arguments
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_clock_${round}_antennas_sized.log
+    set violations [ant::antenna_violation_count]
+    puts "eco_clock: round $round: after sizing, $violations nets violate"
+  }
+  # Route the nets in the last markers again, with a widening reach
+  for {set marker_round 1} {$marker_round <= [llength $::env(ECO_MARKER_REACH)]} {incr marker_round} {
+    set names [eco_marker_nets $markers [lindex $::env(ECO_MARKER_REACH) [expr {$marker_round - 1}]]]
+    puts "eco_clock: round $round marker round $marker_round: [llength $names] nets in the markers: $names"
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete -force $markers
+    detailed_route {*}$arguments
+  }
+  set left [llength [eco_marker_nets $markers]]
+  if {$violations > 0 || $left > 0 || ![design_is_routed]} {
+    error "eco_clock: $violations antenna nets, $left nets in the markers or unrouted nets after round $round"
+  }
+
+  # Check that the clock nets outside the round kept their wires
+  # The router may move a neighbour's wire, but a clock net that lost half
+  # of its wire and more than 20 um has been cut. On run 021's database the
+  # router changed 10 of the 3,396 clock nets outside the round, by up to
+  # 8.4 um (of 1,243 um) and by 2.1 um of a 17 um net, and the round's first
+  # try had cut three trunk nets to a fraction of their wire.
+  set moved 0
+  dict for {name length} $kept_clocks {
+    set now [lindex [wire_shapes [$block findNet $name]] 1]
+    if {$now != $length} {
+      incr moved
+      puts [format "eco_clock: clock net %s outside the round: %.2f um before, %.2f um after" $name $length $now]
+      if {$now < 0.5 * $length && $length - $now > 20.0} {
+        error "eco_clock: clock net $name lost wire in round $round"
+      }
+    }
+  }
+  puts "eco_clock: round $round: [dict size $kept_clocks] clock nets outside the round, $moved of them rerouted by the router"
+  global_connect
+  return [list $added $removed [dict size $changed]]
+}
+
+# The round
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set started [clock seconds]
+set round $::env(ECO_CLOCK_ROUND)
+foreach script {extract.tcl route_setup.tcl eco_sizing.tcl eco_hold.tcl clock_balance.tcl} {
+  source [file join [file dirname [info script]] $script]
+}
+
+# Read the parasitics of the last extraction of this database
+set stem_file [open $::env(RESULTS_DIR)/5_2_route_spef.txt]
+set stem [string trim [read $stem_file]]
+close $stem_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+}
+puts "eco_clock: round $round reads the parasitics of $stem"
+eco_report "round $round, before"
+eco_clock_report "round $round, before"
+
+set markers $::env(REPORTS_DIR)/5_eco_clock_${round}_drc.rpt
+set arguments [list -output_drc $markers -verbose 1]
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+lassign [eco_clock_round $round $::env(ECO_CLOCK_SKEW_AIM) $::env(ECO_CLOCK_MACRO_REACH) $markers $arguments] \
+  added removed nets
+if {$nets == 0} {
+  set done [open $::env(RESULTS_DIR)/5_2_route_clock_done.txt w]
+  puts $done "round $round changed nothing"
+  close $done
+} else {
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  extract_corners 5_2_route_eco_clock_$round $::env(RESULTS_DIR)
+  set stem_file [open $::env(RESULTS_DIR)/5_2_route_spef.txt w]
+  puts $stem_file 5_2_route_eco_clock_$round
+  close $stem_file
+  eco_report "round $round, after"
+  eco_clock_report "round $round, after"
+}
+puts [format "eco_clock: round %d took %.1f min" $round [expr {([clock seconds] - $started) / 60.0}]]
