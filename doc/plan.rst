@@ -1009,7 +1009,10 @@ reading the database from disk and the parasitics of its last extraction:
    ends a window of 0.5 ns, each leaf before it takes cells in front of its
    buffer, each SRAM write clock pin comes within 0.5 ns of the latest
    register, and each SRAM read clock pin aims 0.1 ns before its earliest
-   capture register, as at the tree stage.
+   capture register, as at the tree stage, but not before the window's
+   start: on run 023's detailed routes three read clock pins stood before
+   the earliest register, whose window a lead below the capture registers
+   would have left.
 #. Routing. The new cells are legalized with every other cell locked. Only
    the nets that the round made or whose pins it changed are routed again,
    with the nets at SRAM pins and ports and the trunk nets on their guides,

@@ -45,6 +45,20 @@ proc eco_clock_report {when} {
   return [expr {$latest - $earliest}]
 }
 
+# Latest late arrival at a register clock pin
+proc eco_register_latest {} {
+  set latest ""
+  foreach sink [clock_tree_sinks [[[ord::get_db_block] findBTerm clk] getNet]] {
+    if {![[[$sink getInst] getMaster] isBlock]} {
+      set arrival [tree_latency $sink]
+      if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
 # One trim round on the routed database
 # Returns the cells added and removed and the nets routed again.
 proc eco_clock_round {round aim macro_reach markers arguments} {
@@ -76,6 +90,7 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
   # Trim only where the spread is outside the aim
   lassign [eco_clock_spread] earliest latest
   if {$latest - $earliest > $aim + $::env(CLOCK_WINDOW_TOLERANCE)} {
+    set ::eco_window_start [expr {[eco_register_latest] - $aim}]
     trim_clock clk 1 $aim $macro_reach
   } else {
     puts [format "eco_clock: round %d: skew %.3f ns is within the aim of %.3f ns, no trim" $round \
@@ -275,6 +290,21 @@ set started [clock seconds]
 set round $::env(ECO_CLOCK_ROUND)
 foreach script {extract.tcl route_setup.tcl eco_sizing.tcl eco_hold.tcl clock_balance.tcl} {
   source [file join [file dirname [info script]] $script]
+}
+
+# Read clock pins aim no earlier than the window's start
+# The trim aims a read clock pin a lead before its earliest capture register,
+# and where those registers stand at the window's start the lead alone takes
+# the pin outside the window. On run 023's detailed routes, before the
+# repair, three sample buffers' read clock pins stood at 1.959 to 1.994 ns,
+# before the earliest register (2.014 ns) and 0.603 ns before the latest.
+# So in the trim on the final wires, a read clock pin's capture registers
+# count as arriving a lead after the window's start at the earliest. The
+# read path then keeps its margin less the lead at worst (*Mask-test engine
+# plan*, *Memories and read paths*).
+rename capture_earliest tree_capture_earliest
+proc capture_earliest {gate} {
+  return [expr {max([tree_capture_earliest $gate], $::eco_window_start + $::env(CLOCK_READ_LEAD))}]
 }
 
 # Read the parasitics of the last extraction of this database

@@ -6,7 +6,7 @@ Run 011: clean run, sign-off passes (release 1.1)
 without a stop (started 22:00, sign-off verdict at 02:02 the next day, the
 project's own checks and the views about 10 minutes later). Then
 ``signoff run signoff/mte.toml --release --out build/signoff/release -j 4``
-on the same build folder. Commit ``c0832eb`` is release 1.1 (tag ``v1.1``).
+on the same build folder. Commit ``c0832eb`` is release 1.1.
 
 What changed since run 010
 --------------------------

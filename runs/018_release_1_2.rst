@@ -5,7 +5,7 @@ Run 018: release 1.2, clean run of 97e3fa6
 commit ``97e3fa6`` on an empty build folder, without a stop (started 21:28,
 ended 23:20, 112 min in all). Then
 ``signoff run signoff/mte.toml --release --out build/signoff/release -j 4``
-on the same build folder. Commit ``97e3fa6`` is release 1.2 (tag ``v1.2``).
+on the same build folder. Commit ``97e3fa6`` is release 1.2.
 It builds the same flow as commit ``e93c82c`` of run 017, since the two
 commits after ``e93c82c`` change only records, documents and the cell census
 script.

@@ -6,7 +6,7 @@ commit ``a09625c`` on an empty build folder, without a stop (started 00:48,
 ended 02:28, 100 min in all). Then, on the same build folder,
 ``signoff run signoff/mte.toml --release --out build/signoff/release -j 4``,
 ``make cell-census`` and ``make gate-enables``. Commit ``a09625c`` is
-release 1.3 (tag ``v1.3``). Against release 1.2 it carries the clock balance
+release 1.3. Against release 1.2 it carries the clock balance
 on a window and the repair's trim on the routed wires (*Run 019: clock
 balance on a window*), the armed immediate assertions with
 ``make bench-random-start`` in CI, and the views check that drives the clock

@@ -76,7 +76,7 @@ the clock tree, clocks are ideal.
      - not checked
      - not kept
    * - 007
-     - ``8c78b6b`` (release 1.0, tag ``v1.0``)
+     - ``8c78b6b`` (release 1.0)
      - GDS and the whole sign-off, both modes, from a clean clone
      - -0.047 (sign-off)
      - -0.054 (repair stage)
@@ -112,7 +112,7 @@ the clock tree, clocks are ideal.
      - 0 (sign-off)
      - 785,338 placed, final
    * - 011
-     - ``c0832eb`` (release 1.1, tag ``v1.1``)
+     - ``c0832eb`` (release 1.1)
      - GDS and the whole sign-off, both modes, from a clean clone; ``SIGNOFF PASS``, also with ``--release``
      - +0.024 (sign-off)
      - 0.000 (sign-off)
@@ -175,7 +175,7 @@ the clock tree, clocks are ideal.
      - 0 (sign-off)
      - 806,421 (38,981 placed, final)
    * - 018
-     - ``97e3fa6`` (release 1.2, tag ``v1.2``), clean clone
+     - ``97e3fa6`` (release 1.2), clean clone
      - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``, also with ``--release``; clock report fails on insertion delay (3.020 ns); repeats run 017
      - +0.067 (sign-off)
      - 0.000 (sign-off)
@@ -202,7 +202,7 @@ the clock tree, clocks are ideal.
      - not routed
      - not kept
    * - 021
-     - ``a09625c`` (release 1.3, tag ``v1.3``), clean clone
+     - ``a09625c`` (release 1.3), clean clone
      - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``, also with ``--release``; clock report fails on skew (0.620 ns); final layout equals the preview on run 019's routes
      - +0.121 (sign-off)
      - 0.000 (sign-off)
