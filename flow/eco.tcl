@@ -386,5 +386,9 @@ eco_extract 5_2_route_eco_after
 eco_report "after the repair"
 
 # The hold misses that the new routes leave and the clock's last trim are
-# mended on this database in sessions of their own (flow/eco_clock.tcl).
+# mended on this database in sessions of their own (flow/eco_clock.tcl),
+# which read the parasitics of its last extraction, named here.
+set stem_file [open $::env(RESULTS_DIR)/5_2_route_spef.txt w]
+puts $stem_file 5_2_route_eco_after
+close $stem_file
 puts [format "eco: the stage took %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
