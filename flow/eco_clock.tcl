@@ -59,6 +59,40 @@ proc eco_register_latest {} {
   return $latest
 }
 
+# Raise the capture registers that the window's start would leave behind
+# their read clock pin
+# A read clock pin aims a lead before its earliest capture register, but no
+# earlier than the window's start. Where those registers stand less than a
+# lead after the start, the pin alone would move up to the start and the
+# read path would lose the lead: in run 023's first pass the trim moved
+# pair_bank[0].upper's read clock pin 0.11 ns later and its read path's
+# slack fell from about 0.15 to 0.041 ns, with 0.449 ns of wire from the
+# macro to the capture flop. So such a capture gate takes cells in front of
+# it for what its registers lack to stand a lead after the start, and the
+# pin follows them in the trim. Returns the gates raised.
+proc eco_raise_captures {start} {
+  set raised {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [set gate [capture_gate $inst]] eq "NULL"} {
+      continue
+    }
+    set need [expr {$start + $::env(CLOCK_READ_LEAD) - [tree_capture_earliest $gate]}]
+    if {$need < $::env(CLOCK_FINE_STEP) / 2.0} {
+      continue
+    }
+    set pin [$gate findITerm CLK]
+    set point [chain_input [list $pin]]
+    if {$point eq "NULL"} {
+      set point $pin
+    }
+    set cells [string map {clk_pad_fine clk_pad_eco clk_pad_bulk clk_pad_eco} [pad_cells clk $need]]
+    set names [pad_in_front $point $cells]
+    puts [format "eco_clock: %s raised by %.3f ns: %s" [$gate getName] $need $names]
+    lappend raised [$gate getName]
+  }
+  return $raised
+}
+
 # One trim round on the routed database
 # Returns the cells added and removed and the nets routed again.
 proc eco_clock_round {round aim macro_reach markers arguments} {
@@ -91,6 +125,8 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
   lassign [eco_clock_spread] earliest latest
   if {$latest - $earliest > $aim + $::env(CLOCK_WINDOW_TOLERANCE)} {
     set ::eco_window_start [expr {[eco_register_latest] - $aim}]
+    set raised [eco_raise_captures $::eco_window_start]
+    puts "eco_clock: round $round: [llength $raised] capture gates raised"
     trim_clock clk 1 $aim $macro_reach
   } else {
     puts [format "eco_clock: round %d: skew %.3f ns is within the aim of %.3f ns, no trim" $round \
