@@ -1011,8 +1011,11 @@ reading the database from disk and the parasitics of its last extraction:
    register, and each SRAM read clock pin aims 0.1 ns before its earliest
    capture register, as at the tree stage, but not before the window's
    start: on run 023's detailed routes three read clock pins stood before
-   the earliest register, whose window a lead below the capture registers
-   would have left.
+   the earliest register. Where the capture registers stand less than a
+   lead after the window's start, their capture gate first takes cells in
+   front of it for what they lack, and the pin follows them, so that the
+   read path keeps its lead; with the pin moved alone, one read path of run
+   023 fell to +0.041 ns.
 #. Routing. The new cells are legalized with every other cell locked. Only
    the nets that the round made or whose pins it changed are routed again,
    with the nets at SRAM pins and ports and the trunk nets on their guides,

@@ -212,6 +212,10 @@ export ECO_CLOCK_ROUNDS = 2
 # SRAM write clock pins come within this much of the latest register; read
 # clock pins aim at their capture registers (CLOCK_READ_LEAD).
 export ECO_CLOCK_MACRO_REACH = 0.5
+# The worst read path from each SRAM read clock pin aims at this slack at the
+# slow corner; the capture registers are raised for it, and a raise counts at
+# the ratio of the early to the late cell derate of constraints/long_life.tcl.
+export ECO_READ_SLACK = 0.15
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and

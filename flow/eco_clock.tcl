@@ -59,31 +59,54 @@ proc eco_register_latest {} {
   return $latest
 }
 
-# Raise the capture registers that the window's start would leave behind
-# their read clock pin
+# Raise the capture registers of the read paths short of margin
 # A read clock pin aims a lead before its earliest capture register, but no
 # earlier than the window's start. Where those registers stand less than a
 # lead after the start, the pin alone would move up to the start and the
 # read path would lose the lead: in run 023's first pass the trim moved
 # pair_bank[0].upper's read clock pin 0.11 ns later and its read path's
 # slack fell from about 0.15 to 0.041 ns, with 0.449 ns of wire from the
-# macro to the capture flop. So such a capture gate takes cells in front of
-# it for what its registers lack to stand a lead after the start, and the
-# pin follows them in the trim. Returns the gates raised.
+# macro to the capture flop. And where the wire is longer still, the lead
+# alone leaves the path short: pair_bank[1].lower kept 0.105 ns with 0.464
+# ns of wire in run 024's first round. So each read clock pin's place P is
+# its aim, a lead before its earliest capture register C but not before the
+# window's start, and C is raised, by cells in front of the capture gate,
+# to stand at least a lead after P and far enough after it that the worst
+# read path from the pin reaches the aimed slack. A raise counts on the
+# capture side at the early derate, hence the ratio of the two. The pin's
+# aim in the trim is then P. Returns the gates raised.
 proc eco_raise_captures {start} {
   set raised {}
+  set lead $::env(CLOCK_READ_LEAD)
+  set ratio [expr {$::eco_cell_derate(early) / $::eco_cell_derate(late)}]
+  sta::worst_slack_cmd max
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || [set gate [capture_gate $inst]] eq "NULL"} {
       continue
     }
-    set need [expr {$start + $::env(CLOCK_READ_LEAD) - [tree_capture_earliest $gate]}]
+    set pin [read_clock_pin $inst]
+    set capture [tree_capture_earliest $gate]
+    set arrival [tree_latency $pin]
+    set paths [find_timing_paths -from [sta::find_pin [$pin getName]] -path_delay max -group_path_count 1 \
+      -scenes slow]
+    if {[llength $paths] == 0 || $arrival eq ""} {
+      error "eco_clock: no read path or clock arrival at [$pin getName]"
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    set place [expr {max($start, $capture - $lead)}]
+    set aimed [expr {max($capture, $place + $lead,
+      $capture + ($::env(ECO_READ_SLACK) - $slack + $place - $arrival) / $ratio)}]
+    set ::eco_pin_aim([$gate getName]) $place
+    set need [expr {$aimed - $capture}]
+    puts [format "eco_clock: %s at %.3f ns, read slack %.3f ns, capture registers from %.3f ns; pin aimed at %.3f ns,\
+      registers at %.3f ns" [$pin getName] $arrival $slack $capture $place $aimed]
     if {$need < $::env(CLOCK_FINE_STEP) / 2.0} {
       continue
     }
-    set pin [$gate findITerm CLK]
-    set point [chain_input [list $pin]]
+    set gate_pin [$gate findITerm CLK]
+    set point [chain_input [list $gate_pin]]
     if {$point eq "NULL"} {
-      set point $pin
+      set point $gate_pin
     }
     set cells [string map {clk_pad_fine clk_pad_eco clk_pad_bulk clk_pad_eco} [pad_cells clk $need]]
     set names [pad_in_front $point $cells]
@@ -121,12 +144,13 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
     puts "eco_clock: round $round: [llength $made] delay cells put in front of hold endpoints: $made"
   }
 
-  # Trim only where the spread is outside the aim
+  # Raise the capture registers that need it, then trim only where the
+  # spread is outside the aim
+  set ::eco_window_start [expr {[eco_register_latest] - $aim}]
+  set raised [eco_raise_captures $::eco_window_start]
+  puts "eco_clock: round $round: [llength $raised] capture gates raised"
   lassign [eco_clock_spread] earliest latest
   if {$latest - $earliest > $aim + $::env(CLOCK_WINDOW_TOLERANCE)} {
-    set ::eco_window_start [expr {[eco_register_latest] - $aim}]
-    set raised [eco_raise_captures $::eco_window_start]
-    puts "eco_clock: round $round: [llength $raised] capture gates raised"
     trim_clock clk 1 $aim $macro_reach
   } else {
     puts [format "eco_clock: round %d: skew %.3f ns is within the aim of %.3f ns, no trim" $round \
@@ -334,12 +358,23 @@ foreach script {extract.tcl route_setup.tcl eco_sizing.tcl eco_hold.tcl clock_ba
 # the pin outside the window. On run 023's detailed routes, before the
 # repair, three sample buffers' read clock pins stood at 1.959 to 1.994 ns,
 # before the earliest register (2.014 ns) and 0.603 ns before the latest.
-# So in the trim on the final wires, a read clock pin's capture registers
-# count as arriving a lead after the window's start at the earliest. The
-# read path then keeps its margin less the lead at worst (*Mask-test engine
-# plan*, *Memories and read paths*).
+# So in the trim on the final wires, a read clock pin aims at the place that
+# eco_raise_captures gives it, and its capture registers are raised where
+# they need to be (*Mask-test engine plan*, *Repair after routing*).
+# The long-life cell derates, for the capture registers' raise
+set derate_file [open [file join [file dirname [info script]] .. constraints long_life.tcl]]
+set derate_text [read $derate_file]
+close $derate_file
+foreach side {early late} {
+  if {![regexp -line "^set_timing_derate -$side -cell_delay (\\S+)$" $derate_text -> ::eco_cell_derate($side)]} {
+    error "eco_clock: no $side cell derate in constraints/long_life.tcl"
+  }
+}
 rename capture_earliest tree_capture_earliest
 proc capture_earliest {gate} {
+  if {[info exists ::eco_pin_aim([$gate getName])]} {
+    return [expr {$::eco_pin_aim([$gate getName]) + $::env(CLOCK_READ_LEAD)}]
+  }
   return [expr {max([tree_capture_earliest $gate], $::eco_window_start + $::env(CLOCK_READ_LEAD))}]
 }
 

@@ -210,6 +210,24 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off)
      - 771,762 (38,557 placed, final)
+   * - 022
+     - work tree between ``a09625c`` and ``c8397c2``: trials ``tC``, ``tC2``, ``tC3`` on run 021's placement, and tests of the trim round on run 021's routed database
+     - global routing (trials); the trim round (tests)
+     - +0.179 (``tC3``, global route)
+     - 0.000
+     - -0.057 (``tC3``, global route)
+     - 0
+     - not routed
+     - not read
+   * - 023
+     - ``c8397c2``, clean clone; its repair stage again on ``a5e6fb7``
+     - GDS and sign-off of the second pass; the first trim round showed the read clock pins' lost lead (fixed in ``a932228``)
+     - +0.041 (repair stage)
+     - 0.000 (repair stage)
+     - +0.046 (repair stage)
+     - 0
+     - see run 024's record
+     - see run 024's record
 
 Releases
 --------
