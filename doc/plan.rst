@@ -798,9 +798,14 @@ The ``clk`` trunk is a chain of placed buffers from the north-east corner
 along the north of the middle region to branch buffers at the east mouth of
 the middle sample channel, at the centre of the middle region and at the
 east column, and to a spine down the west strip. The strip's run leaves the
-trunk at its west turn, passes north of the sample column and runs down the
-strip to a spine buffer, whose net feeds three branch buffers in the strip,
-one at the height of each sample channel. The strip has branches of its own
+trunk at its west turn and passes north of the sample column to a spine
+buffer at the strip's north end, whose net runs down the strip and feeds
+three branch buffers in it, one at the height of each sample channel. In
+runs 023 to 025 the spine buffer stood by the middle branch, and the trunk
+report failed there: the run down to it and the spine up from it lay side
+by side in the 40 um strip, and the buffer's diode, with no row at its
+place, stood 11.87 um from its input (*Runs 024 and 025: the trim on the
+final wires, and the strip spine off the trunk rule*). The strip has branches of its own
 because its input registers lie a column's width (about 700 um) west of the
 channel mouth, and in run 004, driven from there, they were the latest group
 of the tree. Up to release 1.3 the strip had one branch buffer at its
@@ -816,7 +821,8 @@ antenna diode: on run 010's routed layout with them disconnected, the input of
 214.77 against 200. The diode's pin stands 25 um from the buffer's input
 pin toward the driver (``CLOCK_TRUNK_DIODE_GAP``, over three global cells),
 under the input pin's column where the trunk comes in along y, on a row site
-that the legalizer keeps, so that the router reaches it with a via stack of
+that the legalizer keeps (a place without a row is passed over for the next
+direction), so that the router reaches it with a via stack of
 its own from the trunk's layers. Beside the buffer, up to release 1.1, the
 router joined the two on Metal2 and Metal3 within their one global cell,
 past the trunk report's 1 um allowance for a via stack (8 of run 011's 38

@@ -73,8 +73,14 @@ proc trunk_diode_place {diode buffer input_net} {
         && $point_y > [$core yMin] + $margin && $point_y < [$core yMax] - $margin} {
       $diode setLocation [expr {$point_x - $offset_x}] [expr {$point_y - $offset_y}]
       $diode setPlacementStatus PLACED
-      trunk_hold_on_row $diode [expr {$point_x - $offset_x}] $point_y
-      return
+
+      # Only a point with a row under it holds the diode
+      # Over an SRAM the legalizer moved the spine buffer's diode to 11.87 um
+      # from its input in run 023, and the router joined the two on Metal2
+      # and Metal3, off the trunk rule.
+      if {[trunk_hold_on_row $diode [expr {$point_x - $offset_x}] $point_y]} {
+        return
+      }
     }
   }
   $diode setLocation [expr {$x - $offset_x}] [expr {$y - $offset_y}]
@@ -227,9 +233,13 @@ set west_tap [trunk_run clk_trunk_west $west_net [list $west_turn [list [lindex 
 # tap pads).
 set strip_x [expr {([$core xMin] + [lindex $sample_slots 0 0]) / 2}]
 
-# The spine buffer stands two diode gaps above the middle branch buffer, so
-# that their diodes, held where they stand, don't overlap.
-set spine_point [list $strip_x [expr {[lindex $west_point 1] + 2 * [floorplan_dbu $::env(CLOCK_TRUNK_DIODE_GAP)]}]]
+# The spine buffer stands at the strip's north end, two diode gaps below the
+# trunk, so that the run from the west turn and the spine share no Metal4
+# column: with the spine buffer by the middle branch in run 023, the two runs
+# lay side by side down the 40 um strip for 466 um, one of them off the
+# branch pins' column, and the router reached three pins by Metal3 jogs of
+# up to 1.9 um, off the trunk rule.
+set spine_point [list $strip_x [expr {$trunk_y - 2 * [floorplan_dbu $::env(CLOCK_TRUNK_DIODE_GAP)]}]]
 set spine_net [trunk_run clk_trunk_strip $west_net [list $west_turn [list $strip_x [lindex $west_turn 1]] \
   $spine_point] clk_trunk_strip_spine]
 set strip_taps {}

@@ -228,6 +228,33 @@ the clock tree, clocks are ideal.
      - 0
      - see run 024's record
      - see run 024's record
+   * - 024
+     - ``a932228``, on run 023's routed database (the repair stage onward)
+     - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``; clock report passes (2.545 ns, 0.519 ns); trunk report fails (9 segments at the strip spine)
+     - +0.105 (sign-off)
+     - 0.000 (sign-off)
+     - +0.046 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 755,202 (36,783 placed, final)
+   * - 025
+     - ``9f915fb``, on run 023's routed database (the repair stage onward)
+     - GDS and the whole sign-off, both modes; ``SIGNOFF PASS``; clock report passes (2.545 ns, 0.519 ns); trunk report fails (the same 9 segments); not a release
+     - +0.133 (sign-off)
+     - 0.000 (sign-off)
+     - +0.045 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 755,210 (36,784 placed, final)
+   * - 026
+     - work tree of the strip spine's fix (``flow/trunk.tcl`` of the main line after run 025), trial ``tD`` on run 023's placement
+     - detailed routing; trunk report on its routes: 1 segment off the rule (against 9); global routes 2.728 ns, 0.604 ns
+     - +0.219 (global route)
+     - 0.000
+     - -0.061 (global route)
+     - 0
+     - not read
+     - not read
 
 Releases
 --------

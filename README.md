@@ -14,15 +14,16 @@ double-width clock trunk rule).
 
 ## Status
 
-Release 1.3 is commit `a09625c` (tag `v1.3`). The `signoff` command passes
-on it, but the block is not signed off against its requirements: the clock's
-skew, which the project's own clock report holds it to, is 0.620 ns against
-0.6 ns. The clock report's insertion delay, 2.726 ns, meets its 3.0 ns. Run
-021 took a clean clone of `a09625c`, on an empty build folder, through every
-stage to GDS and ran the whole sign-off in both modes at every corner
-(`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`) without a stop. Its
-verdict is `SIGNOFF PASS mte: 29 passed`, and
-`signoff run signoff/mte.toml --release` on the same build gave
+Release 1.3 is commit `a09625c`, and it is still the release. The `signoff`
+command passes on it, but the block is not signed off against its
+requirements: the clock's skew, which the project's own clock report holds
+it to, is 0.620 ns against 0.6 ns. The clock report's insertion delay,
+2.726 ns, meets its 3.0 ns. Run 021 took a clean clone of `a09625c`, on an
+empty build folder, through every stage to GDS and ran the whole sign-off
+in both modes at every corner (`make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`) without a stop. Its verdict is
+`SIGNOFF PASS mte: 29 passed`, and `signoff run signoff/mte.toml --release`
+on the same build gave
 `SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 Of the project's own checks on the final layout, the scan shift, the
 four-state check, the trunk report and the views check pass, each with its
@@ -30,15 +31,32 @@ failing twin failing. The clock report fails on skew and stands in
 `signoff/pending`, so `make signoff` ends with exit status 2. The record is
 *Run 021: release 1.3, clean run of a09625c*.
 
-The skew miss comes from the SRAM clock pins of the sample buffers. They
-lead the window so that their read paths meet setup: the repair after
-routing lets an SRAM clock pin come only within 0.48 ns of the latest
-register, and the repair's own new routes then moved them about 0.07 ns
-earlier and the latest register about 0.065 ns later. The registers alone
-spread over 0.521 ns.
+The clock work after release 1.3 meets the skew limit but is not yet a
+release. Runs 024 and 025 (commits `a932228` and `9f915fb`, on the routed
+database of run 023, a clean clone of `c8397c2`) pass sign-off
+(`SIGNOFF PASS mte: 29 passed`) and the clock report (insertion 2.545 ns,
+skew 0.519 ns), at 40.25 mW in run 024 against run 021's 41.62 mW. They fail
+the project's trunk report, which run 021 passed: nine short Metal2 and
+Metal3 segments at the new clock spine down the west strip. So the release
+stays at 1.3. The records are *Run 022: the clock's skew at its causes,
+trials*, *Run 023: clean run of c8397c2, and what its repair stage showed*
+and *Runs 024 and 025: the trim on the final wires, and the strip spine off
+the trunk rule*; the last gives the fix of the spine, now in the main line,
+and its trial, on whose detailed routes one of the nine segments is left.
 
-Release 1.2 (commit `97e3fa6`, tag `v1.2`, run 018) is the release before;
-its clock report failed on insertion delay (3.020 ns, skew 0.463 ns).
+What changed in the clock since release 1.3, each with its cause in those
+records: each SRAM's read clock pin shares a buffer with its wrapper's
+capture gate and aims a lead before its capture registers, so that the
+read path's setup check credits the whole clock path above that buffer
+(before, the two parted at the west trunk turn); the west strip is fed by a
+spine of three branch buffers, one at each sample channel, instead of one
+branch whose leaves hung 700 um from their driver; and the clock trim after
+routing is the repair's last edit, in sessions of their own that route
+only the trim's nets (8 to 10 cells and 2,133 nets in runs 024 and 025,
+against 1,139 cells and every net in run 021).
+
+Release 1.2 (commit `97e3fa6`, run 018) is the release before 1.3; its
+clock report failed on insertion delay (3.020 ns, skew 0.463 ns).
 
 ## Targets and results
 
@@ -180,6 +198,7 @@ with its broken-chain twin.
 | `make fourstate` | Icarus four-state check of the control outputs after reset |
 | `make scan-shift` | shifts a pattern through the ten scan chains of a netlist |
 | `make trunk-report`, `make clock-report` | the trunk rule and the clock insertion delay and skew on the final layout |
+| `make read-paths` | the worst setup path from each SRAM read clock pin in full, on the database that `CLOCK_STUDY_DB` names |
 | `make picture`, `make congestion-picture` | the layout and the global-route congestion as PNG |
 | `make views`, `make views-check` | the hand-off views under `build/views/`, and their read-back check against the layout and sign-off's timing (`views-check-bad` is its failing twin) |
 | `make cell-census` | placed cells by origin on the final database |
@@ -244,28 +263,46 @@ records of runs 012 and 014 follow how they went.
 own row; the sign-off itself passes.
 
 - Clock report: skew 0.620 ns against 0.6 ns at the slow corner with
-  derates (run 021); insertion delay 2.726 ns passes. The block is not
-  signed off against the skew limit. The five earliest sinks are the sample
-  buffers' `B_CLK` pins at 2.106 to 2.174 ns, and the registers alone spread
-  over 0.521 ns (2.205 to 2.726 ns). The SRAM clock pins of the sample
-  buffers lead the window so that their read paths meet setup: the repair
-  after routing lets an SRAM clock pin come only within 0.48 ns of the latest
-  register, and the repair's own new routes then moved them about 0.07 ns
-  earlier and the latest register about 0.065 ns later. Sign-off's own
-  clocks check passes (latency 2.216 ns, skew 0.485 ns).
+  derates in release 1.3 (run 021); insertion delay 2.726 ns passes. The
+  block is not signed off against the skew limit. The five earliest sinks
+  are the sample buffers' `B_CLK` pins at 2.106 to 2.174 ns, which lead so
+  that their read paths meet setup, and the repair's own new routes moved
+  the sinks after its trim. Runs 024 and 025 meet it (skew 0.519 ns) but
+  are not releases (next item).
+- Trunk report: runs 024 and 025 fail it at the west strip's spine, nine
+  segments on Metal2 and Metal3 of 0.42 to 5.76 um. The spine buffer's
+  antenna diode had no row at its place and the legalizer left it 11.87 um
+  from the buffer's input, where the router joined the two on the lower
+  layers; and the run from the west turn and the spine lay side by side in
+  the 40 um strip for 466 um, so that the spine's Metal4 stood off the
+  branch pins' column. The fix, the spine buffer at the strip's north end
+  and a diode held only over a row, is in the main line. On its trial's
+  detailed routes one segment is left, a 2.4 um Metal3 jog at the spine
+  buffer's input, whose diode stands 3.49 um aside of the input's column
+  (*Runs 024 and 025*); no run has yet taken it to sign-off.
+- Read paths: the capture flops of the SRAM read data stand 450 to 500 um
+  from their `DOUT` pins, not within the plan's 50 um, and the wire with the
+  repair's SRAM output buffer and repeaters takes up to 0.46 ns of the 0.6 ns
+  that the read leaves (*Mask-test engine plan*, *Memories and read paths*,
+  from `make read-paths`). The clock trim raises the capture registers to
+  keep the worst read path at 0.15 ns where the clock's window allows:
+  run 025's worst sample buffer read path is +0.133 ns, run 021's
+  +0.121 ns. The placement does not hold the 50 um.
 - Clock padding costs power: run 021 reads 41.62 mW on the workload
   (22.05 mW of it clock) with 1,850 pads on `clk`, against 47.27 mW in
-  release 1.1 (796 pads) and 56.11 mW in release 1.2 (1,666 `sg13g2_buf_8`
-  and `sg13g2_buf_16` pads). The pads are now mostly `sg13g2_buf_1` fine
-  steps (*Clock padding cells*).
+  release 1.1 (796 pads) and 56.11 mW in release 1.2. Run 024 reads
+  40.25 mW (20.69 mW clock).
 - The repair after routing routes every signal and clock net again, so the
-  clock nets do not keep their wires through it (0 of 3,428 in run 021);
-  the trunk guides are laid again, and the trunk report passes on the
-  result. It trims the leaves into the window on its extraction of the
-  routed wires, but its own new routes still move sinks after the trim (run
-  021: latest register 2.661 ns before, 2.726 ns after). Hold is judged on
-  the first routes, and the stage's last round puts a delay cell in front of
-  an endpoint that the new routes leave under 0.02 ns.
+  clock nets do not keep their wires through it; the trunk guides are laid
+  again. Since the clock work after release 1.3, hold cells and the clock
+  trim follow in sessions of their own that route only their nets, the nets
+  at SRAM pins and ports and the trunk nets, and fail when a clock net
+  outside them loses wire. Routed in the repair's own session after its
+  extraction, which drops the router's patches, such a round met 367,375
+  violations; read from disk, 2,251, converging to none. The trim's window
+  ends at the latest register, so a late outlier can only be met by padding
+  every leaf below it: the trial of the spine fix had two registers 0.205 ns
+  after the 99% figure on global routes.
 - Views check: the models of release 1.2 took the clock pins at an ideal
   edge and the check's top left their driver out, while flat timing has the
   driver's delay and slew on every input. At the reset ports, whose bound
