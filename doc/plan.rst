@@ -275,7 +275,7 @@ the one and 1.3 ns of the other and the common-path credit is small. Up to
 release 1.3 the read clock pins therefore led their capture flops by up to
 0.6 ns to meet setup, and they were the earliest sinks of the clock.
 
-Since release 1.4 each read clock pin shares a buffer with its wrapper's
+In the main line after release 1.3, each read clock pin shares a buffer with its wrapper's
 capture gate (see `Clock trunks`_), so the common path ends at that buffer
 and its credit covers the whole clock path above it. With the pin arriving
 at L and the earliest capture flop at C, both late, and D the late delay
@@ -1021,7 +1021,12 @@ reading the database from disk and the parasitics of its last extraction:
    lead after the window's start, their capture gate first takes cells in
    front of it for what they lack, and the pin follows them, so that the
    read path keeps its lead; with the pin moved alone, one read path of run
-   023 fell to +0.041 ns.
+   023 fell to +0.041 ns. The capture registers are raised further where
+   the worst read path from the pin would stay under 0.15 ns
+   (``ECO_READ_SLACK``), a raise counting at the ratio of the early to the
+   late cell derate on the capture side: in run 025 that took
+   ``pair_bank[1].lower`` from +0.106 to +0.194 ns, and the worst sample
+   buffer read path was +0.133 ns.
 #. Routing. The new cells are legalized with every other cell locked. Only
    the nets that the round made or whose pins it changed are routed again,
    with the nets at SRAM pins and ports and the trunk nets on their guides,

@@ -5,7 +5,8 @@ Release 1.3 (run 021, commit ``a09625c``) met every requirement but the
 main clock's skew: 0.620 ns on the final layout against the limit of 0.6 ns.
 This record covers three attempts at the causes, each judged at global
 routing in trials, and the tests of the new repair round on run 021's routed
-database. The clean run of the result is *Run 023: release 1.4*.
+database. The clean run of the result is *Run 023: clean run of c8397c2,
+and what its repair stage showed*.
 
 All trials took run 021's placement through the tree stage and global
 routing with ``NUM_CORES=8``, in build folders of their own, from the work

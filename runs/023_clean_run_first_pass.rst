@@ -4,7 +4,8 @@ Run 023: clean run of c8397c2, and what its repair stage showed
 ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a clean clone of
 commit ``c8397c2`` (the three attempts of *Run 022: the clock's skew at its
 causes, trials*) on an empty build folder, started at 05:19. Its stages up
-to detailed routing are the base of release 1.4 (*Run 024: release 1.4*).
+to detailed routing are the base of runs 024 and 025 (*Runs 024 and 025:
+the trim on the final wires, and the strip spine off the trunk rule*).
 Its repair stage ran twice, on two later commits, and showed two faults of
 the new trim rounds, fixed in commits ``a5e6fb7`` and ``a932228``.
 
@@ -98,5 +99,8 @@ the flop, and 0.177 ns of common-path credit (the paths now part at
 capture registers with their pin instead (*Mask-test engine plan*, *Repair
 after routing*), and run 024 repeats the repair stage with it.
 
-The second pass went on through fill and sign-off in this build folder;
-*Run 024: release 1.4* gives its figures beside run 024's.
+The second pass went on through fill and sign-off in this build folder:
+``SIGNOFF PASS mte: 29 passed``; clock report insertion 2.545 ns and skew
+0.527 ns (passes); the scan shift, four-state and views checks pass with
+their twins failing; the trunk report fails on the nine segments at the
+strip spine that *Runs 024 and 025* describe.
