@@ -247,20 +247,22 @@ segment, or measure the clock against the specification's insertion delay
 and skew, so the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-runs 018 and 021 are in the table above and in `signoff/pending` where they
-miss.
+runs 018 and 021 are in the table above, those of runs 024 and 025 in their
+record, and the misses in `signoff/pending`.
 
 Trunk report verdict on the final layout of run 021 (release 1.3): PASS, 67
 segments (6,512.0 um) on Metal4 and Metal5 at double width and spacing, and
 3 pin escapes within the via-stack allowance (1.39 um in all). Release 1.1
 (run 011) had 38 segments off the rule (115.6 um), Metal2 and Metal3 jogs
 beside the trunk buffers' pins, between tap pads and at antenna diodes; the
-records of runs 012 and 014 follow how they went.
+records of runs 012 and 014 follow how they went. Runs 024 and 025 fail it
+on nine segments at the new strip spine (see below).
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the one miss of release 1.3 (run 021), a project's
-own row; the sign-off itself passes.
+`signoff/pending` lists two project's own rows: the clock report's skew in
+release 1.3 (run 021), and the trunk report of runs 024 and 025, the later
+clock work; the sign-off itself passes on all three runs.
 
 - Clock report: skew 0.620 ns against 0.6 ns at the slow corner with
   derates in release 1.3 (run 021); insertion delay 2.726 ns passes. The
