@@ -822,7 +822,8 @@ antenna diode: on run 010's routed layout with them disconnected, the input of
 pin toward the driver (``CLOCK_TRUNK_DIODE_GAP``, over three global cells),
 under the input pin's column where the trunk comes in along y, on a row site
 that the legalizer keeps (a place without a row is passed over for the next
-direction), so that the router reaches it with a via stack of
+direction, and a diode aside of both its input's column and row once the
+buffers are legal is placed again from its buffer's legal place), so that the router reaches it with a via stack of
 its own from the trunk's layers. Beside the buffer, up to release 1.1, the
 router joined the two on Metal2 and Metal3 within their one global cell,
 past the trunk report's 1 um allowance for a via stack (8 of run 011's 38

@@ -300,6 +300,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Place each diode again from its buffer's legal place
+# A diode is placed from its buffer's first place, and the legalizer can
+# then move the buffer: in the trial of the strip spine's fix, the spine
+# buffer moved and its diode stood 3.49 um aside of the input's column,
+# where the router joined the two by a 2.4 um Metal3 jog, off the rule.
+foreach inst [$block getInsts] {
+  if {[regexp {^diode_((ring_)?clk_.*)$} [$inst getName] found buffer_name]} {
+    set buffer [$block findInst $buffer_name]
+    lassign [[$inst findITerm A] getAvgXY] found diode_x diode_y
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    if {abs($diode_x - $x) > [floorplan_dbu 1.0] && abs($diode_y - $y) > [floorplan_dbu 1.0]} {
+      $inst setPlacementStatus PLACED
+      trunk_diode_place $inst $buffer [[$buffer findITerm A] getNet]
+    }
+  }
+}
+detailed_placement
+
 # Report where each diode's pin stands from its buffer's input pin
 foreach inst [$block getInsts] {
   if {[regexp {^diode_((ring_)?clk_.*)$} [$inst getName] found buffer_name]} {

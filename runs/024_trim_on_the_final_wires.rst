@@ -178,8 +178,16 @@ report then finds one segment off the rule instead of nine::
 
 a Metal3 jog at the spine buffer's input, whose diode's column the trunk's
 Metal4 came down in: the same fault as the diodes 4 um aside of their
-input's column in run 012 (*Mask-test engine plan*, *Clock trunks*). Why the
-diode stands 3.49 um aside on that row was not found in this session. The
+input's column in run 012 (*Mask-test engine plan*, *Clock trunks*). The
+diode had been placed from the spine buffer's first place, and the
+legalizer then moved the buffer. The tree stage now places each diode
+that stands aside of both its input's column and row again from its
+buffer's legal place; on the placed trunk of trial ``tF`` (the same
+placement) the spine buffer's diode pin stands 0.13 um aside of the input's
+column and 26.08 um from it, and every other diode where it stood in
+``tD``. ``tF``'s tree stage ended with a legal placement (setup +0.184 ns,
+hold +0.033 ns on placement estimates); it was not routed in this session.
+The
 trial's global routes read a clock skew of 0.604 ns (insertion 2.728 ns)
 against ``tC3``'s 0.493 ns: two ``u_coarse.push_entry`` registers arrive at
 2.728 ns behind three fine pads, 0.205 ns after the 99% figure, which the

@@ -255,6 +255,15 @@ the clock tree, clocks are ideal.
      - 0
      - not read
      - not read
+   * - 027
+     - work tree of the diodes placed again from their buffers' legal places (``flow/trunk.tcl`` of the main line after run 026), trial ``tF`` on run 023's placement
+     - tree stage: legal placement, the spine buffer's diode 0.13 um aside of its input's column
+     - +0.184 (tree stage, placement estimates)
+     - 0.000
+     - +0.033 (tree stage)
+     - not routed
+     - not routed
+     - not read
 
 Releases
 --------

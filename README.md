@@ -279,9 +279,11 @@ clock work; the sign-off itself passes on all three runs.
   the 40 um strip for 466 um, so that the spine's Metal4 stood off the
   branch pins' column. The fix, the spine buffer at the strip's north end
   and a diode held only over a row, is in the main line. On its trial's
-  detailed routes one segment is left, a 2.4 um Metal3 jog at the spine
-  buffer's input, whose diode stands 3.49 um aside of the input's column
-  (*Runs 024 and 025*); no run has yet taken it to sign-off.
+  detailed routes one segment was left, a 2.4 um Metal3 jog at the spine
+  buffer's input, whose diode stood 3.49 um aside of the input's column
+  after the legalizer moved the buffer; diodes are now placed again from
+  their buffers' legal places, checked on the placed trunk only
+  (*Runs 024 and 025*). No run has yet taken the fix to sign-off.
 - Read paths: the capture flops of the SRAM read data stand 450 to 500 um
   from their `DOUT` pins, not within the plan's 50 um, and the wire with the
   repair's SRAM output buffer and repeaters takes up to 0.46 ns of the 0.6 ns
