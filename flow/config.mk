@@ -216,6 +216,13 @@ export ECO_CLOCK_MACRO_REACH = 0.5
 # slow corner; the capture registers are raised for it, and a raise counts at
 # the ratio of the early to the late cell derate of constraints/long_life.tcl.
 export ECO_READ_SLACK = 0.15
+# The trim after routing starts no path from a padded register, nor ends one
+# at an unpadded register, within this setup slack (flow/eco_clock.tcl).
+export ECO_TRIM_SETUP_MARGIN = 0.05
+# A trunk net that a trim round leaves off its layers is routed again with
+# the nets within this reach (um), up to this many times (flow/eco_clock.tcl).
+export ECO_TRUNK_REACH = 3
+export ECO_TRUNK_ROUNDS = 2
 
 # Detailed routing
 # An incremental detailed route (1) routes again only the changed nets and

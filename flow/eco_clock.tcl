@@ -7,9 +7,10 @@
 # once more (the latest registers 0.065 ns later, one sample buffer's read
 # clock pin 0.075 ns earlier). Here the trim is the repair's last edit: each
 # round is a session of its own that reads the routed database and the
-# parasitics extracted from it, puts delay cells at the hold endpoints that
-# the new routes left under a margin, pads or unpads only the clock leaves
-# outside the aim, legalizes the new cells with every other cell locked, and
+# parasitics extracted from it, pads or unpads only the clock leaves outside
+# the aim, within the setup slack of their registers' paths, puts delay cells
+# at the hold endpoints that the new routes and the trim left under a margin,
+# legalizes the new cells with every other cell locked, and
 # routes again only the nets that it made or whose pins it changed, so that
 # every other wire stays as it was.
 #
@@ -100,6 +101,14 @@ proc eco_raise_captures {start} {
     set need [expr {$aimed - $capture}]
     puts [format "eco_clock: %s at %.3f ns, read slack %.3f ns, capture registers from %.3f ns; pin aimed at %.3f ns,\
       registers at %.3f ns" [$pin getName] $arrival $slack $capture $place $aimed]
+
+    # The raise starts the paths from the capture registers later too
+    set out [eco_register_slack [clock_tree_sinks [tree_output $gate]] launch]
+    if {$out ne "" && $need > $out - $::env(ECO_TRIM_SETUP_MARGIN)} {
+      puts [format "eco_clock: %s raised by %.3f ns only: setup slack %.3f ns from its registers" [$gate getName] \
+        [expr {max(0.0, $out - $::env(ECO_TRIM_SETUP_MARGIN))}] $out]
+      set need [expr {$out - $::env(ECO_TRIM_SETUP_MARGIN)}]
+    }
     if {$need < $::env(CLOCK_FINE_STEP) / 2.0} {
       continue
     }
@@ -114,6 +123,338 @@ proc eco_raise_captures {start} {
     lappend raised [$gate getName]
   }
   return $raised
+}
+
+# Worst setup slack at the slow corner through the data pins of registers
+# For the registers of the given clock pins, "launch" reads their outputs,
+# the paths that a later clock would start later, and "capture" their data
+# inputs, the paths that an earlier clock would end sooner. Macros count
+# with no limit: the read clock pins follow their capture registers (see
+# eco_raise_captures), and a write clock pin's inputs keep a period's margin.
+# Returns an empty string where no path passes.
+proc eco_register_slack {sinks side} {
+  set worst ""
+  foreach sink $sinks {
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {$iterm eq $sink || [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {($side eq "launch" && ![$iterm isOutputSignal]) || ($side eq "capture" && ![$iterm isInputSignal])} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Pad points of one clock's sinks at the slow corner
+# A register on a leaf net of registers counts at its leaf buffer's input,
+# a macro pin at its chain's input, any other sink at itself. Returns the
+# points, each with its pin, earliest and latest sink, read gate and sinks,
+# and the latest register's arrival.
+proc eco_trim_points {clock} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set points {}
+  set end ""
+  foreach sink [clock_tree_sinks [[$block findBTerm $clock] getNet]] {
+    set arrival [tree_latency $sink]
+    if {$arrival eq ""} {
+      error "eco_clock: [$sink getName] has no clock arrival"
+    }
+    set macro [[[$sink getInst] getMaster] isBlock]
+    set gate [expr {$macro ? [read_pin_gate $sink] : "NULL"}]
+    if {!$macro && ($end eq "" || $arrival > $end)} {
+      set end $arrival
+    }
+    set net [$sink getNet]
+    set driver [tree_buffer $net]
+    if {$macro} {
+      set point [chain_input [list $sink]]
+      if {$point eq "NULL"} {
+        set point $sink
+      }
+    } elseif {$driver ne "NULL" && [leaf_net $net] && ![regexp {_pad_(fine|bulk|eco)_} [$driver getName]]} {
+      set point [$driver findITerm A]
+    } else {
+      set point $sink
+    }
+    set key [$point getName]
+    if {![dict exists $points $key]} {
+      dict set points $key [list $point $arrival $arrival $gate {}]
+    }
+    lassign [dict get $points $key] point earliest latest gate sinks
+    dict set points $key [list $point [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}] $gate \
+      [linsert $sinks end $sink]]
+  }
+  return [list $points $end]
+}
+
+# Trim the clock's leaves into its window on the final wires
+# As the tree stage's trim (trim_clock), in one round: the latest register
+# ends a window of the aim, each pad point whose earliest sink comes before
+# the window takes cells in front of it, and a read clock pin aims at its
+# capture registers. Two limits come from the final wires. A pad point's
+# cells start every path from its registers later, so they are held to the
+# setup slack of those paths less a margin (ECO_TRIM_SETUP_MARGIN): in run
+# 028 the trim put one fine cell, 0.18 ns before a leaf's sg13g2_buf_16, in
+# front of a leaf of u_input.beat_data whose paths across the die to
+# u_minmax had 0.206 ns, and setup ended at -0.019 ns. The cells' delay is
+# read back after they stand, since a fine cell's delay depends on its load. And a point after its aim loses a fine cell only for at least half a
+# step, and only where the setup slack of the paths into its registers
+# covers it: in run 028 one fine cell (0.105 ns) taken off the odd span
+# table's clock pin, 0.038 ns after its aim, left the pin 0.065 ns before
+# the window and the earliest sink. Returns the cells added and removed.
+proc eco_trim_clock {clock aim macro_reach} {
+  set margin $::env(ECO_TRIM_SETUP_MARGIN)
+  set step $::env(CLOCK_FINE_STEP)
+  lassign [eco_trim_points $clock] points end
+
+  # Bring the late tail down to the 99% figure
+  # The latest register ends the window, and the tree stage's fine cells can
+  # leave a few registers well after the rest: on run 028's final wires five
+  # u_coarse.push_entry registers stood at 2.583 ns, 0.19 ns after 99% of
+  # the sinks, each behind three fine cells in front of its leaf's chain
+  # driver, and the window's start then lay after 43 pad points. A late
+  # point loses fine cells in front of its chain for what it stands after
+  # the 99% figure, where every sink below them stays inside the window's
+  # new start and the paths into its registers keep the margin.
+  set arrivals {}
+  dict for {key entry} $points {
+    foreach sink [lindex $entry 4] {
+      lappend arrivals [tree_latency $sink]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set high [lindex $arrivals [expr {[llength $arrivals] * 99 / 100}]]
+  set pulled 0
+  set pulled_pins {}
+  dict for {key entry} $points {
+    lassign $entry point earliest latest gate sinks
+    set over [expr {$latest - $high}]
+    set count [expr {int(floor($over / $step + 0.5))}]
+    if {$gate ne "NULL" || [[[$point getInst] getMaster] isBlock] || $over <= $::env(CLOCK_WINDOW_TOLERANCE)
+        || $count == 0} {
+      continue
+    }
+    set pin [chain_input [list $point]]
+    if {$pin eq "NULL"} {
+      set pin $point
+    }
+
+    # Leaves behind one chain lose its cells once
+    if {[dict exists $pulled_pins [$pin getName]]} {
+      continue
+    }
+    dict set pulled_pins [$pin getName] 1
+    set below $sinks
+    if {[$pin getInst] ne [$point getInst]} {
+      set below [clock_tree_sinks [tree_output [$pin getInst]]]
+    }
+    set lowest [lindex [group_arrivals $below] 1]
+    set count [expr {min($count, int(floor(($lowest - ($high - $aim) - $::env(CLOCK_WINDOW_TOLERANCE)) / $step)))}]
+    set slack [eco_register_slack $below capture]
+    if {$slack ne ""} {
+      set count [expr {min($count, int(floor(($slack - $margin) / $step)))}]
+    }
+    if {$count <= 0} {
+      puts [format "eco_clock: %s %.3f ns after the 99%% figure keeps its cells" $key $over]
+      continue
+    }
+    set taken [unpad $pin $count]
+    set slack [eco_register_slack $below capture]
+    while {$slack ne "" && $slack < $margin && $taken > 0} {
+      pad_in_front $pin [list [[ord::get_db] findMaster $::env(CLOCK_FINE_CELL)] ${clock}_pad_eco]
+      incr taken -1
+      set slack [eco_register_slack $below capture]
+    }
+    puts [format "eco_clock: %s %.3f ns after the 99%% figure of %.3f ns loses %d fine cells at %s" $key $over $high \
+      $taken [$pin getName]]
+    if {$taken > 0} {
+      incr pulled
+    }
+  }
+  if {$pulled > 0} {
+    lassign [eco_trim_points $clock] points end
+  }
+  set start [expr {$end - $aim}]
+
+  # Pad the early points and unpad the late ones
+  set added 0
+  set removed 0
+  set early 0
+  set late 0
+  set held 0
+  dict for {key entry} $points {
+    lassign $entry point earliest latest gate sinks
+    set delay [expr {min([window_delay $earliest $latest $start $end], $end - $latest)}]
+    set over [expr {$latest - $end}]
+    if {$gate eq "NULL" && ([[[$point getInst] getMaster] isBlock] || [macro_chain $point])} {
+      set delay [expr {$end - $macro_reach - $earliest}]
+    }
+    if {$gate ne "NULL"} {
+      set aim_pin [expr {[capture_earliest $gate] - $::env(CLOCK_READ_LEAD)}]
+      set delay [expr {$aim_pin - $earliest}]
+      set over [expr {$latest - $aim_pin}]
+    }
+    set count [expr {int(floor($over / $step + 0.5))}]
+    if {$over > $::env(CLOCK_WINDOW_TOLERANCE) && $count > 0} {
+      set slack [eco_register_slack $sinks capture]
+      if {$slack ne ""} {
+        set count [expr {min($count, int(floor(($slack - $margin) / $step)))}]
+      }
+      if {$count <= 0} {
+        incr held
+        puts [format "eco_clock: %s %.3f ns after its aim keeps its cells: setup slack %.3f ns into its registers" \
+          $key $over $slack]
+        continue
+      }
+      incr late
+      set taken [unpad $point $count]
+      incr removed $taken
+
+      # A cell's delay depends on what it drives: put one back while the
+      # paths into the registers fall under the margin
+      set slack [eco_register_slack $sinks capture]
+      while {$slack ne "" && $slack < $margin && $taken > 0} {
+        pad_in_front $point [list [[ord::get_db] findMaster $::env(CLOCK_FINE_CELL)] ${clock}_pad_eco]
+        incr added
+        incr taken -1
+        set slack [eco_register_slack $sinks capture]
+      }
+    } elseif {$delay >= $step / 2.0} {
+      set slack [eco_register_slack $sinks launch]
+      puts [format "eco_clock: %s from %.3f ns: %.3f ns early, setup slack %s ns from its registers" $key $earliest \
+        $delay [expr {$slack eq "" ? "none" : [format %.3f $slack]}]]
+      if {$slack ne "" && $delay > $slack - $margin} {
+        puts [format "eco_clock: %s %.3f ns early takes %.3f ns: setup slack %.3f ns from its registers" \
+          $key $delay [expr {max(0.0, $slack - $margin)}] $slack]
+        set delay [expr {$slack - $margin}]
+        if {$delay < $step / 2.0} {
+          incr held
+          continue
+        }
+      }
+      incr early
+      if {[[[$point getInst] getMaster] isBlock]} {
+        set cells [pad_cells $clock [expr {max(0.0, $delay - $::env(CLOCK_PAD_FIRST) / 2.0)}]]
+        lappend cells [pad_driver 1] ${clock}_pad_fine
+      } else {
+        set cells [pad_cells $clock $delay]
+      }
+      set cells [string map [list ${clock}_pad_fine ${clock}_pad_eco ${clock}_pad_bulk ${clock}_pad_eco] $cells]
+      set made [llength [pad_in_front $point $cells]]
+      incr added $made
+
+      # A fine cell in front of a large buffer takes more than its step (0.18
+      # ns for an sg13g2_buf_1 before a leaf's sg13g2_buf_16 in run 028):
+      # take the new cells off again, nearest first, while the paths from the
+      # registers fall under the margin
+      set slack [eco_register_slack $sinks launch]
+      while {$slack ne "" && $slack < $margin && $made > 0} {
+        set taken [unpad $point 1]
+        if {$taken == 0} {
+          break
+        }
+        incr made -1
+        incr added -1
+        set slack [eco_register_slack $sinks launch]
+        puts [format "eco_clock: %s loses a new cell: setup slack %.3f ns from its registers" $key $slack]
+      }
+    }
+  }
+  puts [format "eco_clock: %s trim in %.3f to %.3f ns: %d pad points, %d early, %d late, %d held by setup slack,\
+    added %d cells, removed %d" $clock $start $end [dict size $points] $early $late $held $added $removed]
+  return [list $added $removed]
+}
+
+# Segments of the trunk nets below the trunk layers and away from their pins
+# A via stack may land on the lower layers within the trunk report's 1 um of
+# a pin (scripts/trunk_report.tcl). Returns each segment as a net name, a
+# layer and a box in database units.
+proc eco_trunk_faults {nets} {
+  set escape [ord::microns_to_dbu 1.0]
+  set faults {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in {Metal4 Metal5}} {
+          continue
+        }
+        set near 0
+        foreach pin $pins {
+          if {[$shape xMin] >= [$pin xMin] - $escape && [$shape xMax] <= [$pin xMax] + $escape
+              && [$shape yMin] >= [$pin yMin] - $escape && [$shape yMax] <= [$pin yMax] + $escape} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
+          set layer [[$shape getTechLayer] getName]
+          puts [format "eco_clock: %s has a segment on %s at %.3f %.3f to %.3f %.3f um, off the trunk layers" \
+            [$net getName] $layer [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+            [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+          lappend faults [list [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# Nets whose global routes pass within a reach of the given segments, on
+# any layer, with the segments' own nets
+proc eco_nets_near {faults reach} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach]
+  set names [lsort -unique [lmap fault $faults {lindex $fault 0}]]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $names [$net getName]] >= 0} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set near 0
+      foreach fault $faults {
+        lassign $fault name layer x0 y0 x1 y1
+        if {[$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach
+            && [$box yMin] <= $y1 + $reach && [$box yMax] >= $y0 - $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
 }
 
 # One trim round on the routed database
@@ -133,16 +474,11 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
     }
   }
 
-  # Put delay cells at the hold endpoints, trim the clock, then legalize the
+  # Trim the clock, put delay cells at the hold endpoints, then legalize the
   # new cells with every other cell locked
   route_setup
   global_route -start_incremental
   set before_count [llength [$block getInsts]]
-  set loads [eco_hold_loads $::env(ECO_ROUTED_HOLD_MARGIN)]
-  if {[llength $loads] > 0} {
-    set made [eco_hold_cells $loads $::env(ECO_HOLD_CELL) eco_hold_${round}_]
-    puts "eco_clock: round $round: [llength $made] delay cells put in front of hold endpoints: $made"
-  }
 
   # Raise the capture registers that need it, then trim only where the
   # spread is outside the aim
@@ -151,10 +487,20 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
   puts "eco_clock: round $round: [llength $raised] capture gates raised"
   lassign [eco_clock_spread] earliest latest
   if {$latest - $earliest > $aim + $::env(CLOCK_WINDOW_TOLERANCE)} {
-    trim_clock clk 1 $aim $macro_reach
+    eco_trim_clock clk $aim $macro_reach
   } else {
     puts [format "eco_clock: round %d: skew %.3f ns is within the aim of %.3f ns, no trim" $round \
       [expr {$latest - $earliest}] $aim]
+  }
+
+  # Then put delay cells at the hold endpoints, the trim's own included
+  # In run 028 the hold cells came first, and the second round's trim moved
+  # pair_bank[0].lower's read clock pin 0.127 ns later after them: its read
+  # address missed hold by 0.024 ns at the fast corner on the final layout.
+  set loads [eco_hold_loads $::env(ECO_ROUTED_HOLD_MARGIN)]
+  if {[llength $loads] > 0} {
+    set made [eco_hold_cells $loads $::env(ECO_HOLD_CELL) eco_hold_${round}_]
+    puts "eco_clock: round $round: [llength $made] delay cells put in front of hold endpoints: $made"
   }
   set added 0
   set locked {}
@@ -225,6 +571,7 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
   # first try with a fraction of their wire (clk_trunk_turn_east_net 1,374 um
   # before, 79 um after) and the clock 0.2 ns early: the router had cut them.
   set trunks 0
+  set trunk_nets {}
   foreach port {clk ring_clk} {
     set nets [list [[$block findBTerm $port] getNet]]
     foreach inst [$block getInsts] {
@@ -233,6 +580,7 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
       }
     }
     foreach net $nets {
+      lappend trunk_nets $net
       if {![dict exists $changed [$net getName]]} {
         dict set changed [$net getName] 1
         incr trunks
@@ -315,9 +663,35 @@ proc eco_clock_round {round aim macro_reach markers arguments} {
     file delete -force $markers
     detailed_route {*}$arguments
   }
+  # Route again the trunk nets that left their layers, with their neighbours
+  # The trunk nets are routed afresh in each round, and the router may reach
+  # an antenna diode's pin by a jog on the lower layers: in run 028's first
+  # round, a 1.26 um Metal2 jog above the diode of clk_branch_west, 1.09 um
+  # past the pin, where the route before the round had a via stack. A trunk
+  # net with such a segment loses its wire, and so does every net whose
+  # global route passes within ECO_TRUNK_REACH of it, and they are routed
+  # again, up to ECO_TRUNK_ROUNDS times.
+  for {set trunk_round 1} {1} {incr trunk_round} {
+    set faults [eco_trunk_faults $trunk_nets]
+    if {[llength $faults] == 0 || $trunk_round > $::env(ECO_TRUNK_ROUNDS)} {
+      break
+    }
+    set names [eco_nets_near $faults $::env(ECO_TRUNK_REACH)]
+    puts "eco_clock: round $round trunk round $trunk_round: [llength $faults] segments off the trunk layers,\
+      [llength $names] nets routed again: $names"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file delete -force $markers
+    detailed_route {*}$arguments
+  }
   set left [llength [eco_marker_nets $markers]]
-  if {$violations > 0 || $left > 0 || ![design_is_routed]} {
-    error "eco_clock: $violations antenna nets, $left nets in the markers or unrouted nets after round $round"
+  if {$violations > 0 || $left > 0 || ![design_is_routed] || [llength $faults] > 0} {
+    error "eco_clock: $violations antenna nets, $left nets in the markers, [llength $faults] trunk segments off their\
+      layers or unrouted nets after round $round"
   }
 
   # Check that the clock nets outside the round kept their wires
