@@ -917,10 +917,11 @@ the spread read 0.429 ns on global routes, 0.511 ns on the detailed routes
 and 0.463 ns on the final layout, whose repair routes every net again; in
 run 016 it grew from 0.567 to 0.706 ns. So the clock is trimmed once more
 on the final wires, as the last edit after routing: where its spread is
-wider than 0.5 ns, the latest register ends a window of 0.5 ns
-(``ECO_CLOCK_SKEW_AIM``) and each leaf before it takes cells in front of its
-buffer, and only the nets that the trim changes are routed again (see
-`Repair after routing`_). The aim leaves the limit a margin for what those
+wider than 0.5 ns, the late tail loses fine cells down to the 99% figure,
+the latest register left ends a window of 0.5 ns (``ECO_CLOCK_SKEW_AIM``)
+and each leaf before it takes cells in front of its buffer, within the
+setup slack of its registers' paths, and only the nets that the trim
+changes are routed again (see `Repair after routing`_). The aim leaves the limit a margin for what those
 routes move. Up to release 1.3 this trim came before the repair's route of
 every net, to a window of 0.36 ns, and that route moved the sinks again: in
 run 021 the final layout read 0.620 ns.
@@ -998,23 +999,20 @@ order (``flow/eco.tcl``, ``flow/eco_sizing.tcl``, ``flow/eco_ties.tcl``):
    three data nets shorted each other on Metal5 over the west SRAM column in
    both rounds of their own, and on the same routed database with the
    repair of commit ``c3340a0`` one short stood through a round at 5 um.
-The hold cells and the clock's last trim follow on the repair's database
+The clock's last trim and the hold cells follow on the repair's database
 in sessions of their own (``flow/eco_clock.tcl``), up to two rounds, each
 reading the database from disk and the parasitics of its last extraction:
 
-#. Hold cells. The repair judges hold on the first routes, and a net that
-   the router had detoured can come back shorter from the new route. An
-   endpoint that is then under 0.02 ns of hold slack at any corner gets an
-   ``sg13g2_dlygate4sd3_1`` in front of it, or in front of the buffer that
-   drives it where the endpoint is a macro pin. In run 015 the write data
-   net of both span tables fell from 0.262 to 0.141 pF on the new route, and
-   the two ``A_DIN[32]`` pins missed hold by 0.004 ns at the fast corner. On
-   that database one delay cell and one diode took them to +0.069 ns, with
-   setup at +0.071 ns.
 #. Clock trim. Where the clock's spread is wider than 0.5 ns
-   (``ECO_CLOCK_SKEW_AIM``) plus the window tolerance, the latest register
-   ends a window of 0.5 ns, each leaf before it takes cells in front of its
-   buffer, each SRAM write clock pin comes within 0.5 ns of the latest
+   (``ECO_CLOCK_SKEW_AIM``) plus the window tolerance, the late tail comes
+   down first: a register point more than the tolerance after the 99%
+   figure loses fine cells in front of its chain for what it stands after
+   it, where every sink below the chain stays inside the window's new
+   start. In run 028 five ``u_coarse.push_entry`` registers stood 0.19 ns
+   after the 99% figure behind three fine cells each, and the window that
+   they ended left 43 pad points before its start. Then the latest register
+   left ends a window of 0.5 ns, each leaf before it takes cells in front of
+   its buffer, each SRAM write clock pin comes within 0.5 ns of the latest
    register, and each SRAM read clock pin aims 0.1 ns before its earliest
    capture register, as at the tree stage, but not before the window's
    start: on run 023's detailed routes three read clock pins stood before
@@ -1028,13 +1026,42 @@ reading the database from disk and the parasitics of its last extraction:
    late cell derate on the capture side: in run 025 that took
    ``pair_bank[1].lower`` from +0.106 to +0.194 ns, and the worst sample
    buffer read path was +0.133 ns.
+#. Setup limits of the trim. A cell in front of a point starts every path
+   from its registers later, and one taken off ends every path into them
+   sooner. New cells are read back once they stand and come off again,
+   nearest first, while the worst setup slack of the paths from the point's
+   registers is under 0.05 ns (``ECO_TRIM_SETUP_MARGIN``); a capture gate's
+   raise is held the same way; a point loses a cell only for half a step
+   or more, and only while the paths into its registers keep the margin.
+   In run 028 one fine cell, counted as 0.105 ns but taking 0.179 ns before
+   a leaf's ``sg13g2_buf_16``, went in front of ``u_input.beat_data``
+   registers whose paths across the die had 0.206 ns, and setup ended at
+   -0.019 ns.
+#. Hold cells, after the trim. The repair judges hold on the first routes,
+   and a net that the router had detoured can come back shorter from the
+   new route; the trim moves clock pins too. An endpoint that is then under
+   0.02 ns of hold slack at any corner gets an ``sg13g2_dlygate4sd3_1`` in
+   front of it, or in front of the buffer that drives it where the endpoint
+   is a macro pin. In run 015 the write data net of both span tables fell
+   from 0.262 to 0.141 pF on the new route, and the two ``A_DIN[32]`` pins
+   missed hold by 0.004 ns at the fast corner; on that database one delay
+   cell and one diode took them to +0.069 ns, with setup at +0.071 ns. Up to
+   run 028 the hold cells came before the trim, and its second round's move
+   of ``pair_bank[0].lower``'s read clock pin left the read address 0.024 ns
+   short of hold at the fast corner.
 #. Routing. The new cells are legalized with every other cell locked. Only
    the nets that the round made or whose pins it changed are routed again,
    with the nets at SRAM pins and ports and the trunk nets on their guides,
    then one round of antenna diodes, gates sized up for what the diodes
-   leave, and the marker rounds. The round fails, and the database before it
-   stands, if a net is left in the markers, or if a clock net outside the
-   round lost half of its wire.
+   leave, and the marker rounds. A trunk net then left with a segment below
+   Metal4 more than 1 um from its pins is routed again with every net whose
+   global route passes within 3 um of it (``ECO_TRUNK_REACH``), up to two
+   times: in run 028 the first round reached ``clk_branch_west``'s diode by
+   a 1.26 um Metal2 jog. Left in place, the trunk nets are cut by the router
+   (``clk_trunk_turn_east_net`` from 1,373.64 to 79.08 um in a trial on run
+   028's database). The round fails, and the database before it stands, if
+   a net is left in the markers, if a trunk segment stays off its layers,
+   or if a clock net outside the round lost half of its wire.
 
 Three findings set this form, all on run 021's routed database. Up to
 release 1.3 the trim came before the repair's full route: it added 1,139

@@ -264,6 +264,42 @@ the clock tree, clocks are ideal.
      - not routed
      - not routed
      - not read
+   * - 028
+     - ``9e9f5ef``, clean clone
+     - GDS and the whole sign-off: ``SIGNOFF FAIL`` on slack after the trim rounds; trunk report 1 segment off the rule (the trim round's route); clock report 2.584 / 0.565 ns
+     - -0.019 (sign-off)
+     - -0.019
+     - -0.024 (sign-off)
+     - 0
+     - 0 markers (sign-off)
+     - 36,855 placed, final
+   * - 029
+     - work tree of ``5b51978``, first trim round on run 028's repaired database (a copy of its build folder)
+     - one trim round: late tail down, trim within setup slack, hold cells after it, trunk round; skew 0.486 ns
+     - +0.125 (round, extracted)
+     - 0.000
+     - +0.011 (round, extracted)
+     - 0
+     - no marker in the round
+     - not read
+   * - 030
+     - ``5b51978``, on run 028's routed database (the repair stage onward)
+     - GDS and the whole sign-off: ``SIGNOFF PASS mte: 29 passed``; every own check passes
+     - +0.130 (sign-off)
+     - 0.000
+     - +0.023 (sign-off)
+     - 0
+     - 0 markers (sign-off)
+     - 36,808 placed, final
+   * - 031
+     - ``5b51978``, clean clone
+     - GDS and the whole sign-off: ``SIGNOFF PASS mte: 29 passed``; every own check passes; release 1.4
+     - +0.130 (sign-off)
+     - 0.000
+     - +0.023 (sign-off)
+     - 0
+     - 0 markers (sign-off)
+     - 36,808 placed, final
 
 Releases
 --------
@@ -311,3 +347,8 @@ project's own reports on the final layout.
      - ``SIGNOFF PASS mte: 29 passed``; with ``--release``
        ``SIGNOFF PASS mte: 30 passed``
      - clock report skew 0.620 ns against 0.6 ns
+   * - 1.4
+     - ``5b51978``
+     - 031
+     - ``SIGNOFF PASS mte: 29 passed``; with ``--release`` see the record of run 028
+     - none

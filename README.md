@@ -10,90 +10,81 @@ byte-wide register ring. The block is hardened flat on IHP SG13G2 with ten
 SRAM macros, at a long-life grade (aging derate, transition limits and a
 double-width clock trunk rule).
 
-![Final layout, run 021 (release 1.3)](runs/021_layout_final.png)
+![Final layout, run 031 (release 1.4)](runs/031_layout_final.png)
 
 ## Status
 
-Release 1.3 is commit `a09625c`, and it is still the release. The `signoff`
-command passes on it, but the block is not signed off against its
-requirements: the clock's skew, which the project's own clock report holds
-it to, is 0.620 ns against 0.6 ns. The clock report's insertion delay,
-2.726 ns, meets its 3.0 ns. Run 021 took a clean clone of `a09625c`, on an
-empty build folder, through every stage to GDS and ran the whole sign-off
-in both modes at every corner (`make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record`) without a stop. Its verdict is
-`SIGNOFF PASS mte: 29 passed`, and `signoff run signoff/mte.toml --release`
-on the same build gave
-`SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-Of the project's own checks on the final layout, the scan shift, the
-four-state check, the trunk report and the views check pass, each with its
-failing twin failing. The clock report fails on skew and stands in
-`signoff/pending`, so `make signoff` ends with exit status 2. The record is
-*Run 021: release 1.3, clean run of a09625c*.
+Release 1.4 is commit `5b51978`, and it is the first release that meets
+every requirement. Run 031 took a clean clone of `5b51978`, on an empty
+build folder, through every stage to GDS and ran the whole sign-off in both
+modes at every corner (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`)
+without a stop. Its verdict is `SIGNOFF PASS mte: 29 passed`. Of the
+project's own checks on the final layout, the clock report (insertion delay
+2.442 ns against 3.0 ns, skew 0.485 ns against 0.6 ns), the trunk report,
+the scan shift, the four-state check and the views check pass, each with its
+failing twin failing, so `make signoff` ends with `13 passed, 0 failed` and
+`signoff/pending` holds no row. Setup slack is +0.130 ns at the slow corner
+and hold +0.023 ns at the fast one; the workload takes 40.38 mW (clock
+20.82 mW) against release 1.1's 47.27 mW and release 1.3's 41.62 mW. The
+record is *Run 028: clean run of 9e9f5ef, and the trim held to the
+registers' slack*, whose last sections give runs 030 and 031. Run 030 took
+run 028's build folder from the repair after routing on the same commit; its
+final database, netlist and DEF are byte-for-byte those of run 031, and its
+figures equal run 031's line for line. `signoff run signoff/mte.toml
+--release` on run 031's build is recorded in that record's last section.
 
-The clock work after release 1.3 meets the skew limit but is not yet a
-release. Runs 024 and 025 (commits `a932228` and `9f915fb`, on the routed
-database of run 023, a clean clone of `c8397c2`) pass sign-off
-(`SIGNOFF PASS mte: 29 passed`) and the clock report (insertion 2.545 ns,
-skew 0.519 ns), at 40.25 mW in run 024 against run 021's 41.62 mW. They fail
-the project's trunk report, which run 021 passed: nine short Metal2 and
-Metal3 segments at the new clock spine down the west strip. So the release
-stays at 1.3. The records are *Run 022: the clock's skew at its causes,
-trials*, *Run 023: clean run of c8397c2, and what its repair stage showed*
-and *Runs 024 and 025: the trim on the final wires, and the strip spine off
-the trunk rule*; the last gives the fix of the spine, now in the main line,
-and its trial, on whose detailed routes one of the nine segments is left.
+What changed in the clock since release 1.3, each with its cause in the
+records of runs 022 to 028: each SRAM's read clock pin shares a buffer with
+its wrapper's capture gate and aims a lead before its capture registers; the
+west strip is fed by a spine at its north end and three branch buffers, one
+at each sample channel; and the clock trim after routing is the repair's
+last edit, in sessions of their own that route only the trim's nets. Since
+run 028 the trim first takes fine cells off the late tail down to the 99%
+figure, holds every cell that it adds or takes off to the setup slack of its
+registers' paths (0.05 ns), puts hold cells after itself, and routes again a
+trunk net that its route leaves off the trunk layers. In run 031 the first
+round took 8 cells off six chains, added 17 cells, and took the skew from
+0.717 to 0.486 ns; the second added 3 (*Run 028*).
 
-What changed in the clock since release 1.3, each with its cause in those
-records: each SRAM's read clock pin shares a buffer with its wrapper's
-capture gate and aims a lead before its capture registers, so that the
-read path's setup check credits the whole clock path above that buffer
-(before, the two parted at the west trunk turn); the west strip is fed by a
-spine of three branch buffers, one at each sample channel, instead of one
-branch whose leaves hung 700 um from their driver; and the clock trim after
-routing is the repair's last edit, in sessions of their own that route
-only the trim's nets (8 to 10 cells and 2,133 nets in runs 024 and 025,
-against 1,139 cells and every net in run 021).
-
-Release 1.2 (commit `97e3fa6`, run 018) is the release before 1.3; its
-clock report failed on insertion delay (3.020 ns, skew 0.463 ns).
+Release 1.3 (commit `a09625c`, run 021) is the release before 1.4; its
+clock report failed on skew (0.620 ns).
 
 ## Targets and results
 
-Figures come from run 018 (release 1.2, commit `97e3fa6`) and run 021
-(release 1.3, commit `a09625c`), each a clean run, from the sign-off of its
-final layout. The bench figures are sign-off's own. The figures of releases
+Figures come from run 021 (release 1.3, commit `a09625c`) and run 031
+(release 1.4, commit `5b51978`), each a clean run, from the sign-off of its
+final layout; release 1.2's are in the record of run 018. The bench figures are sign-off's own. The figures of releases
 1.0 and 1.1 are in the records of runs 007 and 011.
 
-| target | specification | release 1.2 (run 018) | release 1.3 (run 021) | source |
+| target | specification | release 1.3 (run 021) | release 1.4 (run 031) | source |
 |---|---|---|---|---|
 | samples per clock, any hit rate | 16 | 16.00 | 16.00 | sign-off `bench` (`workload`) |
 | record result latency | at most 34 clocks | 29 clocks | 29 clocks | sign-off `bench` (`workload`) |
-| mutants caught | 85% and 70% | 100% and 100% | 97% and 100% | sign-off `mutants` |
-| RTL lines and branches covered | 90% | 99.65% and 98.68% | 99.66% and 97.76% | sign-off `coverage` |
+| mutants caught | 85% and 70% | 97% and 100% | 97% and 100% | sign-off `mutants` |
+| RTL lines and branches covered | 90% | 99.66% and 97.76% | 99.66% and 97.76% | sign-off `coverage` |
 | bench on the synthesized and final netlists | every run, every start | passes (24 of 24) | passes (24 of 24) | sign-off `gatesim` |
-| setup slack, `func` | at least 0 | +0.067 ns slow, +2.535 ns typ, +3.243 ns fast | +0.121 ns slow, +2.650 ns typ, +3.275 ns fast | sign-off `slack` |
-| setup slack, `shift` | at least 0 | +1.411 ns slow, +4.115 ns typ, +5.658 ns fast | +1.896 ns slow, +4.433 ns typ, +5.891 ns fast | sign-off `slack` |
-| hold slack, `func` | at least 0 | +0.224 ns slow, +0.123 ns typ, +0.071 ns fast | +0.111 ns slow, +0.071 ns typ, +0.040 ns fast | sign-off `slack` |
-| hold slack, `shift` | at least 0 | +0.224 ns slow, +0.123 ns typ, +0.073 ns fast | +0.111 ns slow, +0.071 ns typ, +0.040 ns fast | sign-off `slack` |
-| main clock insertion delay | at most 3.0 ns | 3.020 ns (fails; latest `pair_bank[1].lower.write_data_q[22]`) | 2.726 ns (passes; latest `u_input.beat_data[34]`) | `make clock-report`, final layout, slow corner with derates |
-| main clock skew | at most 0.6 ns | 0.463 ns (earliest 2.557 ns at `pair_bank[1].upper.write_data_q[18]`, 98% of sinks between 2.647 and 2.945 ns) (sign-off's own: latency 2.641 ns, skew 0.434 ns) | 0.620 ns (fails; earliest 2.106 ns at `pair_bank[2].upper` `B_CLK`, earliest register 2.205 ns, 98% of sinks between 2.259 and 2.647 ns) (sign-off's own: latency 2.216 ns, skew 0.485 ns) | `make clock-report`; sign-off `clocks` |
+| setup slack, `func` | at least 0 | +0.121 ns slow, +2.650 ns typ, +3.275 ns fast | +0.130 ns slow, +2.583 ns typ, +3.277 ns fast | sign-off `slack` |
+| setup slack, `shift` | at least 0 | +1.896 ns slow, +4.433 ns typ, +5.891 ns fast | +2.034 ns slow, +4.517 ns typ, +5.944 ns fast | sign-off `slack` |
+| hold slack, `func` | at least 0 | +0.111 ns slow, +0.071 ns typ, +0.040 ns fast | +0.111 ns slow, +0.055 ns typ, +0.023 ns fast | sign-off `slack` |
+| hold slack, `shift` | at least 0 | +0.111 ns slow, +0.071 ns typ, +0.040 ns fast | +0.191 ns slow, +0.096 ns typ, +0.030 ns fast | sign-off `slack` |
+| main clock insertion delay | at most 3.0 ns | 2.726 ns (passes; latest `u_input.beat_data[34]`) | 2.442 ns (passes; latest `u_coarse.push_entry[59]`) | `make clock-report`, final layout, slow corner with derates |
+| main clock skew | at most 0.6 ns | 0.620 ns (fails; earliest 2.106 ns at `pair_bank[2].upper` `B_CLK`, earliest register 2.205 ns, 98% of sinks between 2.259 and 2.647 ns) (sign-off's own: latency 2.216 ns, skew 0.485 ns) | 0.485 ns (passes; earliest 1.957 ns at `pair_bank[0].lower` `A_CLK`, 98% of sinks between 2.007 and 2.399 ns) (sign-off's own: latency 2.047 ns, skew 0.421 ns) | `make clock-report`; sign-off `clocks` |
 | transition, data | 1.0 ns, and each SRAM pin's own limit | none over | none over | sign-off `electrical` |
 | capacitance | each pin's limit | none over | none over | sign-off `electrical` |
-| transition, clock pins at typical | 150 ps (sign-off) | 79.6 ps at most | 83.3 ps at most | sign-off `clocks` |
-| trunk segments on Metal4/Metal5 at double width and spacing | all | none off the rule: 70 segments (6,509.6 um) on it, and 3 pin escapes within the allowance (1.39 um) | none off the rule: 67 segments (6,512.0 um) on it, and 3 pin escapes within the allowance (1.39 um) | `make trunk-report` |
-| static IR drop per rail | at most 3% | VDD 0.155% (1.86 mV), VSS 0.111% (1.33 mV) | VDD 0.160% (1.92 mV), VSS 0.112% (1.34 mV) | sign-off `ir` |
+| transition, clock pins at typical | 150 ps (sign-off) | 83.3 ps at most | 93.5 ps at most | sign-off `clocks` |
+| trunk segments on Metal4/Metal5 at double width and spacing | all | none off the rule: 67 segments (6,512.0 um) on it, and 3 pin escapes within the allowance (1.39 um) | none off the rule: 80 segments on it, and 6 pin escapes within the allowance | `make trunk-report` |
+| static IR drop per rail | at most 3% | VDD 0.160% (1.92 mV), VSS 0.112% (1.34 mV) | 0.123% (1.48 mV) on the worse rail | sign-off `ir` |
 | routing | no marker | no marker | no marker | sign-off `routing` |
 | DRC | clean | 0 markers | 0 markers | sign-off `drc` |
 | LVS | clean | clean | clean | sign-off `lvs` |
 | antennas | none | none | none | sign-off `antenna` |
 | die area (outline goal) | at most 3,831,142 um2 | 3,831,141.9 um2 | 3,831,141.9 um2 | sign-off `goals` |
-| placed cells (estimate) | about 29,000 | 38,981 placed | 38,557 placed | sign-off `placement` |
-| wire length | | 2,835,288 um | 2,797,732 um | sign-off `routing` |
-| power, workload at 8.533 ns, typical corner |  | 56.11 mW (clock 36.54 mW) | 41.62 mW (clock 22.05 mW) | sign-off `power` |
+| placed cells (estimate) | about 29,000 | 38,557 placed | 36,808 placed | sign-off `placement` |
+| wire length | | 2,797,732 um | 2,780,818 um | sign-off `routing` |
+| power, workload at 8.533 ns, typical corner |  | 41.62 mW (clock 22.05 mW) | 40.38 mW (clock 20.82 mW) | sign-off `power` |
 | scan shift through ten chains | every chain | passes on the final netlist; the twin fails | passes on the final netlist; the twin fails | `make scan-shift-final` |
 | control outputs known after reset | all | passes; the twin fails | passes; the twin fails | `make fourstate` |
-| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (closest `rst_n` setup +0.025 ns and `ring_node_id` hold +0.011 ns, slow); the twins fail | passes at every corner (inputs at most 0.006 ns above flat timing, outputs within 0.007 ns); the twins fail | `make views-check` |
+| hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (inputs at most 0.006 ns above flat timing, outputs within 0.007 ns); the twins fail | passes at every corner; the twins fail | `make views-check` |
 
 Placed cells of the final layout by origin (`make cell-census`, run 021).
 
@@ -247,66 +238,56 @@ segment, or measure the clock against the specification's insertion delay
 and skew, so the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
-runs 018 and 021 are in the table above, those of runs 024 and 025 in their
-record, and the misses in `signoff/pending`.
+runs 021 and 031 are in the table above, those of runs 024, 025 and 028 in
+their records, and any miss goes in `signoff/pending`, which holds no row
+since run 031.
 
-Trunk report verdict on the final layout of run 021 (release 1.3): PASS, 67
-segments (6,512.0 um) on Metal4 and Metal5 at double width and spacing, and
-3 pin escapes within the via-stack allowance (1.39 um in all). Release 1.1
+Trunk report verdict on the final layout of run 031 (release 1.4): PASS, 80
+segments on Metal4 and Metal5 at double width and spacing, and 6 pin escapes
+within the via-stack allowance; run 021 (release 1.3) passed with 67
+segments (6,512.0 um) and 3 pin escapes (1.39 um in all). Release 1.1
 (run 011) had 38 segments off the rule (115.6 um), Metal2 and Metal3 jogs
 beside the trunk buffers' pins, between tap pads and at antenna diodes; the
-records of runs 012 and 014 follow how they went. Runs 024 and 025 fail it
-on nine segments at the new strip spine (see below).
+records of runs 012 and 014 follow how they went. Runs 024 and 025 failed
+it on nine segments at the new strip spine, and run 028 on one Metal2 jog
+that a trim round's route left at an antenna diode (their records).
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists two project's own rows: the clock report's skew in
-release 1.3 (run 021), and the trunk report of runs 024 and 025, the later
-clock work; the sign-off itself passes on all three runs.
+`signoff/pending` holds no row: release 1.4 (run 031) passes sign-off and
+every check of the project's own.
 
-- Clock report: skew 0.620 ns against 0.6 ns at the slow corner with
-  derates in release 1.3 (run 021); insertion delay 2.726 ns passes. The
-  block is not signed off against the skew limit. The five earliest sinks
-  are the sample buffers' `B_CLK` pins at 2.106 to 2.174 ns, which lead so
-  that their read paths meet setup, and the repair's own new routes moved
-  the sinks after its trim. Runs 024 and 025 meet it (skew 0.519 ns) but
-  are not releases (next item).
-- Trunk report: runs 024 and 025 fail it at the west strip's spine, nine
-  segments on Metal2 and Metal3 of 0.42 to 5.76 um. The spine buffer's
-  antenna diode had no row at its place and the legalizer left it 11.87 um
-  from the buffer's input, where the router joined the two on the lower
-  layers; and the run from the west turn and the spine lay side by side in
-  the 40 um strip for 466 um, so that the spine's Metal4 stood off the
-  branch pins' column. The fix, the spine buffer at the strip's north end
-  and a diode held only over a row, is in the main line. On its trial's
-  detailed routes one segment was left, a 2.4 um Metal3 jog at the spine
-  buffer's input, whose diode stood 3.49 um aside of the input's column
-  after the legalizer moved the buffer; diodes are now placed again from
-  their buffers' legal places, checked on the placed trunk only
-  (*Runs 024 and 025*). No run has yet taken the fix to sign-off.
 - Read paths: the capture flops of the SRAM read data stand 450 to 500 um
   from their `DOUT` pins, not within the plan's 50 um, and the wire with the
   repair's SRAM output buffer and repeaters takes up to 0.46 ns of the 0.6 ns
   that the read leaves (*Mask-test engine plan*, *Memories and read paths*,
   from `make read-paths`). The clock trim raises the capture registers to
-  keep the worst read path at 0.15 ns where the clock's window allows:
-  run 025's worst sample buffer read path is +0.133 ns, run 021's
-  +0.121 ns. The placement does not hold the 50 um.
-- Clock padding costs power: run 021 reads 41.62 mW on the workload
-  (22.05 mW of it clock) with 1,850 pads on `clk`, against 47.27 mW in
-  release 1.1 (796 pads) and 56.11 mW in release 1.2. Run 024 reads
-  40.25 mW (20.69 mW clock).
+  keep the worst read path at 0.15 ns where the clock's window and the
+  setup slack of the paths from those registers allow: run 031's sample
+  buffer read paths are +0.137 to +0.341 ns (`pair_bank[0].upper` the
+  worst; run 021: +0.121 ns), the single-port macros' +0.439 to +0.657 ns.
+  The placement does not hold the 50 um.
+- Clock padding costs power: run 031 reads 40.38 mW on the workload
+  (20.82 mW of it clock), against 41.62 mW in run 021 and 47.27 mW in
+  release 1.1.
 - The repair after routing routes every signal and clock net again, so the
-  clock nets do not keep their wires through it; the trunk guides are laid
-  again. Since the clock work after release 1.3, hold cells and the clock
-  trim follow in sessions of their own that route only their nets, the nets
-  at SRAM pins and ports and the trunk nets, and fail when a clock net
-  outside them loses wire. Routed in the repair's own session after its
-  extraction, which drops the router's patches, such a round met 367,375
-  violations; read from disk, 2,251, converging to none. The trim's window
-  ends at the latest register, so a late outlier can only be met by padding
-  every leaf below it: the trial of the spine fix had two registers 0.205 ns
-  after the 99% figure on global routes.
+  clock nets do not keep their wires through it. The clock trim and the hold
+  cells follow in sessions of their own that route only their nets, the
+  nets at SRAM pins and ports and the trunk nets. Left in place, trunk nets
+  are cut by the router (a trial on run 028's database), so each round
+  routes them afresh, and a trunk net that comes out off its layers is
+  routed again with its neighbours within 3 um: in runs 030 and 031 the
+  first round's route gave the same 1.26 um Metal2 jog as run 028, and one
+  such route with 39 neighbours cleared it. Whether that serves on other
+  layouts is not known; a segment left fails the round, and the database
+  before it stands with its skew.
+- The trim counts a fine cell as 0.105 ns, but before a leaf's
+  `sg13g2_buf_16` one took 0.179 ns (run 028). It now reads every cell back
+  against the setup slack of its registers' paths, but its window is still
+  set from the step, so a point may land up to a step from its aim.
+- Runs 030 and 031 were made side by side on one machine; run 030 took run
+  028's build folder from the repair onward, and run 031 is the clean run of
+  the release. Their final databases are byte-for-byte equal.
 - Views check: the models of release 1.2 took the clock pins at an ideal
   edge and the check's top left their driver out, while flat timing has the
   driver's delay and slew on every input. At the reset ports, whose bound
