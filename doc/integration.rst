@@ -10,9 +10,16 @@ its ports and registers is specified in *Mask-test engine interface*, and its
 structure and floorplan in *Mask-test engine plan*. This document gives what
 you need to place, supply, clock and constrain the block in the chip.
 
-Every layout figure below was read from the final layout of run 021, which
-built release 1.3 (commit ``a09625c``), and every timing and power figure
-comes from the same run. Release 1.3 passes sign-off; one of the requirements, the clock's skew, is still missed, so the block is not signed off against it (see `Status`_).
+The block's release is 1.4 (commit ``5b51978``), built by run 031 from a
+clean clone; it passes sign-off and every requirement (see `Status`_). Its
+clock figures under `Clocks`_ and its status are read from run 031. The
+other layout, timing, power and view figures below were read from run 021,
+which built release 1.3 (commit ``a09625c``) with the same RTL, floorplan,
+pins and power grid; release 1.4 changes the clock tree and the repair
+after routing, and those figures were not read again from run 031 for this
+document. Run 031's own are in the README's table of targets and results
+and in the record *Run 028: clean run of 9e9f5ef, and the trim held to the
+registers' slack*.
 
 Outline
 -------
@@ -270,7 +277,7 @@ twice the kit's width and spacing.
      - ring node, asynchronous to ``clk``
 
 The ``clk`` figures to balance your own registers against are those of the
-clock report of run 021 (``make clock-report``). It measures every ``clk``
+clock report of run 031 (``make clock-report``). It measures every ``clk``
 sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
 long-life grade, on an extraction of the final layout made as sign-off makes
 it, with the slow corner's capacitance.
@@ -279,33 +286,29 @@ it, with the slow corner's capacitance.
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk`` pin to sink, run 021
+   * - ``clk`` pin to sink, run 031
      - ns
-   * - earliest sink (``pair_bank[2].upper.sram_macro/B_CLK``)
-     - 2.106
+   * - earliest sink (``pair_bank[0].lower.sram_macro/A_CLK``)
+     - 1.957
    * - mean over all 6,564 sinks
-     - 2.384
+     - 2.202
    * - 1% and 99% of the sinks by
-     - 2.259 and 2.647
+     - 2.007 and 2.399
    * - latest sink (insertion delay, limit 3.0),
-       ``u_input.beat_data[34]``
-     - 2.726
+       ``u_coarse.push_entry[59]``
+     - 2.442
    * - skew (limit 0.6)
-     - 0.620
+     - 0.485
    * - SRAM clock pins
-     - 2.106 to 2.368
+     - 1.957 to 2.159
 
-The insertion delay meets its limit, but the skew misses its own by
-0.020 ns, so the block is not signed off against the skew limit (see
-`Status`_). The five earliest sinks are the ``B_CLK`` pins of five sample
-buffers, at 2.106 to 2.174 ns, and the registers alone spread over 0.521 ns,
-from 2.205 to 2.726 ns. Sign-off measures the same tree in its own way and gives a
-latency of 2.216 ns and a skew of 0.485 ns at ``slow_1p08V_125C`` in run 021.
-The port budgets below count from the mean arrival at the block's registers,
-not from the ``clk`` pin. To line them up, treat the ``clk`` pin as a clock
-sink with 2.384 ns of insertion delay when you balance the chip's tree; the
-hand-off view ``mte_clock.txt`` gives the reference register's early and late
-arrival at each corner.
+Both meet their limits. Sign-off measures the same tree in its own way and
+gives a latency of 2.047 ns and a skew of 0.421 ns at ``slow_1p08V_125C`` in
+run 031. The port budgets below count from the mean arrival at the block's
+registers, not from the ``clk`` pin. To line them up, treat the ``clk`` pin
+as a clock sink with 2.202 ns of insertion delay when you balance the chip's
+tree; the hand-off view ``mte_clock.txt`` gives the reference register's
+early and late arrival at each corner.
 
 The 16 SRAM clock pins arrive as follows in the same report.
 
@@ -315,49 +318,49 @@ The 16 SRAM clock pins arrive as follows in the same report.
 
    * - SRAM clock pin
      - arrival (ns)
-   * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/B_CLK``
-     - 2.106
-   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/B_CLK``
-     - 2.110
-   * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/B_CLK``
-     - 2.142
-   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/B_CLK``
-     - 2.153
-   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/B_CLK``
-     - 2.174
-   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/A_CLK``
-     - 2.202
-   * - ``u_counter_bank.banks[1].sram.sram_macro/A_CLK``
-     - 2.212
-   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/A_CLK``
-     - 2.227
-   * - ``u_counter_bank.banks[0].sram.sram_macro/A_CLK``
-     - 2.229
-   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/A_CLK``
-     - 2.232
    * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/A_CLK``
-     - 2.237
-   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/B_CLK``
-     - 2.263
+     - 1.957
+   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/A_CLK``
+     - 1.973
    * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/A_CLK``
-     - 2.283
+     - 2.013
    * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/A_CLK``
-     - 2.287
-   * - ``u_span_table.odd_table.sram_macro/A_CLK``
-     - 2.357
+     - 2.022
+   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/B_CLK``
+     - 2.036
+   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/B_CLK``
+     - 2.047
+   * - ``u_sample_buffer.pair_bank[2].upper.sram_macro/B_CLK``
+     - 2.063
+   * - ``u_sample_buffer.pair_bank[0].lower.sram_macro/B_CLK``
+     - 2.077
    * - ``u_span_table.even_table.sram_macro/A_CLK``
-     - 2.368
+     - 2.083
+   * - ``u_counter_bank.banks[1].sram.sram_macro/A_CLK``
+     - 2.108
+   * - ``u_counter_bank.banks[0].sram.sram_macro/A_CLK``
+     - 2.111
+   * - ``u_span_table.odd_table.sram_macro/A_CLK``
+     - 2.122
+   * - ``u_sample_buffer.pair_bank[2].lower.sram_macro/B_CLK``
+     - 2.124
+   * - ``u_sample_buffer.pair_bank[1].lower.sram_macro/A_CLK``
+     - 2.126
+   * - ``u_sample_buffer.pair_bank[0].upper.sram_macro/B_CLK``
+     - 2.150
+   * - ``u_sample_buffer.pair_bank[1].upper.sram_macro/A_CLK``
+     - 2.159
 
-The sample buffers' clock pins lead the registers on purpose: the repair
-after routing lets an SRAM clock pin come only within 0.48 ns of the latest
-register, so that the read paths from the macros meet setup. The repair's
-own new routes then moved these pins about 0.07 ns earlier and the latest
-register about 0.065 ns later, which gives the skew of 0.620 ns.
+Each SRAM read clock pin (port B of a sample buffer, the single port of the
+others) shares a buffer with its wrapper's capture gate and arrives about
+0.1 ns before its capture registers, so that its read path meets setup
+(*Mask-test engine plan*, *Memories and read paths*); the sample buffers'
+write clock pins (port A) come within the window of the registers.
 
 The clock report measures ``clk`` alone and gives no insertion delay or skew
-for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 021 is 1.236 ns
-at ``slow_1p08V_125C``, 0.806 ns at ``typ_1p20V_25C`` and 0.558 ns at
-``fast_1p32V_m40C``.
+for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 031 is 1.233 ns
+at ``slow_1p08V_125C`` and 0.805 ns at ``typ_1p20V_25C`` (run 021: 1.236,
+0.806 and 0.558 ns at ``fast_1p32V_m40C``).
 
 Port budgets
 ------------
@@ -785,40 +788,26 @@ above flat timing, while its setup figures all lie below.
 Status
 ------
 
-Run 021 built release 1.3 (commit ``a09625c``) from a clean clone through
+Run 031 built release 1.4 (commit ``5b51978``) from a clean clone through
 every stage to GDS and ran the whole sign-off in both modes at every corner.
-The verdict is ``SIGNOFF PASS mte: 29 passed``, and with the sign-off's
-release bars (``--release``) it is ``SIGNOFF PASS mte: 30 passed``. Setup
-holds by 0.121 ns at ``slow_1p08V_125C`` in ``func`` and hold by 0.040 ns at
-``fast_1p32V_m40C``.
+The verdict is ``SIGNOFF PASS mte: 29 passed``. Setup holds by 0.130 ns at
+``slow_1p08V_125C`` in ``func`` and hold by 0.023 ns at ``fast_1p32V_m40C``.
 Transition, capacitance, clock pin slew, routing, antennas, DRC (the kit's
-deck, no waiver; density not checked) and LVS pass. The trunks keep the
-double-width rule on Metal4 and Metal5 over their whole length, and the views
-read back within 0.05 ns of flat timing at every corner. One miss of the
-requirements remains and concerns you. The block is not signed off against
-it:
+deck, no waiver; density not checked) and LVS pass. The project's own
+checks pass: the clock report (insertion delay 2.442 ns, skew 0.485 ns), the
+trunk report, the scan shift, the four-state check and the views check. No
+miss of the requirements remains. With the sign-off's release bars
+(``--release``) the verdict on run 031's build is ``SIGNOFF PASS mte: 30
+passed``.
 
-* The ``clk`` skew is 0.620 ns against 0.6 ns (see `Clocks`_), while the
-  insertion delay of 2.726 ns meets its 3.0 ns. The SRAM clock pins of the
-  sample buffers lead the window so that their read paths meet setup: the
-  repair lets an SRAM clock pin come only within 0.48 ns of the latest
-  register, and the repair's own new routes then moved them about 0.07 ns
-  earlier and the latest register about 0.065 ns later. Balance against the
-  mean arrival, as described there.
-
-The views come closest to their tolerance at ``slow_1p08V_125C``, where an input group
-lies 0.006 ns above flat timing, and at ``typ_1p20V_25C``, where the outputs
-differ by 0.007 ns. Both are far inside the tolerance of 0.05 ns.
-
-The record of run 021 (*Run 021: release 1.3, clean run of a09625c*) gives
-the details. Release 1.2 (run 018, commit ``97e3fa6``) also passed sign-off,
-but missed the insertion delay (3.020 ns, with a skew of 0.463 ns), and its
-models took the clock pins at an ideal edge; release 1.3's views replace its
-views. Release 1.1 (run 011, commit ``c0832eb``) missed the insertion delay
-(3.253 ns), the skew (0.898 ns) and the trunk rule (38 segments off it).
-Release 1.0 (run 007, commit ``8c78b6b``) gave ``SIGNOFF FAIL``, with a setup
-miss of 0.047 ns, two Metal5 shorts and transition misses; do not use its
-views. Later commits on the main line are not part of release 1.3.
+Release 1.3 (run 021, commit ``a09625c``) also passed sign-off but missed
+the skew (0.620 ns); release 1.4's views replace its views. Its record
+(*Run 021: release 1.3, clean run of a09625c*) gives the figures that the
+sections above still quote from it. Release 1.2 (run 018, commit
+``97e3fa6``) missed the insertion delay (3.020 ns), release 1.1 (run 011,
+commit ``c0832eb``) the insertion delay, the skew and the trunk rule, and
+release 1.0 (run 007, commit ``8c78b6b``) gave ``SIGNOFF FAIL``; do not use
+their views. Later commits on the main line are not part of release 1.4.
 
 The timing, power and IR figures take the SRAMs as the kit's Liberty and LEF
 abstracts describe them, so every figure that involves a macro (its read

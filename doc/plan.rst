@@ -275,7 +275,7 @@ the one and 1.3 ns of the other and the common-path credit is small. Up to
 release 1.3 the read clock pins therefore led their capture flops by up to
 0.6 ns to meet setup, and they were the earliest sinks of the clock.
 
-In the main line after release 1.3, each read clock pin shares a buffer with its wrapper's
+From release 1.4 on, each read clock pin shares a buffer with its wrapper's
 capture gate (see `Clock trunks`_), so the common path ends at that buffer
 and its credit covers the whole clock path above it. With the pin arriving
 at L and the earliest capture flop at C, both late, and D the late delay
@@ -289,7 +289,10 @@ the single-port macros (6.46 ns read, 7.19 ns derated) 0.15 ns more. The
 tree stage aims each read clock pin at C - 0.1 ns (``CLOCK_READ_LEAD``), and
 so does the clock trim after routing: with run 021's worst wire of 0.36 ns
 that leaves 0.26 ns, twice run 021's slack, and the pin stays inside the
-clock's window, a lead behind the flops that it feeds.
+clock's window, a lead behind the flops that it feeds. In run 031 (release 1.4) the sample buffers' read paths
+keep +0.137 to +0.341 ns (``pair_bank[0].upper`` the worst, against run
+021's +0.121 ns) and the single-port macros' +0.439 to +0.657 ns, from
+``make read-paths`` on the final database.
 
 Every macro sits behind a wrapper, which registers the request beside the
 macro and captures the read data there. A request presented in cycle k is

@@ -229,3 +229,7 @@ release 1.4.
   (1.48 mV); DRC 0 markers; LVS clean; antennas none.
 * Scan shift, the four-state check, the views check: pass, each with its
   failing twin failing. ``make signoff``: 13 passed, 0 failed.
+* ``signoff run signoff/mte.toml --release --out build/signoff/release -j 4``
+  on run 031's build: ``SIGNOFF PASS mte: 30 passed; not applicable:
+  frozen, rebuilt, levels, faults`` (the kit's extra rules not run, over
+  10,000 cells; density not checked).

@@ -350,5 +350,6 @@ project's own reports on the final layout.
    * - 1.4
      - ``5b51978``
      - 031
-     - ``SIGNOFF PASS mte: 29 passed``; with ``--release`` see the record of run 028
+     - ``SIGNOFF PASS mte: 29 passed``; with ``--release``
+       ``SIGNOFF PASS mte: 30 passed``
      - none

@@ -31,7 +31,8 @@ registers' slack*, whose last sections give runs 030 and 031. Run 030 took
 run 028's build folder from the repair after routing on the same commit; its
 final database, netlist and DEF are byte-for-byte those of run 031, and its
 figures equal run 031's line for line. `signoff run signoff/mte.toml
---release` on run 031's build is recorded in that record's last section.
+--release` on run 031's build gave
+`SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
 What changed in the clock since release 1.3, each with its cause in the
 records of runs 022 to 028: each SRAM's read clock pin shares a buffer with
