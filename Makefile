@@ -51,7 +51,7 @@ FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call setti
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model-test fourstate fourstate-bad bench bench-random-start mutants coverage ci-flow check-floorplan-bad early ci-scan
+CI_STEPS = model-test fourstate fourstate-bad bench eco1-bench bench-random-start mutants coverage ci-flow check-floorplan-bad early ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -427,9 +427,10 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 SIGNOFF_FLAGS ?=
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-full scan-shift-final scan-shift-final-bad fourstate fourstate-bad \
-  trunk-report trunk-report-bad clock-report clock-report-bad pictures views views-check views-check-bad
+  trunk-report trunk-report-bad clock-report clock-report-bad pictures views views-check views-check-bad cell-census \
+  $(ECO1_SIGNOFF_STEPS)
 .PHONY: signoff-full scan-shift-final scan-shift-final-bad
-signoff: finish
+signoff: finish eco1
 	@mkdir -p build/signoff
 	@passed=0; failed=0; : > build/signoff/steps.txt; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -441,6 +442,10 @@ signoff: finish
 	  --clock $(FLOW_REPORTS)/clock_report.rpt \
 	  --trunk $(FLOW_REPORTS)/trunk_report.rpt \
 	  --eco-failed $(FLOW_RESULTS)/eco_failed.txt --out build/signoff/summary.txt; \
+	python3 scripts/signoff_summary.py --report build/signoff/eco1_full/report.json --steps build/signoff/steps.txt \
+	  --clock $(ECO1_REPORTS)/clock_report.rpt \
+	  --trunk $(ECO1_REPORTS)/trunk_report.rpt \
+	  --eco-failed $(ECO1_RESULTS)/eco_clock_failed.txt --out build/signoff/eco1_summary.txt; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 signoff-full: finish
@@ -635,3 +640,186 @@ CENSUS_DB ?= $(FINAL_DB)
 .PHONY: cell-census
 cell-census: finish
 	CENSUS_DB=$(CENSUS_DB) openroad -no_splash -no_init -exit scripts/cell_census.tcl | tee build/cell_census.txt
+
+# ECO 1: allowed violations per record
+# Release 1.4's RTL, bench, model and scripts stay as they are. The patches
+# in eco/eco1 are applied to a copy, which synthesis and sign-off read, and
+# eco/eco1/eco.tcl makes the change on release 1.4's final database.
+ECO1 = build/eco1
+ECO1_SRC = $(ECO1)/src
+ECO1_FLOW = $(ECO1)/flow
+ECO1_RESULTS = $(ECO1_FLOW)/results/ihp-sg13g2/mte/base
+ECO1_REPORTS = $(ECO1_FLOW)/reports/ihp-sg13g2/mte/base
+ECO1_STAMPS = $(ECO1_FLOW)/stamps
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/doc.patch eco/eco1/model.patch eco/eco1/tb.patch eco/eco1/design.patch
+ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ECO1_FLOW) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO1_RTL)"
+ECO1_SIGNOFF = signoff run signoff/mte_eco1.toml
+
+# Settings of the change
+# New clock, reset, scan enable and tap buffers, and the tree level that the
+# new clock root hangs on, counted up from the replaced flop.
+ECO1_SETTINGS = ECO1_CLOCK_BUFFER=sg13g2_buf_8 ECO1_TREE_BUFFER=sg13g2_buf_4 ECO1_TAP_BUFFER=sg13g2_buf_2 \
+  ECO1_CLOCK_LEVELS_UP=2
+
+ECO1_FROZEN = $(RTL_FILES) $(sort $(wildcard tb/* model/*.py)) doc/interface.rst design.json
+ECO1_SRC_KEY := $(call key,$(call digest,$(ECO1_FROZEN) $(ECO1_PATCHES) scripts/eco_design.py))
+ECO1_SYNTH_KEY := $(call key,$(ECO1_SRC_KEY) $(call digest,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS))) \
+  $(call settings,Design) $(call settings,Synthesis))
+ECO1_LOGIC_FILES = eco/eco1/allow_logic.sv eco/eco1/allow_judge.sv
+# The judgement ends at the result flip-flop and is mapped with the flow's
+# speed script and a 2 ns target, the rest with ABC's area mapping.
+ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO1_DONT_USE = $(foreach cell,sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2,-dont_use $(cell))
+ECO1_LOGIC_SCRIPT = read_slang --keep-hierarchy $(ECO1_LOGIC_FILES); synth -top mte_eco1_logic; \
+  abc -script $(FLOW_HOME)/scripts/abc_speed.script -D 2000 -liberty $(ECO1_LIBERTY) $(ECO1_DONT_USE) mte_eco1_judge*; \
+  abc -liberty $(ECO1_LIBERTY) $(ECO1_DONT_USE) mte_eco1_logic; \
+  flatten; opt_clean -purge; stat -liberty $(ECO1_LIBERTY); write_json $(ECO1)/logic.json
+ECO1_LOGIC_KEY := $(call key,$(call digest,$(ECO1_LOGIC_FILES)) $(ECO1_LOGIC_SCRIPT))
+ECO1_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO1_SYNTH_KEY) $(ECO1_LOGIC_KEY) $(ECO1_SETTINGS) \
+  $(call digest,eco/eco1/eco.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
+    flow/eco_clock.tcl flow/clock_balance.tcl flow/trunk_guides.tcl) $(call settings,Repair after routing))
+ECO1_FINISH_KEY := $(call key,$(ECO1_EDIT_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
+ECO1_FINAL_DB = $(ECO1_RESULTS)/6_final.odb
+
+.PHONY: eco1-src eco1-synth eco1-logic eco1 eco1-cells
+
+eco1-src: $(ECO1_STAMPS)/src-$(ECO1_SRC_KEY)
+
+eco1-synth: $(ECO1_STAMPS)/synth-$(ECO1_SYNTH_KEY)
+
+eco1-logic: $(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY)
+
+eco1: $(ECO1_STAMPS)/finish-$(ECO1_FINISH_KEY)
+
+# Patched copy of the sources
+$(ECO1_STAMPS)/src-$(ECO1_SRC_KEY):
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) $(ECO1_STAMPS) && rm -f $(ECO1_STAMPS)/src-*
+	cp -r rtl tb model doc design.json $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO1_SRC) $(ECO1)/design.json
+	@touch $@
+
+# Synthesis of the patched RTL, which equivalence proves the final netlist against
+$(ECO1_STAMPS)/synth-$(ECO1_SYNTH_KEY): | $(ECO1_STAMPS)/src-$(ECO1_SRC_KEY)
+	@rm -f $(ECO1_STAMPS)/synth-*
+	$(ORFS_ECO1) clean_synth
+	$(ORFS_ECO1) synth
+	@touch $@
+
+# Cells that the patch adds in synthesis, the base of the change's cell target
+eco1-cells: synth eco1-synth
+	python3 scripts/netlist_cells.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v | tee $(ECO1)/patch_cells.txt
+
+# The change's own logic, mapped to the kit's cells
+$(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY):
+	@mkdir -p $(ECO1_STAMPS) && rm -f $(ECO1_STAMPS)/logic-*
+	TMPDIR=/tmp yosys -q -l $(ECO1)/logic.log -p "$(ECO1_LOGIC_SCRIPT)"
+	@! grep -q "did not match" $(ECO1)/logic.log
+	@grep "Chip area" $(ECO1)/logic.log
+	@touch $@
+
+# The change on release 1.4's final database, then the repair rounds and fill
+# The rounds are those of the release's repair after routing, on the
+# changed database.
+$(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO1_STAMPS)/synth-$(ECO1_SYNTH_KEY) \
+    $(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY)
+	@rm -f $(ECO1_STAMPS)/edit-* $(ECO1_RESULTS)/5_2_route_clock_done.txt $(ECO1_RESULTS)/eco_clock_failed.txt
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO1_RESULTS)/5_1_grt.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/eco1_start_chains.txt
+	$(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 FLOW_SCRIPTS=flow \
+	  ECO1_LOGIC=$(ECO1)/logic.json $(ECO1_SETTINGS)
+	@for round in $$(seq 1 $(ECO_CLOCK_ROUNDS)); do \
+	  test -f $(ECO1_RESULTS)/5_2_route_clock_done.txt && break; \
+	  echo "eco_clock: round $$round"; \
+	  $(ORFS_ECO1) run RUN_SCRIPT=flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_$$round ECO_CLOCK_ROUND=$$round || \
+	    { echo "eco_clock: round $$round stopped; the database written before it stands" \
+	      | tee -a $(ECO1_RESULTS)/eco_clock_failed.txt; break; }; \
+	done
+	$(ORFS_ECO1) do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Extraction, final timing and GDS of the changed layout
+$(ECO1_STAMPS)/finish-$(ECO1_FINISH_KEY): | $(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY)
+	@rm -f $(ECO1_STAMPS)/finish-*
+	$(ORFS_ECO1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ECO1) do-gds
+	$(ORFS_ECO1) elapsed
+	@touch $@
+
+# Sign-off of the change and the project's own checks on its layout
+ECO1_SIGNOFF_STEPS = eco1-signoff-full eco1-scan-shift eco1-scan-shift-bad eco1-fourstate eco1-fourstate-bad \
+  eco1-trunk-report eco1-trunk-report-bad eco1-clock-report eco1-clock-report-bad eco1-pictures \
+  eco1-views eco1-views-check eco1-views-check-bad eco1-cell-census
+ECO1_SUBMAKE = $(MAKE) --no-print-directory FLOW_REPORTS=$(ECO1_REPORTS)
+ECO1_DESIGN_FILES = $(shell test -f $(ECO1)/design.json && \
+  python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")
+.PHONY: $(ECO1_SIGNOFF_STEPS) eco1-bench
+
+# The configuration's bench, for continuous integration
+eco1-bench: eco1-src
+	$(ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco1-signoff-full: eco1 eco1-src
+	$(ECO1_SIGNOFF) --out build/signoff/eco1_full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+ECO1_SCAN_SHIFT = python3 scripts/scan_shift.py --database $(ECO1_FINAL_DB) --chains $(ECO1_RESULTS)/scan_chains.txt \
+  --simulator $(SCAN_SIMULATOR) --seed $(SCAN_SEED)
+eco1-scan-shift: eco1
+	$(ECO1_SCAN_SHIFT) --work $(ECO1)/scan_sim/shift
+
+# The same shift with two scan inputs swapped in one chain, which must fail
+eco1-scan-shift-bad: eco1
+	$(ECO1_SCAN_SHIFT) --work $(ECO1)/scan_sim/shift_bad --break-chain $(SCAN_BREAK_CHAIN)
+
+# Four-state reset check of the patched RTL
+$(ECO1)/fourstate/sim: eco1-src
+	@mkdir -p $(ECO1)/fourstate
+	iverilog -g2012 -o $@ -s mte_fourstate_tb $(ECO1_DESIGN_FILES) $(ECO1_SRC)/tb/mte_fourstate_tb.sv $(SIM_MODELS) \
+	  2> $(ECO1)/fourstate/compile.log || (cat $(ECO1)/fourstate/compile.log && exit 1)
+
+eco1-fourstate: $(ECO1)/fourstate/sim
+	vvp -n $(ECO1)/fourstate/sim | tee $(ECO1)/fourstate/run.log
+	@grep -q "^FOURSTATE PASS" $(ECO1)/fourstate/run.log
+
+eco1-fourstate-bad: $(ECO1)/fourstate/sim
+	vvp -n $(ECO1)/fourstate/sim +no_reset | tee $(ECO1)/fourstate/run_bad.log
+	@if grep -q "^FOURSTATE FAIL" $(ECO1)/fourstate/run_bad.log; then \
+	  echo "eco1-fourstate-bad: the check failed without a reset, as it must"; \
+	else echo "eco1-fourstate-bad: the check passed without a reset"; exit 1; fi
+
+eco1-trunk-report: eco1
+	$(ECO1_SUBMAKE) trunk-report TRUNK_REPORT_DB=$(ECO1_FINAL_DB)
+
+eco1-trunk-report-bad: eco1
+	$(ECO1_SUBMAKE) trunk-report-bad TRUNK_REPORT_DB=$(ECO1_FINAL_DB)
+
+eco1-clock-report: eco1
+	$(ECO1_SUBMAKE) clock-report CLOCK_REPORT_DB=$(ECO1_FINAL_DB) CLOCK_REPORT_SDC=$(ECO1_RESULTS)/6_final.sdc
+
+eco1-clock-report-bad: eco1
+	$(ECO1_SUBMAKE) clock-report-bad CLOCK_REPORT_DB=$(ECO1_FINAL_DB) CLOCK_REPORT_SDC=$(ECO1_RESULTS)/6_final.sdc
+
+eco1-pictures: eco1
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO1_FINAL_DB) PICTURE=$(ECO1)/pictures/layout_final.png
+
+ECO1_VIEWS = VIEWS_DB=$(ECO1_FINAL_DB) VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds VIEWS_DIR=$(ECO1)/views \
+  VIEWS_CLOCK_REPORT=$(ECO1_REPORTS)/clock_report.rpt VIEWS_SIGNOFF=build/signoff/eco1_full
+eco1-views: eco1
+	$(MAKE) --no-print-directory views $(ECO1_VIEWS)
+
+eco1-views-check: eco1
+	$(MAKE) --no-print-directory views-check $(ECO1_VIEWS)
+
+eco1-views-check-bad: eco1
+	$(MAKE) --no-print-directory views-check-bad $(ECO1_VIEWS)
+
+eco1-cell-census: eco1
+	@mkdir -p $(ECO1)
+	CENSUS_DB=$(ECO1_FINAL_DB) openroad -no_splash -no_init -exit scripts/cell_census.tcl | tee $(ECO1)/cell_census.txt

@@ -1,0 +1,84 @@
+# Mask-test engine ECO 1 sign-off
+
+include = ["signoff/mte.limits.toml", "signoff/power_sources.toml"]
+design = "build/eco1/design.json"
+patience = 4
+
+# Flow folder of the change; another one for a trial: signoff run ... -D work=build/trial
+[vars]
+work = "build/eco1/flow"
+
+[files]
+# The patched RTL's own synthesis
+synth = "$work/results/ihp-sg13g2/mte/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/mte/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/mte/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mte_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan flops and chains come from the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flops and stitched into ten chains after synthesis"
+
+# Handshake levels between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack", "u_registers.main_reset", "u_ring_node.req"]
+reason = "request, acknowledge and reset indication of the ring bridge, each through two flip-flops"
+
+# Request and response fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_body", "u_ring_node.req_command"]
+reason = "request fields are held while the request is high and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_status", "u_registers.ack_rdata"]
+to = ["u_ring_node.frame_status", "u_ring_node.frame_body"]
+reason = "response fields are held while the acknowledge is high and taken once the synchronized acknowledge is seen"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.gen_sync_assert.stage"]
+modes = ["func"]
+reason = "main reset, synchronized on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.gen_async_assert.stage"]
+modes = ["func"]
+reason = "ring reset, asserted at once and released through two flip-flops"
+
+# Release 1.4's final database
+# The new flops, their clock, reset and scan enable buffers and the replaced
+# flop are the change itself. The fill cells are taken out where the change
+# needs room and filled again after routing.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mte/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_registers.allow*", "eco1_*", "u_result.record_violated*", "FILLER*"]
+reason = "ECO 1 adds the ALLOW register with its clock, reset and scan enable buffers, replaces the record_violated flop, and refills the free sites"
+
+# Cells added, moved and removed by the change
+[[goal]]
+figure = "cells_moved"
+max = 0
