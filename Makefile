@@ -51,7 +51,7 @@ FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call setti
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model-test fourstate fourstate-bad bench eco1-bench bench-random-start mutants coverage ci-flow check-floorplan-bad early ci-scan
+CI_STEPS = model-test fourstate fourstate-bad bench eco1-bench bench-random-start mutants coverage eco1-mutants eco1-coverage ci-flow check-floorplan-bad early ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -445,7 +445,7 @@ signoff: finish eco1
 	python3 scripts/signoff_summary.py --report build/signoff/eco1_full/report.json --steps build/signoff/steps.txt \
 	  --clock $(ECO1_REPORTS)/clock_report.rpt \
 	  --trunk $(ECO1_REPORTS)/trunk_report.rpt \
-	  --eco-failed $(ECO1_RESULTS)/eco_clock_failed.txt --out build/signoff/eco1_summary.txt; \
+	  --out build/signoff/eco1_summary.txt; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 signoff-full: finish
@@ -660,6 +660,7 @@ ECO1_SIGNOFF = signoff run signoff/mte_eco1.toml
 # Settings of the change
 # New clock, reset, scan enable and tap buffers, and the tree level that the
 # new clock root hangs on, counted up from the replaced flop.
+ECO1_HOLD_ROUNDS = 2
 ECO1_SETTINGS = ECO1_CLOCK_BUFFER=sg13g2_buf_8 ECO1_TREE_BUFFER=sg13g2_buf_4 ECO1_TAP_BUFFER=sg13g2_buf_2 \
   ECO1_CLOCK_LEVELS_UP=2
 
@@ -677,8 +678,8 @@ ECO1_LOGIC_SCRIPT = read_slang --keep-hierarchy $(ECO1_LOGIC_FILES); synth -top 
   abc -liberty $(ECO1_LIBERTY) $(ECO1_DONT_USE) mte_eco1_logic; \
   flatten; opt_clean -purge; stat -liberty $(ECO1_LIBERTY); write_json $(ECO1)/logic.json
 ECO1_LOGIC_KEY := $(call key,$(call digest,$(ECO1_LOGIC_FILES)) $(ECO1_LOGIC_SCRIPT))
-ECO1_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO1_SYNTH_KEY) $(ECO1_LOGIC_KEY) $(ECO1_SETTINGS) \
-  $(call digest,eco/eco1/eco.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
+ECO1_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO1_SYNTH_KEY) $(ECO1_LOGIC_KEY) $(ECO1_SETTINGS) $(ECO1_HOLD_ROUNDS) \
+  $(call digest,eco/eco1/eco.tcl eco/eco1/route.tcl eco/eco1/hold.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
     flow/eco_clock.tcl flow/clock_balance.tcl flow/trunk_guides.tcl) $(call settings,Repair after routing))
 ECO1_FINISH_KEY := $(call key,$(ECO1_EDIT_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 ECO1_FINAL_DB = $(ECO1_RESULTS)/6_final.odb
@@ -722,12 +723,12 @@ $(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY):
 	@grep "Chip area" $(ECO1)/logic.log
 	@touch $@
 
-# The change on release 1.4's final database, then the repair rounds and fill
-# The rounds are those of the release's repair after routing, on the
-# changed database.
+# The change on release 1.4's final database, then hold cells and fill
+# Each hold round is a session of its own, as in the release's repair
+# after routing, and the rounds stop once one finds nothing to mend.
 $(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO1_STAMPS)/synth-$(ECO1_SYNTH_KEY) \
     $(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY)
-	@rm -f $(ECO1_STAMPS)/edit-* $(ECO1_RESULTS)/5_2_route_clock_done.txt $(ECO1_RESULTS)/eco_clock_failed.txt
+	@rm -f $(ECO1_STAMPS)/edit-* $(ECO1_RESULTS)/eco1_hold_done.txt
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
@@ -735,12 +736,11 @@ $(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO1_ST
 	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/eco1_start_chains.txt
 	$(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 FLOW_SCRIPTS=flow \
 	  ECO1_LOGIC=$(ECO1)/logic.json $(ECO1_SETTINGS)
-	@for round in $$(seq 1 $(ECO_CLOCK_ROUNDS)); do \
-	  test -f $(ECO1_RESULTS)/5_2_route_clock_done.txt && break; \
-	  echo "eco_clock: round $$round"; \
-	  $(ORFS_ECO1) run RUN_SCRIPT=flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_2_eco_clock_$$round ECO_CLOCK_ROUND=$$round || \
-	    { echo "eco_clock: round $$round stopped; the database written before it stands" \
-	      | tee -a $(ECO1_RESULTS)/eco_clock_failed.txt; break; }; \
+	@for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
+	  test -f $(ECO1_RESULTS)/eco1_hold_done.txt && break; \
+	  echo "eco1_hold: round $$round"; \
+	  $(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/hold.tcl RUN_LOG_NAME_STEM=5_2_eco1_hold_$$round FLOW_SCRIPTS=flow \
+	    ECO1_HOLD_ROUND=$$round || exit 1; \
 	done
 	$(ORFS_ECO1) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
@@ -760,11 +760,17 @@ ECO1_SIGNOFF_STEPS = eco1-signoff-full eco1-scan-shift eco1-scan-shift-bad eco1-
 ECO1_SUBMAKE = $(MAKE) --no-print-directory FLOW_REPORTS=$(ECO1_REPORTS)
 ECO1_DESIGN_FILES = $(shell test -f $(ECO1)/design.json && \
   python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")
-.PHONY: $(ECO1_SIGNOFF_STEPS) eco1-bench
+.PHONY: $(ECO1_SIGNOFF_STEPS) eco1-bench eco1-mutants eco1-coverage
 
-# The configuration's bench, for continuous integration
+# The configuration's bench, mutants and coverage on the patched copy
 eco1-bench: eco1-src
 	$(ECO1_SIGNOFF) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco1-mutants: eco1-src
+	$(ECO1_SIGNOFF) --only mutants -j 1 --out build/signoff/eco1_mutants
+
+eco1-coverage: eco1-src
+	$(ECO1_SIGNOFF) --only coverage -j 1 --out build/signoff/eco1_coverage
 
 eco1-signoff-full: eco1 eco1-src
 	$(ECO1_SIGNOFF) --out build/signoff/eco1_full -j $(NUM_CORES) $(SIGNOFF_FLAGS)

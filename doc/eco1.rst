@@ -111,27 +111,58 @@ only what the patched RTL needs and routes only the nets whose pins changed.
 
 * Logic. The new logic is written as a small netlist whose inputs are nets
   that the frozen layout already has, found by the pins of named flops: the
-  request fields, the bridge state, the register write data, the record sums
-  at the result flops' inputs and the result's end and error. It is
-  synthesized alone to the kit's cells and added to the database. This keeps
-  the added cells to what the change needs. A copy of the patched RTL's
-  full fan-in cones would also rebuild the 64-bit read multiplexer that the
-  layout already has.
+  request fields, the bridge state, the column and total registers and the
+  read data and status flops' inputs. It is synthesized alone to the kit's
+  cells (``make eco1-logic``) and added to the database. This keeps the added
+  cells to what the change needs. A copy of the patched RTL's full fan-in
+  cones would also rebuild the 64-bit read multiplexer that the layout
+  already has.
+* Judgement. In the RTL the pass rule compares each record sum with its
+  field. In the layout the sum leaves the result unit's 20-bit adder late in
+  the cycle (at the result flops' inputs about 8.6 ns after the edge on the
+  release's clock tree database), and a comparison after it missed setup by
+  3.0 ns there. The netlist therefore judges each region from the registered
+  terms: with d = (field - total) mod 2^20 and its borrow, the sum is within
+  the field when the field is at least the total and the column is at most
+  d, and where the sum wraps either condition is enough. A 20-bit total
+  never wraps in a record, but the test is exact for every total, so that
+  equivalence holds on every state. The judgement is mapped for speed, the
+  rest for area.
+* Taps. Each start net that the new logic reads is tapped by a buffer beside
+  the flop pin where it is found, so that the start driver sees one short
+  load more. Where that net already drives eight pins, the tap is taken
+  behind a buffer on the net, or else the tap also drives the net's scan
+  input, which only shift mode uses.
 * Flip-flops. The 60 ``ALLOW`` flops are scan flops with the main reset, named
   as synthesis of the patched RTL names them, so that equivalence matches
   them by name. The ``record_violated`` flop and the gates that only it and
   the old pass rule used are removed, and listed.
-* Scan. The new flops join the ``clk`` chain that passes nearest to them,
-  which grows by their number, less the removed flop.
-* Clock. The new flops are clocked by new leaf buffers, driven from the tree
-  level above the leaves near them, and each new leaf takes at most eight
-  flops, the library's fanout limit. Their arrival is held within the
-  release's clock window by the trim rules of the repair after routing.
-* Placement. Start cells are locked. New cells are placed in the free sites
-  near their loads and legalized alone.
+* Scan. The new flops take the removed flop's place in its ``clk`` chain,
+  which grows by 59.
+* Clock. The new flops are clocked by eight new leaf buffers of at most eight
+  flops each, below one new buffer that hangs on the tree net two levels
+  above the removed flop, so the new flops sit as deep in the tree as the
+  removed one. Every driver from that net to the clock port is a buffer or
+  an inverter, since a leaf under a clock gate would lose writes while the
+  gate is shut. The clock is not trimmed again (see Routing).
+* Reset, scan enable and fanout. The new flops' reset and scan enable, and
+  every new net of more than eight pins, take buffer trees of at most eight
+  loads per buffer. New cells over a slew or capacitance limit are sized up.
+* Placement. Start cells are locked. The gates that drive a start flop's
+  input stand beside it, the rest at the middle of their pins, and the new
+  cells are legalized alone.
 * Routing. Global and detailed routing run incrementally on the nets whose
-  pins changed, then fill, extraction and the repair after routing, limited
-  to the nets and cells that the change touched.
+  pins changed, with the nets at SRAM pins and ports and the trunk nets, as
+  the release's repair rounds do. Antennas are repaired and the nets in the
+  router's last markers routed again.
+* Hold. Sessions of their own, up to two, put delay cells at the endpoints
+  under the release's routed hold margin (0.02 ns) and route their nets the
+  same way. They take only the hold part of the release's repair rounds. A
+  first trial that ran the whole rounds on the changed database raised the
+  slowest sample buffer's capture gate once more, since its read path stays
+  under the rounds' 0.15 ns aim, and the skew went from 0.496 to 0.606 ns,
+  over the specification's limit (run 032).
+* Fill, extraction and the final reports are the flow's own steps.
 
 Verification
 ------------
