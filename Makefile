@@ -660,7 +660,7 @@ ECO1_SIGNOFF = signoff run signoff/mte_eco1.toml
 # Settings of the change
 # New clock, reset, scan enable and tap buffers, and the tree level that the
 # new clock root hangs on, counted up from the replaced flop.
-ECO1_HOLD_ROUNDS = 2
+ECO1_REPAIR_ROUNDS = 2
 ECO1_SETTINGS = ECO1_CLOCK_BUFFER=sg13g2_buf_8 ECO1_TREE_BUFFER=sg13g2_buf_4 ECO1_TAP_BUFFER=sg13g2_buf_2 \
   ECO1_CLOCK_LEVELS_UP=2
 
@@ -678,8 +678,8 @@ ECO1_LOGIC_SCRIPT = read_slang --keep-hierarchy $(ECO1_LOGIC_FILES); synth -top 
   abc -liberty $(ECO1_LIBERTY) $(ECO1_DONT_USE) mte_eco1_logic; \
   flatten; opt_clean -purge; stat -liberty $(ECO1_LIBERTY); write_json $(ECO1)/logic.json
 ECO1_LOGIC_KEY := $(call key,$(call digest,$(ECO1_LOGIC_FILES)) $(ECO1_LOGIC_SCRIPT))
-ECO1_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO1_SYNTH_KEY) $(ECO1_LOGIC_KEY) $(ECO1_SETTINGS) $(ECO1_HOLD_ROUNDS) \
-  $(call digest,eco/eco1/eco.tcl eco/eco1/route.tcl eco/eco1/hold.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
+ECO1_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO1_SYNTH_KEY) $(ECO1_LOGIC_KEY) $(ECO1_SETTINGS) $(ECO1_REPAIR_ROUNDS) \
+  $(call digest,eco/eco1/eco.tcl eco/eco1/route.tcl eco/eco1/repair.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
     flow/eco_clock.tcl flow/clock_balance.tcl flow/trunk_guides.tcl) $(call settings,Repair after routing))
 ECO1_FINISH_KEY := $(call key,$(ECO1_EDIT_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 ECO1_FINAL_DB = $(ECO1_RESULTS)/6_final.odb
@@ -723,12 +723,12 @@ $(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY):
 	@grep "Chip area" $(ECO1)/logic.log
 	@touch $@
 
-# The change on release 1.4's final database, then hold cells and fill
-# Each hold round is a session of its own, as in the release's repair
+# The change on release 1.4's final database, then its repair and fill
+# Each repair round is a session of its own, as in the release's repair
 # after routing, and the rounds stop once one finds nothing to mend.
 $(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO1_STAMPS)/synth-$(ECO1_SYNTH_KEY) \
     $(ECO1_STAMPS)/logic-$(ECO1_LOGIC_KEY)
-	@rm -f $(ECO1_STAMPS)/edit-* $(ECO1_RESULTS)/eco1_hold_done.txt
+	@rm -f $(ECO1_STAMPS)/edit-* $(ECO1_RESULTS)/eco1_repair_done.txt
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco1_start.sdc
@@ -736,11 +736,11 @@ $(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO1_ST
 	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/eco1_start_chains.txt
 	$(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 FLOW_SCRIPTS=flow \
 	  ECO1_LOGIC=$(ECO1)/logic.json $(ECO1_SETTINGS)
-	@for round in $$(seq 1 $(ECO1_HOLD_ROUNDS)); do \
-	  test -f $(ECO1_RESULTS)/eco1_hold_done.txt && break; \
-	  echo "eco1_hold: round $$round"; \
-	  $(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/hold.tcl RUN_LOG_NAME_STEM=5_2_eco1_hold_$$round FLOW_SCRIPTS=flow \
-	    ECO1_HOLD_ROUND=$$round || exit 1; \
+	@for round in $$(seq 1 $(ECO1_REPAIR_ROUNDS)); do \
+	  test -f $(ECO1_RESULTS)/eco1_repair_done.txt && break; \
+	  echo "eco1_repair: round $$round"; \
+	  $(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/repair.tcl RUN_LOG_NAME_STEM=5_2_eco1_repair_$$round FLOW_SCRIPTS=flow \
+	    ECO1_REPAIR_ROUND=$$round || exit 1; \
 	done
 	$(ORFS_ECO1) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@

@@ -121,7 +121,7 @@ only what the patched RTL needs and routes only the nets whose pins changed.
   field. In the layout the sum leaves the result unit's 20-bit adder late in
   the cycle (at the result flops' inputs about 8.6 ns after the edge on the
   release's clock tree database), and a comparison after it missed setup by
-  3.0 ns there. The netlist therefore judges each region from the registered
+  about 3.2 ns there (run 032). The netlist therefore judges each region from the registered
   terms: with d = (field - total) mod 2^20 and its borrow, the sum is within
   the field when the field is at least the total and the column is at most
   d, and where the sum wraps either condition is enough. A 20-bit total

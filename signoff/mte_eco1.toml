@@ -79,6 +79,12 @@ except = ["u_registers.allow*", "eco1_*", "u_result.record_violated*", "FILLER*"
 reason = "ECO 1 adds the ALLOW register with its clock, reset and scan enable buffers, replaces the record_violated flop, and refills the free sites"
 
 # Cells added, moved and removed by the change
+# Synthesis of the patched RTL has 637 cells more than release 1.4's
+# (make eco1-cells: 25,818 and 26,455), so the change may add twice that.
+[[goal]]
+figure = "cells_added"
+max = 1274
+
 [[goal]]
 figure = "cells_moved"
 max = 0
