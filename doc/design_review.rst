@@ -183,3 +183,135 @@ Second review
        like the macro enables.
      - bench ``reset_main`` (column 0 and 1 read back after a reset)
      - passes
+
+ECO 1 review
+------------
+
+ECO 1 (*Mask-test engine ECO 1: allowed violations*) changes the
+architecture, so its plan was reviewed the same way, from the requirements
+and the ECO's own plan alone. The cases worked included a write of
+``ALLOW`` at a record's end, a main reset in mid-record with ``ALLOW``
+nonzero, the first access after each reset, totals equal to a field, cut
+columns and records under the allowance, the result path's timing under the
+aged derate, and the new flip-flops' scan and clock. The rows below are the
+faults that held for that plan. Figures are from run 032 (trial d), on release 1.4's rebuilt database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The pass rule adds a 20-bit comparison after the record sum's 20-bit
+       addition in one cycle at the slow corner with the aged derate, and the
+       plan gives no budget for it and no way out if it fails, since the
+       start cells may not move.
+     - high
+     - The budget is taken from release 1.4's slack at the sum registers'
+       inputs. Should it fail, the result can be registered one edge later,
+       within the 34-edge bound.
+     - ECO sign-off, setup at the slow corner; bench directed field tests
+     - missed: a comparison after the sum was about 3.2 ns short at the clock tree stage; the judgement from registered terms is 0.125 ns short after routing and two sizing rounds
+   * - E2
+     - A new leaf hung below a clock gate would clock ``ALLOW`` only while
+       that gate is open, so a write while the engine is idle would be lost.
+     - high
+     - The ECO script follows the new root's net up to the clock port and
+       stops unless every driver on the way is a buffer or an inverter.
+     - ECO script check; bench writes of ``ALLOW`` while idle, then records
+     - passes: every driver from ``clknet_6_33_0_clk_branch_middle_net_regs`` to ``clk`` is a buffer; bench ``allow`` writes ``ALLOW`` before the engine starts and reads it back, and writes it between records
+   * - E3
+     - The plan named no existing net that the new logic takes over, so a
+       read of 0x0004 could return register 0x0000 or ERROR, and 0x0005 to
+       0x0007 could alias registers 1 to 3.
+     - high
+     - The new logic drives the read data and status flip-flops' inputs:
+       read data is ``{4'b0, ALLOW}`` for a read of 0x0004 and the old value
+       otherwise, the status of a register command at 0x0004 is OK, and
+       the old decode stays for every other address.
+     - equivalence with the patched RTL's synthesis; bench register tests
+       at 0x0000 to 0x0008 and 0xFFFF
+     - bench passes; equivalence in the ECO's sign-off
+   * - E4
+     - The ID constant is logic inside the kept read multiplexer, which no
+       step changes, so ID would still read version 1.
+     - medium
+     - The new logic sets bit 17 and clears bit 16 of the read data for a
+       read of 0x0003.
+     - equivalence; bench ``ID`` read
+     - bench passes; equivalence in the ECO's sign-off
+   * - E5
+     - If the failed-record count took its event from the old pass logic,
+       records that pass under the allowance would still count as failed.
+     - medium
+     - The count is taken from the ``res_pass`` flip-flop, as in the RTL,
+       and equivalence proves the count's next state.
+     - equivalence; bench ``RECORDS`` read after records that pass under
+       the allowance
+     - bench passes (``workload +allow``, ``allow``)
+   * - E6
+     - Removing the flag's flip-flop breaks its scan chain unless its
+       neighbours are joined again, and the chain lengths change.
+     - medium
+     - The 60 new flip-flops take the removed flip-flop's place in its
+       chain, which grows by 59.
+     - scan shift simulation through all ten chains on the ECO's layout
+     - passes: all ten chains shift, chain 3 with 787 flops
+   * - E7
+     - Scan paths between flip-flops on old and new leaves can miss hold in
+       ``shift``, which a repair in ``func`` alone does not see.
+     - medium
+     - None in the plan. The ECO's sign-off times both modes at every
+       corner.
+     - ECO sign-off, hold in ``shift`` at the fast corner
+     - shift hold passes at every corner
+   * - E8
+     - One chain becomes about 60 flip-flops longer than the others, which
+       lengthens every shift.
+     - low
+     - Accepted: 787 against 728 flip-flops, 8% more shift cycles per
+       pattern, and no chain-length target applies.
+     - scan shift simulation
+     - accepted
+   * - E9
+     - A new root on a tree net that already drives eight pins breaks the
+       fanout limit, and its load moves the existing leaves' arrivals.
+     - medium
+     - The ECO script stops on a parent net with eight or more pins. The
+       clock report and both hold corners are read on the final layout.
+     - ECO sign-off, electrical and hold; clock report
+     - passes: the parent net had 3 pins; clock report 2.455 ns, skew 0.497 ns
+   * - E10
+     - Release 1.4's free sites hold fill cells, so new cells find no site,
+       and taking the fill out breaks the removed-cell target.
+     - medium
+     - The fill cells are taken out before placement and put back after
+       routing, and are listed under the frozen check's exceptions.
+     - ECO frozen check; DRC; LVS
+     - 113,469 fill cells out and back; the frozen check counts no fill cell
+   * - E11
+     - A record longer than 1,024 columns could wrap a 20-bit total.
+     - low
+     - None needed: a record is cut after column 1,023 with ``res_error``
+       set (*Mask-test engine interface*, Cuts, aborts and discards), so a
+       total is at most 523,264.
+     - bench ``cases`` (``overlong``)
+     - passes
+   * - E12
+     - Field tests with equal above and below totals do not tell the two
+       fields apart.
+     - low
+     - The directed tests use a different total in each region.
+     - bench directed field tests; model tests
+     - passes: the workload's fields are 3, 30 and 10, the model's totals 2, 8 and 4
+   * - E13
+     - New long nets can break antenna rules after routing.
+     - low
+     - The ECO script checks and repairs antennas after its detailed route.
+     - ECO sign-off, antenna
+     - passes: antenna check of the ECO's sign-off

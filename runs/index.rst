@@ -300,6 +300,17 @@ the clock tree, clocks are ideal.
      - 0
      - 0 markers (sign-off)
      - 36,808 placed, final
+   * - 032
+     - ``c276f9f`` clean clone (release 1.4), ECO 1 from ``6c04c2a``
+     - ECO 1 on release 1.4's rebuilt database (byte for byte run 031's),
+       trials a to d to GDS; ``mte_eco1`` sign-off fails on setup and two
+       slew pins of the new judgement; every own check passes
+     - -0.125 (sign-off, ECO 1)
+     - -0.125
+     - +0.023
+     - 0
+     - 0 (sign-off routing)
+     - 37,982 placed, final
 
 Releases
 --------

@@ -69,14 +69,16 @@ modes = ["func"]
 reason = "ring reset, asserted at once and released through two flip-flops"
 
 # Release 1.4's final database
-# The new flops, their clock, reset and scan enable buffers and the replaced
-# flop are the change itself. The fill cells are taken out where the change
-# needs room and filled again after routing.
+# The new flops and their clock, reset and scan enable buffers are the
+# change itself. The record_violated flop and the 16 gates that only it and
+# the old pass rule used are removed (eco1_removed.txt of the change).
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mte/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers.allow*", "eco1_*", "u_result.record_violated*", "FILLER*"]
-reason = "ECO 1 adds the ALLOW register with its clock, reset and scan enable buffers, replaces the record_violated flop, and refills the free sites"
+except = ["u_registers.allow*", "eco1_*", "u_result.record_violated*", "place18736", "place19141",
+  "_37517_", "_37518_", "_37519_", "_37520_", "_37521_", "_37522_", "_37523_", "_37524_", "_37525_",
+  "_37526_", "_37527_", "_37528_", "_37534_", "_37535_"]
+reason = "ECO 1 adds the ALLOW register with its clock, reset and scan enable buffers and replaces the record_violated flop and the gates of the old pass rule"
 
 # Cells added, moved and removed by the change
 # Synthesis of the patched RTL has 637 cells more than release 1.4's
@@ -88,3 +90,7 @@ max = 1274
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 17

@@ -34,6 +34,21 @@ figures equal run 031's line for line. `signoff run signoff/mte.toml
 --release` on run 031's build gave
 `SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
+ECO 1 adds the `ALLOW` register (*Mask-test engine ECO 1: allowed
+violations*), made as patches in `eco/eco1` and a script on release 1.4's
+final database. It is not signed off, and release 1.5 has not been made.
+The patched RTL passes the ECO configuration's bench (12 runs, 16.00 samples
+per clock and a 29-clock result latency with `ALLOW` at 0 and nonzero),
+mutants (30 of 30 and 20 of 20 caught) and coverage (99.66% of lines,
+97.79% of branches). On release 1.4's database, rebuilt byte for byte by
+`make` from the frozen files, the change adds 1,174 cells (the target is at
+most 1,274) and removes the replaced `record_violated` flop with 16 gates,
+moves no start cell, and routes with no violation, but the new judgement
+path to `u_result.res_pass` misses setup by 0.125 ns at the slow corner
+after two sizing rounds (run 032, trial d), and two of its nets exceed the
+slew limit. `signoff/pending` lists what the ECO's sign-off failed on. The
+hand-off views are still release 1.4's.
+
 What changed in the clock since release 1.3, each with its cause in the
 records of runs 022 to 028: each SRAM's read clock pin shares a buffer with
 its wrapper's capture gate and aims a lead before its capture registers; the
@@ -251,8 +266,10 @@ and skew, so the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
 runs 021 and 031 are in the table above, those of runs 024, 025 and 028 in
-their records, and any miss goes in `signoff/pending`, which holds no row
-since run 031.
+their records, and any miss goes in `signoff/pending`. On ECO 1's layout
+(run 032, trial d) the same checks pass with their twins failing: clock
+report 2.455 ns and 0.497 ns, trunk report PASS, all ten chains shift
+(chain 3 now 787 flops), and the four-state check of the patched RTL.
 
 Trunk report verdict on the final layout of run 031 (release 1.4): PASS, 80
 segments on Metal4 and Metal5 at double width and spacing, and 6 pin escapes
@@ -266,8 +283,23 @@ that a trim round's route left at an antenna diode (their records).
 
 ## Open items and known weaknesses
 
-`signoff/pending` holds no row: release 1.4 (run 031) passes sign-off and
-every check of the project's own.
+Release 1.4 (run 031) passes sign-off and every check of the project's own.
+`signoff/pending` holds the rows of ECO 1 (`mte_eco1`), which does not.
+
+- ECO 1 timing: the judgement of a record against `ALLOW` ends at
+  `u_result.res_pass` in the cycle of the last column, from the total
+  flops, which stand up to 900 um apart, through 14 gates. Placed at the
+  middle of their pins, its gates drive 0.05 pF wires, and two rounds of
+  sizing left it 0.125 ns short (run 032, trial d). Gathered beside the
+  flop, the gates did not route in time (trial c). Neither buffering nor
+  a placement that follows the path has been tried, nor a judgement
+  registered one edge later, which the 34-clock bound allows but the RTL
+  patch does not do.
+- ECO 1 has no clean run yet: run 032 took release 1.4's database from a
+  clean clone of the frozen files, and the change from the working tree
+  that became `6c04c2a`. `doc/integration.rst` still describes release 1.4
+  and quotes run 021 for IR drop, sizes, the chain list and the views
+  differences.
 
 - Read paths: the capture flops of the SRAM read data stand 450 to 500 um
   from their `DOUT` pins, not within the plan's 50 um, and the wire with the
