@@ -660,9 +660,12 @@ ECO1_SIGNOFF = signoff run signoff/mte_eco1.toml
 # Settings of the change
 # New clock, reset, scan enable and tap buffers, and the tree level that the
 # new clock root hangs on, counted up from the replaced flop.
-ECO1_REPAIR_ROUNDS = 2
+# A new logic net whose driver's slew at the slow corner is over
+# ECO1_LONG_NET_SLEW, on a path with less than ECO1_LONG_NET_SLACK of setup
+# slack, takes an ECO1_LONG_NET_BUFFER at its driver in the repair rounds.
+ECO1_REPAIR_ROUNDS = 3
 ECO1_SETTINGS = ECO1_CLOCK_BUFFER=sg13g2_buf_8 ECO1_TREE_BUFFER=sg13g2_buf_4 ECO1_TAP_BUFFER=sg13g2_buf_2 \
-  ECO1_CLOCK_LEVELS_UP=2
+  ECO1_CLOCK_LEVELS_UP=2 ECO1_LONG_NET_SLEW=0.5 ECO1_LONG_NET_SLACK=0.2 ECO1_LONG_NET_BUFFER=sg13g2_buf_4
 
 ECO1_FROZEN = $(RTL_FILES) $(sort $(wildcard tb/* model/*.py)) doc/interface.rst design.json
 ECO1_SRC_KEY := $(call key,$(call digest,$(ECO1_FROZEN) $(ECO1_PATCHES) scripts/eco_design.py))
@@ -740,7 +743,7 @@ $(ECO1_STAMPS)/edit-$(ECO1_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO1_ST
 	  test -f $(ECO1_RESULTS)/eco1_repair_done.txt && break; \
 	  echo "eco1_repair: round $$round"; \
 	  $(ORFS_ECO1) run RUN_SCRIPT=eco/eco1/repair.tcl RUN_LOG_NAME_STEM=5_2_eco1_repair_$$round FLOW_SCRIPTS=flow \
-	    ECO1_REPAIR_ROUND=$$round || exit 1; \
+	    ECO1_REPAIR_ROUND=$$round $(ECO1_SETTINGS) || exit 1; \
 	done
 	$(ORFS_ECO1) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@

@@ -45,6 +45,56 @@ foreach net [$block getNets] {
 route_setup
 global_route -start_incremental
 
+# Buffer the new logic's long nets on paths short of setup
+# The judgement's gates stand at the middle of their pins, between total
+# flops far apart, so some of them drive long wires, and the weakest have no
+# larger size (run 032: an sg13g2_a221oi_1 drove 0.05 pF with a slew of
+# 0.98 ns on the worst path). A buffer at the driver's output pin takes the
+# wire, and the gate drives the buffer's input alone. repair_timing does not
+# buffer these nets (RSZ-0075 in run 032), so the buffers are put in here.
+# The new nets have no extracted wire until they are routed again, so the
+# next round reads them on their extraction.
+proc eco1_buffer_long_nets {round} {
+  set block [ord::get_db_block]
+  set made {}
+  foreach inst [$block getInsts] {
+    if {![string match eco1_logic_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {$slew eq "" || $slack eq "" || $slew <= $::env(ECO1_LONG_NET_SLEW)
+          || $slack >= $::env(ECO1_LONG_NET_SLACK)} {
+        continue
+      }
+      set net [[$iterm getNet] getName]
+      lassign [$iterm getAvgXY] found x y
+      # insert_buffer appends a number to the names that it is given
+      set name eco1_long_${round}_[llength $made]_
+      insert_buffer -net $net -buffer_cell $::env(ECO1_LONG_NET_BUFFER) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}net
+      set buffer ""
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          set buffer [[$load getInst] getName]
+        }
+      }
+      puts [format "eco1_repair: round %d: %s at %s (slew %.3f ns, slack %.3f ns)" \
+        $round $buffer [$iterm getName] $slew $slack]
+      lappend made $buffer
+    }
+  }
+  return $made
+}
+set long_buffers [eco1_buffer_long_nets $round]
+puts "eco1_repair: round $round: [llength $long_buffers] buffers on long new nets"
+
 # Size the new cells on the paths short of setup, and those over a limit
 # Every start instance is held, so only the new cells change size.
 set new_cells {}
