@@ -423,31 +423,42 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 # The whole sign-off in both modes, then the project's own checks on the final
 # netlist and database, each with its failing twin. Every step runs even after
 # a failure, and the summary gives the verdict, the figures and each step.
+# Release 1.4's steps and ECO 1's (which first build the change) run side by
+# side, each list in order, with their logs in build/signoff/steps_mte.log and
+# steps_eco1.log.
 # SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-full scan-shift-final scan-shift-final-bad fourstate fourstate-bad \
-  trunk-report trunk-report-bad clock-report clock-report-bad pictures views views-check views-check-bad cell-census \
-  $(ECO1_SIGNOFF_STEPS)
+  trunk-report trunk-report-bad clock-report clock-report-bad pictures views views-check views-check-bad cell-census
 .PHONY: signoff-full scan-shift-final scan-shift-final-bad
-signoff: finish eco1
+signoff: finish
 	@mkdir -p build/signoff
-	@passed=0; failed=0; : > build/signoff/steps.txt; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "pass $$step" >> build/signoff/steps.txt; \
-	  else failed=$$((failed + 1)); echo "fail $$step" >> build/signoff/steps.txt; echo "signoff: make $$step failed"; fi; \
-	done; \
-	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps.txt \
+	@run_steps() { \
+	  : > build/signoff/steps_$$1.txt; \
+	  for step in $$2; do \
+	    echo "signoff: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff/steps_$$1.txt; \
+	    else echo "fail $$step" >> build/signoff/steps_$$1.txt; echo "signoff: make $$step failed"; fi; \
+	  done; \
+	}; \
+	echo "signoff: release 1.4's steps and ECO 1's side by side"; \
+	run_steps mte "$(SIGNOFF_STEPS)" > build/signoff/steps_mte.log 2>&1 & mte=$$!; \
+	run_steps eco1 "$(ECO1_SIGNOFF_STEPS)" > build/signoff/steps_eco1.log 2>&1 & eco1=$$!; \
+	wait $$mte; wait $$eco1; \
+	cat build/signoff/steps_mte.txt build/signoff/steps_eco1.txt > build/signoff/steps.txt; \
+	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps_mte.txt \
 	  --clock $(FLOW_REPORTS)/clock_report.rpt \
 	  --trunk $(FLOW_REPORTS)/trunk_report.rpt \
 	  --eco-failed $(FLOW_RESULTS)/eco_failed.txt --out build/signoff/summary.txt; \
-	python3 scripts/signoff_summary.py --report build/signoff/eco1_full/report.json --steps build/signoff/steps.txt \
+	python3 scripts/signoff_summary.py --report build/signoff/eco1_full/report.json --steps build/signoff/steps_eco1.txt \
 	  --clock $(ECO1_REPORTS)/clock_report.rpt \
 	  --trunk $(ECO1_REPORTS)/trunk_report.rpt \
 	  --out build/signoff/eco1_summary.txt; \
+	passed=$$(grep -c "^pass " build/signoff/steps.txt); failed=$$(grep -c "^fail " build/signoff/steps.txt); \
+	grep "^fail " build/signoff/steps.txt || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS))
 signoff-full: finish
 	$(SIGNOFF) --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 # Pictures of the final layout and of the global route's congestion
