@@ -155,9 +155,17 @@ only what the patched RTL needs and routes only the nets whose pins changed.
   pins changed, with the nets at SRAM pins and ports and the trunk nets, as
   the release's repair rounds do. Antennas are repaired and the nets in the
   router's last markers routed again.
-* Hold. Sessions of their own, up to two, put delay cells at the endpoints
-  under the release's routed hold margin (0.02 ns) and route their nets the
-  same way. They take only the hold part of the release's repair rounds. A
+* Repair. Sessions of their own, up to three, read the routed layout with
+  its extraction. In each, a new logic net whose driver's slew at the slow
+  corner is over 0.5 ns, on a path with less than 0.2 ns of setup slack,
+  takes an ``sg13g2_buf_4`` at the driver's pin: the judgement's gates stand
+  between total flops far apart, and the weakest of them have no larger
+  size. Then ``repair_timing`` sizes the new cells on paths short of setup,
+  with every start instance held, and the new cells over a slew or
+  capacitance limit are sized up. Delay cells go at the endpoints under the
+  release's routed hold margin (0.02 ns), and the session routes its
+  changed nets the same way. A session that changes nothing ends the
+  rounds. They take only the hold part of the release's repair rounds. A
   first trial that ran the whole rounds on the changed database raised the
   slowest sample buffer's capture gate once more, since its read path stays
   under the rounds' 0.15 ns aim, and the skew went from 0.496 to 0.606 ns,
