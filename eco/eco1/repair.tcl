@@ -125,7 +125,8 @@ foreach inst [$block getInsts] {
 set resized {}
 foreach name $new_cells {
   set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 1]} {
+  if {[dict exists $before_insts $name]
+      && [[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 1]} {
     lappend resized $name
   }
 }
