@@ -10,16 +10,13 @@ its ports and registers is specified in *Mask-test engine interface*, and its
 structure and floorplan in *Mask-test engine plan*. This document gives what
 you need to place, supply, clock and constrain the block in the chip.
 
-The block's release is 1.4 (commit ``5b51978``), built by run 031 from a
-clean clone; it passes sign-off and every requirement (see `Status`_). Its
-clock figures under `Clocks`_ and its status are read from run 031. The
-other layout, timing, power and view figures below were read from run 021,
-which built release 1.3 (commit ``a09625c``) with the same RTL, floorplan,
-pins and power grid; release 1.4 changes the clock tree and the repair
-after routing, and those figures were not read again from run 031 for this
-document. Run 031's own are in the README's table of targets and results
-and in the record *Run 028: clean run of 9e9f5ef, and the trim held to the
-registers' slack*.
+The block's release is 1.4 (commit ``5b51978``); it passes sign-off and
+every requirement (see `Status`_). Every figure below that names no other
+run is read from run 033 (*Run 033: release 1.4 rebuilt, and ECO 1's fourth
+attempt*), which built release 1.4's frozen files from a clean clone and
+gave the final database, the final netlist and the clock tree database byte
+for byte as run 031, the release's own run, did. The views under
+`Hand-off views`_ are those that run 033 wrote from that database.
 
 Outline
 -------
@@ -225,9 +222,9 @@ straps lie at y = 50 + 200k um and the ``VSS`` straps at y = 150 + 200k um.
 This gives 255 feed points on ``VDD`` and 256 on ``VSS`` (the cut VDD strap
 misses the crossing at y = 250 um).
 
-With these feed points, run 021 gives a static IR drop of 0.160% (1.92 mV) on
-``VDD`` and 0.112% (1.34 mV) on ``VSS``, against the specification's 3%, at
-41.62 mW on the workload at the typical corner, 22.05 mW of it in the clock
+With these feed points, run 033 gives a static IR drop of 0.123% (1.48 mV) on
+``VDD`` and 0.092% (1.10 mV) on ``VSS``, against the specification's 3%, at
+40.38 mW on the workload at the typical corner, 20.82 mW of it in the clock
 network. The check takes every crossing as an ideal source, so the drop in
 your TopMetal2 grid and in the vias at the crossings comes on top. If your
 straps lie elsewhere or at another pitch, the figures do not hold. Change the
@@ -277,7 +274,7 @@ twice the kit's width and spacing.
      - ring node, asynchronous to ``clk``
 
 The ``clk`` figures to balance your own registers against are those of the
-clock report of run 031 (``make clock-report``). It measures every ``clk``
+clock report of run 033 (``make clock-report``). It measures every ``clk``
 sink, SRAM clock pins included, at ``slow_1p08V_125C`` with the derates of the
 long-life grade, on an extraction of the final layout made as sign-off makes
 it, with the slow corner's capacitance.
@@ -286,7 +283,7 @@ it, with the slow corner's capacitance.
    :header-rows: 1
    :widths: 60 40
 
-   * - ``clk`` pin to sink, run 031
+   * - ``clk`` pin to sink, run 033
      - ns
    * - earliest sink (``pair_bank[0].lower.sram_macro/A_CLK``)
      - 1.957
@@ -304,7 +301,7 @@ it, with the slow corner's capacitance.
 
 Both meet their limits. Sign-off measures the same tree in its own way and
 gives a latency of 2.047 ns and a skew of 0.421 ns at ``slow_1p08V_125C`` in
-run 031. The port budgets below count from the mean arrival at the block's
+run 033. The port budgets below count from the mean arrival at the block's
 registers, not from the ``clk`` pin. To line them up, treat the ``clk`` pin
 as a clock sink with 2.202 ns of insertion delay when you balance the chip's
 tree; the hand-off view ``mte_clock.txt`` gives the reference register's
@@ -358,9 +355,9 @@ others) shares a buffer with its wrapper's capture gate and arrives about
 write clock pins (port A) come within the window of the registers.
 
 The clock report measures ``clk`` alone and gives no insertion delay or skew
-for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 031 is 1.233 ns
-at ``slow_1p08V_125C`` and 0.805 ns at ``typ_1p20V_25C`` (run 021: 1.236,
-0.806 and 0.558 ns at ``fast_1p32V_m40C``).
+for ``ring_clk``. Sign-off's latency for ``ring_clk`` in run 033 is 1.233 ns
+at ``slow_1p08V_125C``, 0.805 ns at ``typ_1p20V_25C`` and 0.558 ns at
+``fast_1p32V_m40C``.
 
 Port budgets
 ------------
@@ -525,7 +522,7 @@ Scan
 Scan is full, in ten chains that shift on the rising edge. Chains 0 to 8 are
 on ``clk`` and chain 9 on ``ring_clk``, and no chain crosses between the
 clocks. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths below
-are those of the chain list of run 021. The shift simulation of that run's
+are those of the chain list of run 033. The shift simulation of that run's
 final netlist (``make scan-shift-final``) shifted every chain with its listed
 length, and its twin, with the scan inputs of two flip-flops of chain 4
 swapped, failed on chain 4 alone.
@@ -595,7 +592,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final layout under ``build/views/``.
-The sizes are those of run 021, in bytes.
+The sizes are those of run 033, in bytes.
 
 .. list-table::
    :header-rows: 1
@@ -606,42 +603,42 @@ The sizes are those of run 021, in bytes.
      - size
    * - ``mte.gds``
      - layout, with the SRAM layouts
-     - 51,573,954
+     - 50,830,288
    * - ``mte.v``
      - final netlist without supply pins, for simulation and timing
-     - 5,641,868
+     - 5,466,052
    * - ``mte_pg.v``
      - final netlist with ``VDD`` and ``VSS``, for LVS at the chip
-     - 6,799,210
+     - 6,570,924
    * - ``mte.lef``
      - LEF abstract: outline, pins, supply straps, and obstructions from
        Metal1 to TopMetal1
      - 94,845
    * - ``mte_slow_1p08V_125C.lib``
      - timing model at ``slow_1p08V_125C``
-     - 213,531
+     - 213,601
    * - ``mte_typ_1p20V_25C.lib``
      - timing model at ``typ_1p20V_25C``
-     - 213,539
+     - 213,592
    * - ``mte_fast_1p32V_m40C.lib``
      - timing model at ``fast_1p32V_m40C``
-     - 213,572
+     - 213,590
    * - ``mte_slow_1p08V_125C.spef``
      - parasitics of the final layout, capacitance times 1.12
-     - 42,316,414
+     - 41,487,859
    * - ``mte_typ_1p20V_25C.spef``
      - parasitics of the final layout, capacitance times 1
-     - 42,316,411
+     - 41,487,856
    * - ``mte_fast_1p32V_m40C.spef``
      - parasitics of the final layout, capacitance times 0.88
-     - 42,316,414
+     - 41,487,859
    * - ``mte_func.sdc``, ``mte_shift.sdc``
      - the block's constraints in each mode
      - 6,572 and 4,772
    * - ``mte_clock.txt``
      - the ``clk`` figures of `Clocks`_ and the reference register's arrival
        at each corner
-     - 1,658
+     - 1,688
 
 Each timing model takes its input setup and hold tables at the slew of the
 block SDC's ``sg13g2_buf_4`` driver without that driver's delay, so that your
@@ -756,7 +753,7 @@ where the synchronizer sits in the clock tree. If its clock arrives farther
 from the reference register's than the margin allows, the check fails
 rather than passes a model whose reset bound is off.
 
-In run 021 the check gives these largest differences. The models of
+In run 033 the check gives these largest differences. The models of
 release 1.2, which took the clock pins at an ideal edge, read up to
 0.025 ns above flat timing at ``slow_1p08V_125C`` in run 018 (``rst_n``).
 
@@ -768,19 +765,19 @@ release 1.2, which took the clock pins at an ideal edge, read up to
      - inputs, most above flat timing
      - outputs, either way
    * - ``slow_1p08V_125C``
-     - 0.006 ns
-     - 0.004 ns
-   * - ``typ_1p20V_25C``
      - 0.004 ns
      - 0.007 ns
-   * - ``fast_1p32V_m40C``
+   * - ``typ_1p20V_25C``
      - 0.003 ns
      - 0.005 ns
+   * - ``fast_1p32V_m40C``
+     - 0.003 ns
+     - 0.009 ns
 
 ``make views-check-bad`` shows the check failing on an abstract without the
 pin ``in_valid``, on the fast model named as the slow one, and on a slow
-model without input capacitance, whose ``ring_rst_n`` reads 0.245 ns above
-flat timing. A slow model written with the driver kept in its tables, so
+model without input capacitance, whose ``scan_in`` group reads 0.090 ns
+above flat timing in run 033. A slow model written with the driver kept in its tables, so
 that the top counts it twice, is not among those copies. It was checked
 once on run 018 and fails on the ``ring_node_id`` hold figure, 0.092 ns
 above flat timing, while its setup figures all lie below.
@@ -800,10 +797,20 @@ miss of the requirements remains. With the sign-off's release bars
 (``--release``) the verdict on run 031's build is ``SIGNOFF PASS mte: 30
 passed``.
 
+Run 033 built release 1.4's frozen files again from a clean clone and gave
+the same final database, netlist and clock tree database byte for byte. Its
+sign-off gave the same verdict, ``SIGNOFF PASS mte: 29 passed``, with the
+same setup, hold, clock, power and IR figures, and every own check passed
+with its failing twin failing. With the release bars (``--release``) the
+verdict on its build is ``SIGNOFF PASS mte: 30 passed``. The figures of this
+document are read from it.
+
+ECO 1 (*Mask-test engine ECO 1: allowed violations*), which adds the
+``ALLOW`` register, is not part of release 1.4 and has no release: its
+layout does not yet pass its own sign-off (see the README).
+
 Release 1.3 (run 021, commit ``a09625c``) also passed sign-off but missed
-the skew (0.620 ns); release 1.4's views replace its views. Its record
-(*Run 021: release 1.3, clean run of a09625c*) gives the figures that the
-sections above still quote from it. Release 1.2 (run 018, commit
+the skew (0.620 ns); release 1.4's views replace its views. Release 1.2 (run 018, commit
 ``97e3fa6``) missed the insertion delay (3.020 ns), release 1.1 (run 011,
 commit ``c0832eb``) the insertion delay, the skew and the trunk rule, and
 release 1.0 (run 007, commit ``8c78b6b``) gave ``SIGNOFF FAIL``; do not use
@@ -817,7 +824,7 @@ The following was not run:
 
 * Capture timing with ``test_mode`` at 1 and ``scan_en`` at 0, and the timing
   of ``scan_en`` itself, as described under `Scan`_.
-* The shift simulation of run 021 ran on the final netlist with lint
+* The shift simulation of run 033 ran on the final netlist with lint
   waivers for the clock tree's unconnected dummy loads and a width warning
   in the SRAM's behavioural model, each kept to its file and message.
 * Current density in the block's grid, and any IR drop outside the block.

@@ -33,21 +33,35 @@ final database, netlist and DEF are byte-for-byte those of run 031, and its
 figures equal run 031's line for line. `signoff run signoff/mte.toml
 --release` on run 031's build gave
 `SIGNOFF PASS mte: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Run 033 built release 1.4's frozen files once more from a clean clone
+(`make finish NUM_CORES=8`, then `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`): its final database, netlist and clock tree
+database are byte for byte run 031's, its sign-off gave `SIGNOFF PASS mte:
+29 passed` with the same figures (so `runs/signoff.csv` did not change), its
+own checks all passed with their twins failing, and `signoff run
+signoff/mte.toml --release` on its build gave `SIGNOFF PASS mte: 30 passed`.
+*Mask-test engine integration* and the cell census below read every figure
+from run 033.
 
 ECO 1 adds the `ALLOW` register (*Mask-test engine ECO 1: allowed
 violations*), made as patches in `eco/eco1` and a script on release 1.4's
-final database. It is not signed off, and release 1.5 has not been made.
+final database. It is not signed off yet, and release 1.5 has not been made.
 The patched RTL passes the ECO configuration's bench (12 runs, 16.00 samples
 per clock and a 29-clock result latency with `ALLOW` at 0 and nonzero),
 mutants (30 of 30 and 20 of 20 caught) and coverage (99.66% of lines,
-97.79% of branches). On release 1.4's database, rebuilt byte for byte by
-`make` from the frozen files, the change adds 1,174 cells (the target is at
-most 1,274) and removes the replaced `record_violated` flop with 16 gates,
-moves no start cell, and routes with no violation, but the new judgement
-path to `u_result.res_pass` misses setup by 0.125 ns at the slow corner
-after two sizing rounds (run 032, trial d), and two of its nets exceed the
-slew limit. `signoff/pending` lists what the ECO's sign-off failed on. The
-hand-off views are still release 1.4's.
+97.79% of branches). Run 032 made the change on release 1.4's database,
+rebuilt byte for byte by `make` from the frozen files: 1,174 cells added
+(the target is at most 1,274), the replaced `record_violated` flop and 16
+gates removed, no start cell moved; but the new judgement path to
+`u_result.res_pass` missed setup by 0.125 ns at the slow corner after two
+sizing rounds, with two pins over the slew limit. In run 033 the repair
+rounds first put a buffer at each weak judgement gate that drives a long
+wire (29 buffers), and after two rounds the flow's own extraction reads
+setup +0.126 ns, hold +0.025 ns and no slew or capacitance miss. That
+layout comes from a second build of the ECO in run 033's clone, after a
+script error stopped the first (*Run 033: release 1.4 rebuilt, and ECO 1's
+fourth attempt*); its sign-off is in that record, and what it fails on is in
+`signoff/pending`. The hand-off views are still release 1.4's.
 
 What changed in the clock since release 1.3, each with its cause in the
 records of runs 022 to 028: each SRAM's read clock pin shares a buffer with
@@ -102,27 +116,27 @@ final layout; release 1.2's are in the record of run 018. The bench figures are 
 | control outputs known after reset | all | passes; the twin fails | passes; the twin fails | `make fourstate` |
 | hand-off views read back | within 0.05 ns of flat timing at the ports | passes at every corner (inputs at most 0.006 ns above flat timing, outputs within 0.007 ns); the twins fail | passes at every corner; the twins fail | `make views-check` |
 
-Placed cells of the final layout by origin (`make cell-census`, run 021).
+Placed cells of release 1.4's final layout by origin (`make cell-census`,
+run 033, which rebuilt release 1.4 byte for byte).
 
 | origin | cells |
 |---|---|
-| synthesized logic | 23,756 |
-| tie cells, shared within 25 um bins | 2,649 |
-| clock tree (the tool's buffers and dummy loads) | 2,069 |
-| clock trunks and branches | 10 |
-| clock padding (`sg13g2_buf_1` to `sg13g2_buf_16`, 1,850 on `clk` and 2 on `ring_clk`) | 1,852 |
-| hold buffers and delay cells | 2,742 |
-| slew, capacitance and setup repair | 5,280 |
-| antenna diodes | 199 |
-| placed, all | 38,557 |
-| placed, without tie, tree, trunk, padding, hold and repair cells | 23,955 |
+| synthesized logic | 23,764 |
+| tie cells, shared within 25 um bins | 2,652 |
+| clock tree (the tool's buffers and dummy loads) | 2,104 |
+| clock trunks and branches | 13 |
+| clock padding | 601 |
+| hold buffers and delay cells | 2,180 |
+| slew, capacitance and setup repair | 5,293 |
+| antenna diodes | 201 |
+| placed, all | 36,808 |
+| placed, without tie, tree, trunk, padding, hold and repair cells | 23,965 |
 
-The ten SRAM macros and 112,590 filler cells are not counted. The
+The ten SRAM macros and 113,469 filler cells are not counted. The
 requirements estimate about 29,000 cells; synthesis alone gives 23,731 at the
 largest refetch queue, and the rest follows from the tree, the repairs and
-the tie cells. The clock padding is now mostly `sg13g2_buf_1` fine
-steps (1,594 of the 1,850 on `clk`), and run 021 reads 41.62 mW against 56.11 mW
-in release 1.2.
+the tie cells. Run 033 reads 40.38 mW on the workload, against 41.62 mW in
+release 1.3 (run 021) and 56.11 mW in release 1.2.
 
 ## RTL freeze
 
