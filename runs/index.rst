@@ -311,6 +311,17 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off routing)
      - 37,982 placed, final
+   * - 033
+     - ``6c04c2a`` clean clone, then ``f97ee08`` (release 1.4); ECO 1 from ``ded184f``
+     - release 1.4 rebuilt byte for byte, sign-off PASS (29; 30 with
+       ``--release``) and every own check; ECO 1's fourth attempt
+       (long-net buffers) to GDS in a second build, own checks pass
+     - +0.130 (release 1.4); +0.126 (ECO 1, flow extraction)
+     - 0.000
+     - +0.023; +0.025
+     - 0
+     - 0 (sign-off, release 1.4)
+     - 36,808 and 38,013 placed, final
 
 Releases
 --------
