@@ -194,7 +194,7 @@ and the ECO's own plan alone. The cases worked included a write of
 nonzero, the first access after each reset, totals equal to a field, cut
 columns and records under the allowance, the result path's timing under the
 aged derate, and the new flip-flops' scan and clock. The rows below are the
-faults that held for that plan. Figures are from run 032 (trial d), on release 1.4's rebuilt database.
+faults that held for that plan. Figures are from run 032 (trial d) and, for row E1, run 033, each on release 1.4's rebuilt database.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ faults that held for that plan. Figures are from run 032 (trial d), on release 1
        inputs. Should it fail, the result can be registered one edge later,
        within the 34-edge bound.
      - ECO sign-off, setup at the slow corner; bench directed field tests
-     - missed: a comparison after the sum was about 3.2 ns short at the clock tree stage; the judgement from registered terms is 0.125 ns short after routing and two sizing rounds
+     - passes in run 033: a comparison after the sum was about 3.2 ns short at the clock tree stage (run 032); the judgement from registered terms was 0.125 ns short after two sizing rounds (run 032); with buffers at its weak gates on long wires it holds +0.126 ns at sign-off
    * - E2
      - A new leaf hung below a clock gate would clock ``ALLOW`` only while
        that gate is open, so a write while the engine is idle would be lost.

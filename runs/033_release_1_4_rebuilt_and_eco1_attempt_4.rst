@@ -154,8 +154,30 @@ Sign-off of the ECO
 -------------------
 
 ``signoff run signoff/mte_eco1.toml --out build/signoff/eco1_full -j 8
---record`` passed, by 06:36, every check that had ended: ``frozen`` (7 of
-7), ``slack`` (39 of 39), ``electrical`` (19 of 19), ``equiv``, ``gatesim``,
-``bench``, ``coverage``, ``mutants``, ``rtl``, ``clocks``, ``power``,
-``ir``, ``routing``, ``antenna``, ``lvs`` and the rest. ``drc``, ``goals``
-and ``record`` had not ended, so the ECO has no verdict in this record.
+--record`` on that layout, from 06:08:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 320 s
+   PASS  electrical   19 of 19 items passed, 360 s
+   PASS  slack        39 of 39 items passed, 363 s
+   PASS  equiv        6 of 6 items passed, 414 s
+   PASS  lvs          11 of 11 items passed, 1192 s
+   PASS  drc          3 of 3 items passed, 3309 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mte_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup is +0.126 ns at ``slow_1p08V_125C`` in ``func`` (+1.550 ns in
+``shift``), hold +0.025 ns at ``fast_1p32V_m40C``, sign-off clock latency
+2.070 ns and skew 0.422 ns, 40.95 mW on the workload, IR drop 0.124%
+(1.49 mV), no router or DRC violation. The frozen check counts 1,205 cells
+added (at most 1,274), 17 removed (all listed), none moved or resized, and
+2,645 nets routed again. ``make eco1-views`` wrote the ECO's views and
+``make eco1-views-check`` passed on them.
+
+So the fourth attempt meets every target of the ECO. It is not a clean run:
+the layout comes from the second build described above, in a clone moved on
+twice and with stage stamps renamed. Release 1.5 therefore waits for one
+clean ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` of ``ded184f`` or
+later, with ``--release`` on both configurations.

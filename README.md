@@ -45,23 +45,26 @@ from run 033.
 
 ECO 1 adds the `ALLOW` register (*Mask-test engine ECO 1: allowed
 violations*), made as patches in `eco/eco1` and a script on release 1.4's
-final database. It is not signed off yet, and release 1.5 has not been made.
-The patched RTL passes the ECO configuration's bench (12 runs, 16.00 samples
-per clock and a 29-clock result latency with `ALLOW` at 0 and nonzero),
-mutants (30 of 30 and 20 of 20 caught) and coverage (99.66% of lines,
-97.79% of branches). Run 032 made the change on release 1.4's database,
-rebuilt byte for byte by `make` from the frozen files: 1,174 cells added
-(the target is at most 1,274), the replaced `record_violated` flop and 16
-gates removed, no start cell moved; but the new judgement path to
-`u_result.res_pass` missed setup by 0.125 ns at the slow corner after two
-sizing rounds, with two pins over the slew limit. In run 033 the repair
-rounds first put a buffer at each weak judgement gate that drives a long
-wire (29 buffers), and after two rounds the flow's own extraction reads
-setup +0.126 ns, hold +0.025 ns and no slew or capacitance miss. That
-layout comes from a second build of the ECO in run 033's clone, after a
-script error stopped the first (*Run 033: release 1.4 rebuilt, and ECO 1's
-fourth attempt*); its sign-off is in that record, and what it fails on is in
-`signoff/pending`. The hand-off views are still release 1.4's.
+final database. Its layout passes its sign-off, but release 1.5 has not been
+made, since that layout does not come from one clean run. The patched RTL
+passes the ECO configuration's bench (12 runs, 16.00 samples per clock and a
+29-clock result latency with `ALLOW` at 0 and nonzero), mutants (30 of 30
+and 20 of 20 caught) and coverage (99.66% of lines, 97.79% of branches). In
+run 032 the change on release 1.4's rebuilt database missed setup by
+0.125 ns on the new judgement path to `u_result.res_pass`. In run 033 the
+repair rounds put a buffer at each weak judgement gate that drives a long
+wire (29 buffers), and `signoff run signoff/mte_eco1.toml` on that layout
+gave `SIGNOFF PASS mte_eco1: 30 passed; not applicable: rebuilt, levels,
+faults, record`: setup +0.126 ns, hold +0.025 ns, 40.95 mW, and the frozen
+check's figures of 1,205 cells added (at most 1,274), 17 removed (the
+replaced `record_violated` flop and 16 gates of the old pass rule, all
+listed), none moved or resized, and 2,645 nets routed again. The project's
+own checks pass on it with their twins failing: clock report 2.449 ns and
+0.491 ns, trunk report, all ten chains shift (chain 3 now 787 flops),
+four-state check of the patched RTL, views and views check; 38,013 cells
+placed. That layout comes from a second build of the ECO in run 033's clone
+after a script error stopped the first (*Run 033: release 1.4 rebuilt, and
+ECO 1's fourth attempt*). The hand-off views are still release 1.4's.
 
 What changed in the clock since release 1.3, each with its cause in the
 records of runs 022 to 028: each SRAM's read clock pin shares a buffer with
@@ -281,9 +284,9 @@ and skew, so the project's own scripts do, each seen to fail on a bad input
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
 runs 021 and 031 are in the table above, those of runs 024, 025 and 028 in
 their records, and any miss goes in `signoff/pending`. On ECO 1's layout
-(run 032, trial d) the same checks pass with their twins failing: clock
-report 2.455 ns and 0.497 ns, trunk report PASS, all ten chains shift
-(chain 3 now 787 flops), and the four-state check of the patched RTL.
+of run 033 the same checks pass with their twins failing: clock report
+2.449 ns and 0.491 ns, trunk report PASS, all ten chains shift (chain 3 now
+787 flops), the four-state check of the patched RTL, and the views check.
 
 Trunk report verdict on the final layout of run 031 (release 1.4): PASS, 80
 segments on Metal4 and Metal5 at double width and spacing, and 6 pin escapes
@@ -297,23 +300,21 @@ that a trim round's route left at an antenna diode (their records).
 
 ## Open items and known weaknesses
 
-Release 1.4 (run 031) passes sign-off and every check of the project's own.
-`signoff/pending` holds the rows of ECO 1 (`mte_eco1`), which does not.
+Release 1.4 (runs 031 and 033) passes sign-off and every check of the
+project's own, and so does ECO 1's layout of run 033; `signoff/pending`
+holds no row.
 
-- ECO 1 timing: the judgement of a record against `ALLOW` ends at
-  `u_result.res_pass` in the cycle of the last column, from the total
-  flops, which stand up to 900 um apart, through 14 gates. Placed at the
-  middle of their pins, its gates drive 0.05 pF wires, and two rounds of
-  sizing left it 0.125 ns short (run 032, trial d). Gathered beside the
-  flop, the gates did not route in time (trial c). Neither buffering nor
-  a placement that follows the path has been tried, nor a judgement
-  registered one edge later, which the 34-clock bound allows but the RTL
-  patch does not do.
-- ECO 1 has no clean run yet: run 032 took release 1.4's database from a
-  clean clone of the frozen files, and the change from the working tree
-  that became `6c04c2a`. `doc/integration.rst` still describes release 1.4
-  and quotes run 021 for IR drop, sizes, the chain list and the views
-  differences.
+- ECO 1 has no clean run: in run 033 the ECO's first build stopped on a
+  script error in its first repair round, mended in `ded184f`, and the
+  layout that passes sign-off comes from a second build in the same clone
+  with its stage stamps renamed to the mended script's keys. Release 1.5
+  waits for one clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of
+  `ded184f` or later and `--release` on both configurations; the
+  integration notes then move to the ECO's views.
+- ECO 1 timing margin: the judgement's path to `u_result.res_pass` holds
+  +0.126 ns at the slow corner, the block's worst, after four attempts
+  (run 032's records and run 033's). Its gates stand at the middle of their
+  pins between total flops up to 900 um apart.
 
 - Read paths: the capture flops of the SRAM read data stand 450 to 500 um
   from their `DOUT` pins, not within the plan's 50 um, and the wire with the
