@@ -14,8 +14,8 @@ How it ran
 * A clean clone of ``6c04c2a`` on an empty build folder ran ``make finish
   NUM_CORES=8`` from 00:48 to 04:01 (191 minutes; CI's run of ``.ci/run``
   and the ECO's synthesis shared the machine for the first hour).
-* The clone was then moved on to ``f97ee08``, whose changes since
-  ``6c04c2a`` are the ECO's repair script, the ECO's part of the Makefile,
+* Near the end of that build the clone was moved on to ``f97ee08``, whose
+  changes since ``6c04c2a`` are the ECO's repair script, the ECO's part of the Makefile,
   ``make signoff`` running release 1.4's steps and the ECO's side by side,
   documents and ``signoff/pending``. No input of release 1.4's stages
   changed, so every stage stamp stood, and ``make signoff NUM_CORES=8
