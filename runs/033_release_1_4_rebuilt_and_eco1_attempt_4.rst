@@ -176,6 +176,11 @@ added (at most 1,274), 17 removed (all listed), none moved or resized, and
 2,645 nets routed again. ``make eco1-views`` wrote the ECO's views and
 ``make eco1-views-check`` passed on them.
 
+``signoff run signoff/mte_eco1.toml --release --out
+build/signoff/release_eco1 -j 8`` on the same layout gave ``SIGNOFF PASS
+mte_eco1: 31 passed; not applicable: rebuilt, levels, faults``, its
+``record`` check passing on the rows that the run before had written.
+
 So the fourth attempt meets every target of the ECO. It is not a clean run:
 the layout comes from the second build described above, in a clone moved on
 twice and with stage stamps renamed. Release 1.5 therefore waits for one

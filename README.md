@@ -55,7 +55,8 @@ run 032 the change on release 1.4's rebuilt database missed setup by
 repair rounds put a buffer at each weak judgement gate that drives a long
 wire (29 buffers), and `signoff run signoff/mte_eco1.toml` on that layout
 gave `SIGNOFF PASS mte_eco1: 30 passed; not applicable: rebuilt, levels,
-faults, record`: setup +0.126 ns, hold +0.025 ns, 40.95 mW, and the frozen
+faults, record` (with `--release`, 31 passed): setup +0.126 ns, hold
++0.025 ns, 40.95 mW, and the frozen
 check's figures of 1,205 cells added (at most 1,274), 17 removed (the
 replaced `record_violated` flop and 16 gates of the old pass rule, all
 listed), none moved or resized, and 2,645 nets routed again. The project's
