@@ -478,7 +478,8 @@ third.
      - is cleared or stopped
      - keeps running or is kept
    * - ``rst_n``
-     - the engine stops (``RUN`` = 0), STATUS and RECORDS are cleared, a
+     - the engine stops (``RUN`` = 0), the sticky bits of STATUS and RECORDS
+       are cleared, a
        result not yet given is dropped, and the input drops beats up to the
        next record end once the engine is started again, unless the start
        sets ``ALIGNED``
@@ -509,12 +510,11 @@ static in operation and sampled on ``ring_clk``.
 
 A node forwards every byte that is not a request for itself with one
 ``ring_clk`` of delay and ``ring_in_sof`` unchanged. It answers a request for
-itself with an 11-byte frame on 11 consecutive ``ring_clk`` edges, about 10
-``ring_clk`` cycles after the request's last byte, and drops the bytes that
-arrive while it sends. The master must keep one frame on the ring at a time.
-A counter clear takes about 520 ``clk`` cycles more, and memory commands are
-answered BUSY unless the engine is idle. The frame format, the commands and
-the registers are in *Mask-test engine interface*, section *Register ring*.
+itself with an 11-byte frame on 11 consecutive ``ring_clk`` edges, and drops
+the bytes that arrive while it sends. The master must keep one frame on the ring at a time.
+Memory commands are answered BUSY unless the engine is idle. The frame
+format, the commands, the registers and the bounds on the answer's time are
+in *Mask-test engine interface*, section *Register ring*.
 
 Scan
 ----
@@ -576,7 +576,8 @@ While ``test_mode`` is 1 the reset synchronizers pass ``rst_n`` and
 ``ring_rst_n`` straight to the flip-flops, so hold both high through shift and
 capture unless you mean to reset. ``scan_en`` holds every SRAM enable low,
 which keeps the memories unchanged while shifting, and enables every clock
-gate, so all flip-flops shift. In functional operation tie ``test_mode`` and
+gate, so all flip-flops shift. A shift changes column 0's counter, which is
+held in flip-flops, so send a counter clear after scan. In functional operation tie ``test_mode`` and
 ``scan_en`` to 0.
 
 Sign-off holds ``test_mode`` and ``scan_en`` at 0 in ``func`` and at 1 in

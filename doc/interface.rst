@@ -211,7 +211,8 @@ lower ``in_valid`` between any two beats.
 
 * from the fourth ``clk`` edge after ``rst_n`` falls until the engine is
   started,
-* while the engine is stopped at a record boundary,
+* while the engine is stopped at a record boundary or during the drop after
+  a main reset,
 * when the refetch queue or the sample buffer could overflow.
 
 In sustained traffic that keeps to the data format, ``in_ready`` stays high
@@ -224,8 +225,11 @@ Results
 engine ran, in record order, except for records interrupted by a main reset.
 There is no ready. The result of a record leaves at most 34 ``clk`` edges
 after the edge that accepts its last beat, counted from that edge (edge 0) to
-the edge after which ``res_valid`` is high, provided that the refetch path has
-at most one earlier column left to read when that beat is accepted. For a
+the edge after which ``res_valid`` is high, provided that at most one earlier
+column is left to read at that edge. Every earlier column whose envelope,
+with the samples that join it to its neighbours, touches an enabled region
+is read one beat a clock, in column order, from the edge that accepts its
+last beat. Each further column left to read adds its beats. For a
 record cut after column 1,023 the bound counts from the beat that makes the
 cut. Queueing
 behind more columns, of this record or an earlier one, adds their reads.
@@ -236,8 +240,9 @@ Per-column counters
 For each column number (0 to 1,023) and region the engine keeps a 20-bit
 count of violations, summed over all records, that stops at 2^20-1. The
 counters survive a main reset and a ring reset. A main reset may leave the
-counts of the interrupted record, and of records whose result left in the
-last 32 ``clk`` cycles before the reset, partly added. A counter clear sets
+counts of every record whose result it drops, and of records whose result
+left in the last 32 ``clk`` cycles before ``rst_n`` falls, partly added, in
+any order across columns. A counter clear sets
 every count to 0.
 
 Cuts, aborts and discards
@@ -358,7 +363,7 @@ Commands
    * - 5
      - counter clear
      - any
-     - sets every per-column counter to 0; takes about 520 ``clk`` cycles
+     - sets every per-column counter to 0; see *Handshake and access timing*
    * - 6, 7
      - reserved
      -
@@ -412,9 +417,10 @@ any time. A write to a read-only register is ignored and answered with OK.
    * - 0x0001
      - STATUS
      - R/W1C
-     - bit 0 RUNNING (``RUN``); bit 1 IDLE; bit 2 DROPPING (a drop is
-       armed or in progress, including the drop armed by a main reset before
-       the start); bit 8 RESET_DROP, bit 9 ABORT_CUT, bit 10 COLUMN_CUT, bit 11
+     - bit 0 RUNNING (``RUN``); bit 1 IDLE; bit 2 DROPPING (a drop up
+       to a beat with ``in_rec_last`` is armed or in progress, including the
+       drop armed by a main reset before the start; the beats dropped from a
+       cut column do not set it); bit 8 RESET_DROP, bit 9 ABORT_CUT, bit 10 COLUMN_CUT, bit 11
        RECORD_CUT (sticky, write 1 to clear). Other bits read 0.
    * - 0x0002
      - RECORDS
@@ -424,7 +430,7 @@ any time. A write to a read-only register is ignored and answered with OK.
    * - 0x0003
      - ID
      - R
-     - 0x4D54_4500_0001_0018: bits 15:8 version 1, bits 7:0 queue depth
+     - 0x4D54_4500_0001_0018: bits 23:16 version 1, bits 7:0 queue depth
 
 ABORT_CUT is set when an abort ends a begun record. RESET_DROP is set when a
 beat is dropped after a main reset. A write of ABORT with RUN = 1 aborts and
@@ -435,9 +441,11 @@ Handshake and access timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A request crosses to the main domain with a four-phase request and
-acknowledge, through two-flop synchronizers on each side. A register access
-takes about 10 ``ring_clk`` cycles from the last request byte to the first
-response byte, a counter clear about 520 ``clk`` cycles more.
+acknowledge, through two-flop synchronizers on each side. Every access but a
+counter clear is answered within 10 ``ring_clk`` cycles of its last request
+byte, and a counter clear within 520 ``clk`` cycles more. A request that
+follows an access cut by a ring reset also waits for the rest of that
+access.
 
 Resets
 ------
@@ -458,8 +466,8 @@ main domain leaves reset at the fourth ``clk`` edge after ``rst_n`` rises.
 
 A main reset alone
 
-* stops and empties the engine (``RUN`` = 0), clears STATUS and RECORDS, and
-  drops any result not yet given,
+* stops and empties the engine (``RUN`` = 0), clears the sticky bits of
+  STATUS and RECORDS, and drops any result not yet given,
 * keeps the span words and every per-column counter, column 0 included,
 * arms the drop after reset (see above),
 * leaves the ring node forwarding frames. A request that reaches the node
@@ -497,4 +505,5 @@ In ``shift`` (``scan_en`` = 1 and ``test_mode`` = 1) both clocks run at
 25 MHz and the ten chains shift. ``test_mode`` bypasses the reset
 synchronizers, so ``rst_n`` and ``ring_rst_n`` act directly, and
 ``scan_en`` holds every SRAM enable low. Chains 0 to 8 are on ``clk`` and
-chain 9 on ``ring_clk``.
+chain 9 on ``ring_clk``. A shift changes column 0's counter, which is held in
+flip-flops, so send a counter clear after scan.

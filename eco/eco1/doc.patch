@@ -22,11 +22,11 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  
  Sample stream
  -------------
-@@ -424,13 +427,38 @@
+@@ -430,13 +433,38 @@
     * - 0x0003
       - ID
       - R
--     - 0x4D54_4500_0001_0018: bits 15:8 version 1, bits 7:0 queue depth
+-     - 0x4D54_4500_0001_0018: bits 23:16 version 1, bits 7:0 queue depth
 +     - 0x4D54_4500_0002_0018: bits 23:16 version 2, bits 7:0 queue depth
 +   * - 0x0004
 +     - ALLOW
@@ -62,14 +62,12 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  Handshake and access timing
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -458,8 +486,8 @@
- 
+@@ -467,7 +495,7 @@
  A main reset alone
  
--* stops and empties the engine (``RUN`` = 0), clears STATUS and RECORDS, and
--  drops any result not yet given,
-+* stops and empties the engine (``RUN`` = 0), clears STATUS, RECORDS and
-+  ALLOW, and drops any result not yet given,
+ * stops and empties the engine (``RUN`` = 0), clears the sticky bits of
+-  STATUS and RECORDS, and drops any result not yet given,
++  STATUS, RECORDS and ALLOW, and drops any result not yet given,
  * keeps the span words and every per-column counter, column 0 included,
  * arms the drop after reset (see above),
  * leaves the ring node forwarding frames. A request that reaches the node
