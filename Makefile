@@ -51,7 +51,8 @@ FINISH_KEY := $(call key,$(ECO_KEY) $(call digest,$(FINISH_INPUTS)) $(call setti
 
 # Tests of continuous integration
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model-test fourstate fourstate-bad bench eco1-bench bench-random-start mutants coverage eco1-mutants eco1-coverage ci-flow check-floorplan-bad early ci-scan
+CI_STEPS = model-test fourstate fourstate-bad bench eco1-bench eco2-bench eco2-bench-bad bench-random-start mutants coverage \
+  eco1-mutants eco1-coverage eco2-mutants eco2-coverage ci-flow check-floorplan-bad early ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -423,9 +424,9 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 # The whole sign-off in both modes, then the project's own checks on the final
 # netlist and database, each with its failing twin. Every step runs even after
 # a failure, and the summary gives the verdict, the figures and each step.
-# Release 1.4's steps and ECO 1's (which first build the change) run side by
-# side, each list in order, with their logs in build/signoff/steps_mte.log and
-# steps_eco1.log.
+# Release 1.4's steps, ECO 1's and ECO 2's (which first build their change)
+# run side by side, each list in order, with their logs in
+# build/signoff/steps_mte.log, steps_eco1.log and steps_eco2.log.
 # SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
@@ -442,11 +443,12 @@ signoff: finish
 	    else echo "fail $$step" >> build/signoff/steps_$$1.txt; echo "signoff: make $$step failed"; fi; \
 	  done; \
 	}; \
-	echo "signoff: release 1.4's steps and ECO 1's side by side"; \
+	echo "signoff: release 1.4's steps, ECO 1's and ECO 2's side by side"; \
 	run_steps mte "$(SIGNOFF_STEPS)" > build/signoff/steps_mte.log 2>&1 & mte=$$!; \
 	run_steps eco1 "$(ECO1_SIGNOFF_STEPS)" > build/signoff/steps_eco1.log 2>&1 & eco1=$$!; \
-	wait $$mte; wait $$eco1; \
-	cat build/signoff/steps_mte.txt build/signoff/steps_eco1.txt > build/signoff/steps.txt; \
+	run_steps eco2 "$(ECO2_SIGNOFF_STEPS)" > build/signoff/steps_eco2.log 2>&1 & eco2=$$!; \
+	wait $$mte; wait $$eco1; wait $$eco2; \
+	cat build/signoff/steps_mte.txt build/signoff/steps_eco1.txt build/signoff/steps_eco2.txt > build/signoff/steps.txt; \
 	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps_mte.txt \
 	  --clock $(FLOW_REPORTS)/clock_report.rpt \
 	  --trunk $(FLOW_REPORTS)/trunk_report.rpt \
@@ -455,10 +457,14 @@ signoff: finish
 	  --clock $(ECO1_REPORTS)/clock_report.rpt \
 	  --trunk $(ECO1_REPORTS)/trunk_report.rpt \
 	  --out build/signoff/eco1_summary.txt; \
+	python3 scripts/signoff_summary.py --report build/signoff/eco2_full/report.json --steps build/signoff/steps_eco2.txt \
+	  --clock $(ECO2_REPORTS)/clock_report.rpt \
+	  --trunk $(ECO2_REPORTS)/trunk_report.rpt \
+	  --out build/signoff/eco2_summary.txt; \
 	passed=$$(grep -c "^pass " build/signoff/steps.txt); failed=$$(grep -c "^fail " build/signoff/steps.txt); \
 	grep "^fail " build/signoff/steps.txt || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS))
 signoff-full: finish
 	$(SIGNOFF) --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 # Pictures of the final layout and of the global route's congestion
@@ -655,7 +661,9 @@ cell-census: finish
 # ECO 1: allowed violations per record
 # Release 1.4's RTL, bench, model and scripts stay as they are. The patches
 # in eco/eco1 are applied to a copy, which synthesis and sign-off read, and
-# eco/eco1/eco.tcl makes the change on release 1.4's final database.
+# eco/eco1/eco.tcl makes the change on release 1.4's final database. ECO 1
+# takes ECO 2 as well (see below): its patches follow ECO 1's, and ECO 1's
+# script makes its edit.
 ECO1 = build/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_FLOW = $(ECO1)/flow
@@ -663,7 +671,8 @@ ECO1_RESULTS = $(ECO1_FLOW)/results/ihp-sg13g2/mte/base
 ECO1_REPORTS = $(ECO1_FLOW)/reports/ihp-sg13g2/mte/base
 ECO1_STAMPS = $(ECO1_FLOW)/stamps
 ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
-ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/doc.patch eco/eco1/model.patch eco/eco1/tb.patch eco/eco1/design.patch
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/doc.patch eco/eco1/model.patch eco/eco1/tb.patch eco/eco1/design.patch \
+  eco/eco2/rtl.patch eco/eco2/doc.patch eco/eco2/tb_eco1.patch eco/eco2/design_eco1.patch
 ORFS_ECO1 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(ECO1_FLOW) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO1_RTL)"
 ECO1_SIGNOFF = signoff run signoff/mte_eco1.toml
@@ -693,7 +702,7 @@ ECO1_LOGIC_SCRIPT = read_slang --keep-hierarchy $(ECO1_LOGIC_FILES); synth -top 
   flatten; opt_clean -purge; stat -liberty $(ECO1_LIBERTY); write_json $(ECO1)/logic.json
 ECO1_LOGIC_KEY := $(call key,$(call digest,$(ECO1_LOGIC_FILES)) $(ECO1_LOGIC_SCRIPT))
 ECO1_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO1_SYNTH_KEY) $(ECO1_LOGIC_KEY) $(ECO1_SETTINGS) $(ECO1_REPAIR_ROUNDS) \
-  $(call digest,eco/eco1/eco.tcl eco/eco1/route.tcl eco/eco1/repair.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
+  $(call digest,eco/eco1/eco.tcl eco/eco1/route.tcl eco/eco1/repair.tcl eco/eco2/abort.tcl flow/extract.tcl flow/route_setup.tcl flow/eco_sizing.tcl flow/eco_hold.tcl \
     flow/eco_clock.tcl flow/clock_balance.tcl flow/trunk_guides.tcl) $(call settings,Repair after routing))
 ECO1_FINISH_KEY := $(call key,$(ECO1_EDIT_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
 ECO1_FINAL_DB = $(ECO1_RESULTS)/6_final.odb
@@ -843,3 +852,174 @@ eco1-views-check-bad: eco1
 eco1-cell-census: eco1
 	@mkdir -p $(ECO1)
 	CENSUS_DB=$(ECO1_FINAL_DB) openroad -no_splash -no_init -exit scripts/cell_census.tcl | tee $(ECO1)/cell_census.txt
+
+# ECO 2: in_ready falls with RUN
+# Release 1.4's RTL, bench, model and scripts stay as they are. The patches
+# in eco/eco2 are applied to a copy, and eco/eco2/eco.tcl makes the change on
+# release 1.4's final database. ECO 1 takes the same change: its copy takes
+# ECO 2's patches after its own, and eco/eco1/eco.tcl makes ECO 2's edit.
+ECO2 = build/eco2
+ECO2_SRC = $(ECO2)/src
+ECO2_FLOW = $(ECO2)/flow
+ECO2_RESULTS = $(ECO2_FLOW)/results/ihp-sg13g2/mte/base
+ECO2_REPORTS = $(ECO2_FLOW)/reports/ihp-sg13g2/mte/base
+ECO2_STAMPS = $(ECO2_FLOW)/stamps
+ECO2_RTL = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
+ECO2_TEST_PATCHES = eco/eco2/tb.patch eco/eco2/design.patch
+ECO2_PATCHES = eco/eco2/rtl.patch eco/eco2/doc.patch $(ECO2_TEST_PATCHES)
+ORFS_ECO2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ECO2_FLOW) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO2_RTL)"
+ECO2_SIGNOFF = signoff run signoff/mte_eco2.toml
+
+ECO2_SRC_KEY := $(call key,$(call digest,$(ECO1_FROZEN) $(ECO2_PATCHES) scripts/eco_design.py))
+ECO2_SYNTH_KEY := $(call key,$(ECO2_SRC_KEY) $(call digest,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS))) \
+  $(call settings,Design) $(call settings,Synthesis))
+ECO2_EDIT_KEY := $(call key,$(FINISH_KEY) $(ECO2_SYNTH_KEY) \
+  $(call digest,eco/eco2/eco.tcl eco/eco2/abort.tcl eco/eco1/route.tcl flow/extract.tcl flow/route_setup.tcl \
+    flow/eco_sizing.tcl flow/eco_hold.tcl flow/eco_clock.tcl flow/trunk_guides.tcl) $(call settings,Repair after routing))
+ECO2_FINISH_KEY := $(call key,$(ECO2_EDIT_KEY) $(call digest,$(FINISH_INPUTS)) $(call settings,Finish))
+ECO2_FINAL_DB = $(ECO2_RESULTS)/6_final.odb
+
+.PHONY: eco2-src eco2-synth eco2 eco2-cells
+
+eco2-src: $(ECO2_STAMPS)/src-$(ECO2_SRC_KEY)
+
+eco2-synth: $(ECO2_STAMPS)/synth-$(ECO2_SYNTH_KEY)
+
+eco2: $(ECO2_STAMPS)/finish-$(ECO2_FINISH_KEY)
+
+# Patched copy of the sources
+$(ECO2_STAMPS)/src-$(ECO2_SRC_KEY):
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) $(ECO2_STAMPS) && rm -f $(ECO2_STAMPS)/src-*
+	cp -r rtl tb model doc design.json $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	  echo "eco2: applying $$patch"; patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py $(ECO2_SRC) $(ECO2)/design.json
+	@touch $@
+
+# Synthesis of the patched RTL, which equivalence proves the final netlist against
+$(ECO2_STAMPS)/synth-$(ECO2_SYNTH_KEY): | $(ECO2_STAMPS)/src-$(ECO2_SRC_KEY)
+	@rm -f $(ECO2_STAMPS)/synth-*
+	$(ORFS_ECO2) clean_synth
+	$(ORFS_ECO2) synth
+	@touch $@
+
+# Cells that the patch adds in synthesis, the base of the change's cell target
+eco2-cells: synth eco2-synth
+	python3 scripts/netlist_cells.py $(FLOW_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/1_2_yosys.v | tee $(ECO2)/patch_cells.txt
+
+# The change on release 1.4's final database, then fill
+$(ECO2_STAMPS)/edit-$(ECO2_EDIT_KEY): | $(STAMPS)/finish-$(FINISH_KEY) $(ECO2_STAMPS)/synth-$(ECO2_SYNTH_KEY)
+	@rm -f $(ECO2_STAMPS)/edit-*
+	@mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO2_RESULTS)/eco2_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco2_start.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO2_RESULTS)/5_1_grt.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/eco2_start_chains.txt
+	$(ORFS_ECO2) run RUN_SCRIPT=eco/eco2/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 FLOW_SCRIPTS=flow
+	$(ORFS_ECO2) do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Extraction, final timing and GDS of the changed layout
+$(ECO2_STAMPS)/finish-$(ECO2_FINISH_KEY): | $(ECO2_STAMPS)/edit-$(ECO2_EDIT_KEY)
+	@rm -f $(ECO2_STAMPS)/finish-*
+	$(ORFS_ECO2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ECO2) do-gds
+	$(ORFS_ECO2) elapsed
+	@touch $@
+
+# Sign-off of the change and the project's own checks on its layout
+ECO2_SIGNOFF_STEPS = eco2-signoff-full eco2-scan-shift eco2-scan-shift-bad eco2-fourstate eco2-fourstate-bad \
+  eco2-trunk-report eco2-trunk-report-bad eco2-clock-report eco2-clock-report-bad eco2-pictures \
+  eco2-views eco2-views-check eco2-views-check-bad eco2-cell-census
+ECO2_SUBMAKE = $(MAKE) --no-print-directory FLOW_REPORTS=$(ECO2_REPORTS)
+ECO2_DESIGN_FILES = $(shell test -f $(ECO2)/design.json && \
+  python3 -c "import json; print(' '.join(json.load(open('$(ECO2)/design.json'))['files']))")
+.PHONY: $(ECO2_SIGNOFF_STEPS) eco2-bench eco2-bench-bad eco2-mutants eco2-coverage
+
+# The configuration's bench, mutants and coverage on the patched copy
+eco2-bench: eco2-src
+	$(ECO2_SIGNOFF) --only lock,design,bench --out build/signoff/eco2_bench
+
+# The abort sweep on release 1.4's RTL, which must fail
+# The copy takes the test's patches without the RTL patch, and a copy of the
+# configuration runs the sweep alone.
+ECO2_BAD = build/eco2_bench_bad
+eco2-bench-bad:
+	@rm -rf $(ECO2_BAD) && mkdir -p $(ECO2_BAD)/src
+	cp -r rtl tb model doc design.json $(ECO2_BAD)/src/
+	patch -p1 -s -d $(ECO2_BAD)/src < eco/eco2/tb.patch
+	python3 scripts/eco_design.py $(ECO2_BAD)/src $(ECO2_BAD)/design.json
+	python3 -c "import json; path = '$(ECO2_BAD)/design.json'; design = json.load(open(path)); \
+	  design['bench']['plusargs'] = ['+test=abort_boundary']; open(path, 'w').write(json.dumps(design, indent=2) + '\n')"
+	sed 's#^design = .*#design = "$(ECO2_BAD)/design.json"#' signoff/mte_eco2.toml > $(ECO2_BAD)/mte_eco2_bad.toml
+	@if signoff run $(ECO2_BAD)/mte_eco2_bad.toml --only design,bench --out build/signoff/eco2_bench_bad; then \
+	  echo "eco2-bench-bad: FAIL, abort_boundary passed on release 1.4's RTL"; exit 1; fi
+	@grep -q "begins a record after an abort" "build/signoff/eco2_bench_bad/bench/run.test=abort_boundary.log" || \
+	  { echo "eco2-bench-bad: FAIL, the run failed without the abort check firing"; exit 1; }
+	@echo "eco2-bench-bad: PASS, abort_boundary failed on release 1.4's RTL, as it must"
+
+eco2-mutants: eco2-src
+	$(ECO2_SIGNOFF) --only mutants -j 1 --out build/signoff/eco2_mutants
+
+eco2-coverage: eco2-src
+	$(ECO2_SIGNOFF) --only coverage -j 1 --out build/signoff/eco2_coverage
+
+eco2-signoff-full: eco2 eco2-src
+	$(ECO2_SIGNOFF) --out build/signoff/eco2_full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+ECO2_SCAN_SHIFT = python3 scripts/scan_shift.py --database $(ECO2_FINAL_DB) --chains $(ECO2_RESULTS)/scan_chains.txt \
+  --simulator $(SCAN_SIMULATOR) --seed $(SCAN_SEED)
+eco2-scan-shift: eco2
+	$(ECO2_SCAN_SHIFT) --work $(ECO2)/scan_sim/shift
+
+# The same shift with two scan inputs swapped in one chain, which must fail
+eco2-scan-shift-bad: eco2
+	$(ECO2_SCAN_SHIFT) --work $(ECO2)/scan_sim/shift_bad --break-chain $(SCAN_BREAK_CHAIN)
+
+# Four-state reset check of the patched RTL
+$(ECO2)/fourstate/sim: eco2-src
+	@mkdir -p $(ECO2)/fourstate
+	iverilog -g2012 -o $@ -s mte_fourstate_tb $(ECO2_DESIGN_FILES) $(ECO2_SRC)/tb/mte_fourstate_tb.sv $(SIM_MODELS) \
+	  2> $(ECO2)/fourstate/compile.log || (cat $(ECO2)/fourstate/compile.log && exit 1)
+
+eco2-fourstate: $(ECO2)/fourstate/sim
+	vvp -n $(ECO2)/fourstate/sim | tee $(ECO2)/fourstate/run.log
+	@grep -q "^FOURSTATE PASS" $(ECO2)/fourstate/run.log
+
+eco2-fourstate-bad: $(ECO2)/fourstate/sim
+	vvp -n $(ECO2)/fourstate/sim +no_reset | tee $(ECO2)/fourstate/run_bad.log
+	@if grep -q "^FOURSTATE FAIL" $(ECO2)/fourstate/run_bad.log; then \
+	  echo "eco2-fourstate-bad: the check failed without a reset, as it must"; \
+	else echo "eco2-fourstate-bad: the check passed without a reset"; exit 1; fi
+
+eco2-trunk-report: eco2
+	$(ECO2_SUBMAKE) trunk-report TRUNK_REPORT_DB=$(ECO2_FINAL_DB)
+
+eco2-trunk-report-bad: eco2
+	$(ECO2_SUBMAKE) trunk-report-bad TRUNK_REPORT_DB=$(ECO2_FINAL_DB)
+
+eco2-clock-report: eco2
+	$(ECO2_SUBMAKE) clock-report CLOCK_REPORT_DB=$(ECO2_FINAL_DB) CLOCK_REPORT_SDC=$(ECO2_RESULTS)/6_final.sdc
+
+eco2-clock-report-bad: eco2
+	$(ECO2_SUBMAKE) clock-report-bad CLOCK_REPORT_DB=$(ECO2_FINAL_DB) CLOCK_REPORT_SDC=$(ECO2_RESULTS)/6_final.sdc
+
+eco2-pictures: eco2
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO2_FINAL_DB) PICTURE=$(ECO2)/pictures/layout_final.png
+
+ECO2_VIEWS = VIEWS_DB=$(ECO2_FINAL_DB) VIEWS_GDS=$(ECO2_RESULTS)/6_final.gds VIEWS_DIR=$(ECO2)/views \
+  VIEWS_CLOCK_REPORT=$(ECO2_REPORTS)/clock_report.rpt VIEWS_SIGNOFF=build/signoff/eco2_full
+eco2-views: eco2
+	$(MAKE) --no-print-directory views $(ECO2_VIEWS)
+
+eco2-views-check: eco2
+	$(MAKE) --no-print-directory views-check $(ECO2_VIEWS)
+
+eco2-views-check-bad: eco2
+	$(MAKE) --no-print-directory views-check-bad $(ECO2_VIEWS)
+
+eco2-cell-census: eco2
+	@mkdir -p $(ECO2)
+	CENSUS_DB=$(ECO2_FINAL_DB) openroad -no_splash -no_init -exit scripts/cell_census.tcl | tee $(ECO2)/cell_census.txt

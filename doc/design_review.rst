@@ -172,9 +172,16 @@ Second review
        complete record, and a repeated abort drops a good record.
      - medium
      - An abort ends only a begun record. A start with ``ALIGNED`` cancels
-       the drop after a reset.
-     - bench ``framing`` and ``reset_main``
-     - passes
+       the drop after a reset. ECO 2 (*Mask-test engine ECO 2: in_ready
+       after an abort*) lowers ``in_ready`` at the edge that clears ``RUN``,
+       so no record begins after an abort.
+     - bench ``framing`` and ``reset_main``; bench ``abort_boundary`` (run
+       with ``framing``), which sweeps the abort from four clocks before to
+       four after a record's last beat at five kinds of record boundary and
+       repeats it while the next record would stream
+     - release 1.4 fails ``abort_boundary`` (``make eco2-bench-bad``): at
+       offset 0 the next record begins after the abort and the repeat cuts
+       it. ECO 2's and ECO 1's copies pass it, and their whole bench.
    * - S6
      - A main reset clears column 0's count while the banks keep the other
        columns.

@@ -211,7 +211,7 @@ lower ``in_valid`` between any two beats.
 
 * from the fourth ``clk`` edge after ``rst_n`` falls until the engine is
   started,
-* while the engine is stopped at a record boundary or during the drop after
+* while the engine is stopped, at a record boundary or during the drop after
   a main reset,
 * when the refetch queue or the sample buffer could overflow.
 

@@ -581,6 +581,10 @@ foreach net [$block getNets] {
 }
 puts "eco1: [llength $tree_cells] buffers for reset, scan enable and fanout"
 
+# Make ECO 2's edit too
+source [file join [file dirname [info script]] .. eco2 abort.tcl]
+puts "eco1: ECO 2 made [eco2_abort_repair eco2]"
+
 # Size up the new cells that drive a new net over a limit
 # Every start net is skipped, so only the new cells change.
 estimate_parasitics -placement
