@@ -427,7 +427,9 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 # Release 1.4's steps, ECO 1's and ECO 2's (which first build their change)
 # run side by side, each list in order, with their logs in
 # build/signoff/steps_mte.log, steps_eco1.log and steps_eco2.log.
-# SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_CONFIGS picks the lists, and SIGNOFF_FLAGS = --record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_CONFIGS ?= mte eco1 eco2
 SIGNOFF_FLAGS ?=
 FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-full scan-shift-final scan-shift-final-bad fourstate fourstate-bad \
@@ -443,28 +445,38 @@ signoff: finish
 	    else echo "fail $$step" >> build/signoff/steps_$$1.txt; echo "signoff: make $$step failed"; fi; \
 	  done; \
 	}; \
-	echo "signoff: release 1.4's steps, ECO 1's and ECO 2's side by side"; \
-	run_steps mte "$(SIGNOFF_STEPS)" > build/signoff/steps_mte.log 2>&1 & mte=$$!; \
-	run_steps eco1 "$(ECO1_SIGNOFF_STEPS)" > build/signoff/steps_eco1.log 2>&1 & eco1=$$!; \
-	run_steps eco2 "$(ECO2_SIGNOFF_STEPS)" > build/signoff/steps_eco2.log 2>&1 & eco2=$$!; \
-	wait $$mte; wait $$eco1; wait $$eco2; \
-	cat build/signoff/steps_mte.txt build/signoff/steps_eco1.txt build/signoff/steps_eco2.txt > build/signoff/steps.txt; \
-	python3 scripts/signoff_summary.py --report build/signoff/full/report.json --steps build/signoff/steps_mte.txt \
-	  --clock $(FLOW_REPORTS)/clock_report.rpt \
-	  --trunk $(FLOW_REPORTS)/trunk_report.rpt \
-	  --eco-failed $(FLOW_RESULTS)/eco_failed.txt --out build/signoff/summary.txt; \
-	python3 scripts/signoff_summary.py --report build/signoff/eco1_full/report.json --steps build/signoff/steps_eco1.txt \
-	  --clock $(ECO1_REPORTS)/clock_report.rpt \
-	  --trunk $(ECO1_REPORTS)/trunk_report.rpt \
-	  --out build/signoff/eco1_summary.txt; \
-	python3 scripts/signoff_summary.py --report build/signoff/eco2_full/report.json --steps build/signoff/steps_eco2.txt \
-	  --clock $(ECO2_REPORTS)/clock_report.rpt \
-	  --trunk $(ECO2_REPORTS)/trunk_report.rpt \
-	  --out build/signoff/eco2_summary.txt; \
+	echo "signoff: the steps of $(SIGNOFF_CONFIGS) side by side"; \
+	jobs=""; expected=0; rm -f build/signoff/steps.txt; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  case $$config in \
+	    mte) steps="$(SIGNOFF_STEPS)";; \
+	    eco1) steps="$(ECO1_SIGNOFF_STEPS)";; \
+	    eco2) steps="$(ECO2_SIGNOFF_STEPS)";; \
+	    *) echo "signoff: no configuration $$config"; exit 1;; \
+	  esac; \
+	  set -- $$steps; expected=$$((expected + $$#)); \
+	  run_steps $$config "$$steps" > build/signoff/steps_$$config.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	wait $$jobs; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  cat build/signoff/steps_$$config.txt >> build/signoff/steps.txt; \
+	  case $$config in \
+	    mte) python3 scripts/signoff_summary.py --report build/signoff/full/report.json \
+	      --steps build/signoff/steps_mte.txt --clock $(FLOW_REPORTS)/clock_report.rpt \
+	      --trunk $(FLOW_REPORTS)/trunk_report.rpt --eco-failed $(FLOW_RESULTS)/eco_failed.txt \
+	      --out build/signoff/summary.txt;; \
+	    eco1) python3 scripts/signoff_summary.py --report build/signoff/eco1_full/report.json \
+	      --steps build/signoff/steps_eco1.txt --clock $(ECO1_REPORTS)/clock_report.rpt \
+	      --trunk $(ECO1_REPORTS)/trunk_report.rpt --out build/signoff/eco1_summary.txt;; \
+	    eco2) python3 scripts/signoff_summary.py --report build/signoff/eco2_full/report.json \
+	      --steps build/signoff/steps_eco2.txt --clock $(ECO2_REPORTS)/clock_report.rpt \
+	      --trunk $(ECO2_REPORTS)/trunk_report.rpt --out build/signoff/eco2_summary.txt;; \
+	  esac; \
+	done; \
 	passed=$$(grep -c "^pass " build/signoff/steps.txt); failed=$$(grep -c "^fail " build/signoff/steps.txt); \
 	grep "^fail " build/signoff/steps.txt || true; \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS))
+	test $$failed -eq 0 && test $$passed -eq $$expected
 signoff-full: finish
 	$(SIGNOFF) --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 # Pictures of the final layout and of the global route's congestion
