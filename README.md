@@ -192,8 +192,9 @@ utilization and 1.5:1) is fixed in `flow/dimensions.tcl`:
 | `constraints/` | SDC for the modes `func` and `shift`, and the long-life grade |
 | `flow/` | OpenROAD-flow-scripts settings and hooks: floorplan, macros, pins, power grid, scan, clock trunks and balance, routing, repair after routing |
 | `scripts/` | the project's own checks and reports: floorplan, scan shift, trunk and clock reports, pictures, power sources, the sign-off summary |
-| `signoff/` | sign-off configurations (`mte.toml` for release 1.4's layout, `mte_eco1.toml` for ECO 1), the specification's limits, open items (`pending`) and the generated power sources |
+| `signoff/` | sign-off configurations (`mte.toml` for release 1.4's layout, `mte_eco1.toml` for ECO 1, `mte_eco2.toml` for ECO 2), the specification's limits, open items (`pending`) and the generated power sources |
 | `eco/eco1/` | ECO 1 (the `ALLOW` register): patches of the RTL, interface, model, bench and design description, the change's own logic, and the scripts that make the change on release 1.4's final database |
+| `eco/eco2/` | ECO 2 (`in_ready` falls with `RUN`): patches of the RTL, interface, bench and design description (with copies of the last two for ECO 1's copy), the edit (`abort.tcl`), and the script that makes it on release 1.4's final database |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 
 ## Tools
@@ -215,7 +216,9 @@ constraint and floorplan checks (and the floorplan check's failing twin),
 with its broken-chain twin. For ECO 1 it applies the patches of `eco/eco1`
 to a copy under `build/eco1/src` and runs `signoff/mte_eco1.toml`'s `lock`,
 `design` and `bench` checks, and its mutants and coverage, on the patched
-copy. CI leaves the rest of the ECO's checks to `make signoff`: gate-level
+copy. For ECO 2 it does the same with `signoff/mte_eco2.toml`, and runs the
+testbench's abort sweep on release 1.4's RTL, where it must fail
+(`make eco2-bench-bad`). CI leaves the rest of the ECOs' checks to `make signoff`: gate-level
 simulation, equivalence, structure, crossings, the frozen check and every
 layout, timing and deck check need the changed routed database, which takes
 release 1.4's build (about two hours on 8 cores) and the change (about
@@ -226,10 +229,12 @@ release 1.4's build (about two hours on 8 cores) and the change (about
 | `make ci` | everything CI runs |
 | `make synth`, `make floorplan`, `make place` | the flow up to that stage, under `build/` |
 | `make cts`, `make global-route`, `make route`, `make finish` | the later stages; `route` includes the repair after routing and fill, `finish` writes the GDS |
-| `make signoff` | rebuilds release 1.4 to GDS, makes ECO 1 on it, runs the whole sign-off of both in both modes, then the project's own checks on each final layout, each with its failing twin, the pictures, the views and the cell census; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | rebuilds release 1.4 to GDS, makes ECO 1 and ECO 2 on it, runs the whole sign-off of each in both modes, then the project's own checks on each final layout, each with its failing twin, the pictures, the views and the cell census; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_CONFIGS` picks the configurations (`mte eco1 eco2`) |
 | `make eco1` | ECO 1 on release 1.4's final database, to GDS, under `build/eco1/flow` |
 | `make eco1-src`, `make eco1-synth`, `make eco1-logic`, `make eco1-cells` | the patched copy, its synthesis, the change's own logic, and the cells that the patch adds in synthesis |
 | `make eco1-bench`, `make eco1-mutants`, `make eco1-coverage` | the ECO configuration's bench, mutants and coverage on the patched copy |
+| `make eco2`, `make eco2-src`, `make eco2-synth`, `make eco2-cells` | ECO 2 on release 1.4's final database, to GDS, under `build/eco2/flow`, and its patched copy, synthesis and cell count |
+| `make eco2-bench`, `make eco2-mutants`, `make eco2-coverage`, `make eco2-bench-bad` | ECO 2's bench, mutants and coverage on its patched copy, and the abort sweep on release 1.4's RTL, which must fail |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | Icarus four-state check of the control outputs after reset |
 | `make scan-shift` | shifts a pattern through the ten scan chains of a netlist |
