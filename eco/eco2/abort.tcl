@@ -142,7 +142,7 @@ proc eco2_abort_repair {prefix} {
       continue
     }
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$name]
-    set output [odb::dbNet_create $block ${prefix}_$name]
+    set output [odb::dbNet_create $block ${prefix}_${name}_net]
     $gate setLocation $run_x $run_y
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect [$run_q getNet]
