@@ -69,11 +69,11 @@ modes = ["func"]
 reason = "ring reset, asserted at once and released through two flip-flops"
 
 # Release 1.4's final database
-# The change adds two gates and rewires two pins of in_ready's logic.
+# The change adds two gates and rewires two pins of in_ready's logic, which
+# changes none of the kept properties, so no name is excepted.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mte/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco2_*"]
 reason = "ECO 2 feeds in_ready's logic with RUN as it stands after the edge, from two new gates"
 
 # Cells added, moved and removed by the change
