@@ -322,6 +322,16 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off, release 1.4)
      - 36,808 and 38,013 placed, final
+   * - 034
+     - ``fa8fd4a`` clean clone (release 1.4); ECO 2 from ``3d42c8a``,
+       signed off on ``e8335a9``
+     - release 1.4 rebuilt byte for byte; ECO 2 to GDS, sign-off PASS (30), own checks pass
+     - +0.124 (sign-off, ECO 2)
+     - 0.000
+     - +0.023
+     - 0
+     - 0 (sign-off routing, ECO 2)
+     - 36,810 placed, final
 
 Releases
 --------

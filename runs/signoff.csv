@@ -29,3 +29,18 @@ mte_eco1,setup_slack_ns,0.126067
 mte_eco1,synth_cells,26445
 mte_eco1,timed_endpoints,28924
 mte_eco1,wire_length_um,2.93889e+06
+mte_eco2,bench_result_latency_clocks,29
+mte_eco2,bench_samples_per_clock,16
+mte_eco2,cell_area_um2,754525
+mte_eco2,core_area_um2,3.74507e+06
+mte_eco2,die_area_um2,3.83114e+06
+mte_eco2,excepted_endpoints,2016
+mte_eco2,exceptions,14
+mte_eco2,hold_slack_ns,0.022848
+mte_eco2,max_delays_ns,8.533
+mte_eco2,period_ns,8.533
+mte_eco2,power_mw,40.3806
+mte_eco2,setup_slack_ns,0.123717
+mte_eco2,synth_cells,25862
+mte_eco2,timed_endpoints,28570
+mte_eco2,wire_length_um,2.78104e+06
