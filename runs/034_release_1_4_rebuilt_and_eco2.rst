@@ -146,9 +146,9 @@ Own checks on ECO 2's layout, each twin failing where it has one:
      - PASS
    * - cell census
      - 36,810 placed (logic 23,766, two more than release 1.4)
-   * - views
-     - written under ``build/eco2/views``; the views check ran after this
-       record was written
+   * - views and views check
+     - written under ``build/eco2/views``; VIEWS PASS at every corner, and
+       the three bad copies (pin, corner, drive) each fail
 
 What is left
 ------------

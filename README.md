@@ -88,8 +88,7 @@ gave `SIGNOFF PASS mte_eco2: 30 passed; not applicable: rebuilt, levels,
 faults, record`, with setup +0.124 ns, hold +0.023 ns, 40.38 mW, and the
 frozen check's 2 cells added, none moved or removed. Its own checks pass with
 their twins failing: clock report 2.442 ns and 0.485 ns, trunk report, scan
-shift of all ten chains, four-state check of the patched RTL; the views are written, and the views
-check had not ended when this was written (*Run 034*);
+shift of all ten chains, four-state check of the patched RTL, views and views check;
 36,810 cells placed. The layout was built in one `make signoff
 SIGNOFF_CONFIGS=eco2` run of `3d42c8a`, but its sign-off and own checks ran
 as single make steps after a change of the sign-off configuration alone
