@@ -77,8 +77,8 @@ start = "build/flow/results/ihp-sg13g2/mte/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_registers.allow*", "eco1_*", "u_result.record_violated*", "place18736", "place19141",
   "_37517_", "_37518_", "_37519_", "_37520_", "_37521_", "_37522_", "_37523_", "_37524_", "_37525_",
-  "_37526_", "_37527_", "_37528_", "_37534_", "_37535_", "eco2_*"]
-reason = "ECO 1 adds the ALLOW register with its clock, reset and scan enable buffers and replaces the record_violated flop and the gates of the old pass rule, and ECO 2 adds two gates that feed in_ready's logic with RUN as it stands after the edge"
+  "_37526_", "_37527_", "_37528_", "_37534_", "_37535_"]
+reason = "ECO 1 adds the ALLOW register with its clock, reset and scan enable buffers and replaces the record_violated flop and the gates of the old pass rule"
 
 # Cells added, moved and removed by the change
 # Synthesis of the patched RTL, ECO 2's patches included, has 632 cells more
