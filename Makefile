@@ -954,10 +954,13 @@ ECO2_DESIGN_FILES = $(shell test -f $(ECO2)/design.json && \
 eco2-bench: eco2-src
 	$(ECO2_SIGNOFF) --only lock,design,bench --out build/signoff/eco2_bench
 
-# The abort sweep on release 1.4's RTL, which must fail
+# The abort and stop sweep on release 1.4's RTL, which must fail
 # The copy takes the test's patches without the RTL patch, and a copy of the
-# configuration runs the sweep alone.
+# configuration runs the sweep alone. The stop, the abort repeated after a
+# ring reset and the plain repeat each fail at the first boundary, before
+# the bench's limit of 20 errors ends the run.
 ECO2_BAD = build/eco2_bench_bad
+ECO2_BAD_LOG = build/signoff/eco2_bench_bad/bench/run.test=abort_boundary.log
 eco2-bench-bad:
 	@rm -rf $(ECO2_BAD) && mkdir -p $(ECO2_BAD)/src
 	cp -r rtl tb model doc design.json $(ECO2_BAD)/src/
@@ -966,10 +969,14 @@ eco2-bench-bad:
 	python3 -c "import json; path = '$(ECO2_BAD)/design.json'; design = json.load(open(path)); \
 	  design['bench']['plusargs'] = ['+test=abort_boundary']; open(path, 'w').write(json.dumps(design, indent=2) + '\n')"
 	sed 's#^design = .*#design = "$(ECO2_BAD)/design.json"#' signoff/mte_eco2.toml > $(ECO2_BAD)/mte_eco2_bad.toml
-	@if signoff run $(ECO2_BAD)/mte_eco2_bad.toml --only design,bench --out build/signoff/eco2_bench_bad; then \
+	@if signoff run $(ECO2_BAD)/mte_eco2_bad.toml --only design,bench -j 2 --out build/signoff/eco2_bench_bad; then \
 	  echo "eco2-bench-bad: FAIL, abort_boundary passed on release 1.4's RTL"; exit 1; fi
-	@grep -q "begins a record after an abort" "build/signoff/eco2_bench_bad/bench/run.test=abort_boundary.log" || \
+	@grep -q "begins a record after an abort" "$(ECO2_BAD_LOG)" || \
 	  { echo "eco2-bench-bad: FAIL, the run failed without the abort check firing"; exit 1; }
+	@grep -q "begins a record after a stop" "$(ECO2_BAD_LOG)" || \
+	  { echo "eco2-bench-bad: FAIL, the run failed without the stop check firing"; exit 1; }
+	@grep -q "after the abort repeated after a ring reset" "$(ECO2_BAD_LOG)" || \
+	  { echo "eco2-bench-bad: FAIL, the run failed without the check of the repeat after a ring reset firing"; exit 1; }
 	@echo "eco2-bench-bad: PASS, abort_boundary failed on release 1.4's RTL, as it must"
 
 eco2-mutants: eco2-src

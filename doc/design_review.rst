@@ -176,12 +176,15 @@ Second review
        after an abort*) lowers ``in_ready`` at the edge that clears ``RUN``,
        so no record begins after an abort.
      - bench ``framing`` and ``reset_main``; bench ``abort_boundary`` (run
-       with ``framing``), which sweeps the abort from four clocks before to
-       four after a record's last beat at five kinds of record boundary and
-       repeats it while the next record would stream
+       with ``framing``), which sweeps a plain stop and the abort from four
+       clocks before to four after a record's last beat at five kinds of
+       record boundary, and repeats the abort while the next record would
+       stream, as a plain second write and after a ring reset that cut the
+       first answer
      - release 1.4 fails ``abort_boundary`` (``make eco2-bench-bad``): at
-       offset 0 the next record begins after the abort and the repeat cuts
-       it. ECO 2's and ECO 1's copies pass it, and their whole bench.
+       offset 0 the next record begins after the stop or the abort, and the
+       repeat, plain or after a ring reset, cuts it. ECO 2's and ECO 1's
+       copies pass it, and their whole bench.
    * - S6
      - A main reset clears column 0's count while the banks keep the other
        columns.

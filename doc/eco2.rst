@@ -71,12 +71,28 @@ Verification
 ------------
 
 The testbench's ``abort_boundary`` run streams records back to back and
-sweeps the abort's register write across the clocks around a record's last
-beat for each kind of record boundary, then repeats the abort while the next
-record would stream. It checks that no record begins after the abort until
-``RUN`` is set again, that the repeat cuts nothing, and that records run
-normally after the restart. It fails on release 1.4's RTL (``make
-eco2-bench-bad``) and passes with the patch, in ECO 2's copy and in ECO 1's.
+sweeps a register write that clears ``RUN`` across the clocks around a
+record's last beat, from four before to four after, for each kind of record
+boundary. At each clock it makes three trials:
+
+* a plain stop, after which the record in progress is completed, no record
+  begins until ``RUN`` is set again, ``in_ready`` is low from the edge that
+  clears ``RUN`` when no record is begun and no beats are dropped, and a
+  drop after a main reset waits for the next start,
+* an abort whose response a ring reset cuts, before the response's first
+  byte or after 4 or 8 bytes, and which the ring master repeats as soon as
+  the ring reset ends, while the next record would stream,
+* an abort that is repeated by a plain second write once the results of the
+  records begun before it are in.
+
+The ring reset falls after the clock where the abort takes effect, so the
+node has done the abort though the ring master cannot tell. The run checks
+that the repeat cuts nothing, that results and ``RECORDS`` count only the
+records begun before the first write, that each result is the model's, and
+that records run normally after the restart. It fails on release 1.4's RTL
+(``make eco2-bench-bad``), where at the first boundary the stop, the repeat
+after a ring reset and the plain repeat each report a record begun after
+``RUN`` fell, and passes with the patch, in ECO 2's copy and in ECO 1's.
 
 ECO 2 has its own sign-off configuration, with the specification's limits,
 the patched RTL and the patched RTL's synthesized netlist, against which

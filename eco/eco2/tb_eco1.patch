@@ -1,18 +1,22 @@
 diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 --- a/tb/mte_tb.sv
 +++ b/tb/mte_tb.sv
-@@ -206,6 +206,18 @@
+@@ -206,6 +206,22 @@
    int window_results = 0;
    int window_free_results = 0;
  
-+  // Aborts planned to the clock
++  // Aborts and stops planned to the clock
 +  // A clock is numbered by the falling edge after the rising edge that
 +  // accepts a beat, so a beat numbered abort_landing was accepted on the edge
-+  // where the abort takes effect and belongs to the record before it.
++  // where the write takes effect and belongs to the record before it.
++  localparam logic [63:0] CTRL_STOP = 64'h0;
++  localparam logic [63:0] CTRL_ABORT = 64'h2;
 +  longint abort_delay = 0;
 +  longint abort_landing = -1;
++  logic landing_stops = 1'b0;
 +  logic starts_barred = 1'b0;
 +  logic repeat_landed = 1'b0;
++  string repeat_name = "repeated abort";
 +  longint results_allowed = 0;
 +  int unsigned given_allowed = 0;
 +  longint beat_cycles [0:ENTRIES-1];
@@ -20,7 +24,7 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
    // Case files
    logic [63:0] span_words [0:COLUMNS-1];
    logic [63:0] file_results [0:ENTRIES-1];
-@@ -345,6 +357,38 @@
+@@ -345,6 +361,66 @@
      source_idle = (beats[source_index] == BEAT_END) ? 0 : int'(beats[source_index][207:200]);
    endtask
  
@@ -28,38 +32,66 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +  task automatic note_beat();
 +    beat_cycles[source_index] = cycle;
 +    if (starts_barred && !model.record_open && !model.dropping()) begin
-+      fail($sformatf("beat %0d begins a record after an abort, with RUN = 0", source_index));
++      if (landing_stops) begin
++        fail($sformatf("beat %0d begins a record after a stop, with RUN = 0", source_index));
++      end else begin
++        fail($sformatf("beat %0d begins a record after an abort, with RUN = 0", source_index));
++      end
 +    end
 +  endtask
 +
-+  // Apply a planned abort to the model in the clock where it takes effect
++  // Apply a planned abort or stop to the model in the clock where it takes effect
 +  task automatic follow_abort();
 +    if (cycle == abort_landing) begin
-+      model.abort(cycle);
++      if (!landing_stops) begin
++        model.abort(cycle);
++      end
 +      run_bit = 1'b0;
 +      stopped_known = 1'b1;
-+      drop_confirmed = 1'b0;
++
++      // Keep the drop check where the drop goes on
++      // An abort's or a record cut's drop holds in_ready high after a stop as
++      // well, and the drop after a main reset waits for the next start.
++      if (!landing_stops || model.drop_state == model.DROP_RESET) begin
++        drop_confirmed = 1'b0;
++      end
++
++      // Count the results of the records begun before the first write
++      // A stop completes the record in progress, so it counts as well.
 +      if (!starts_barred) begin
 +        starts_barred = 1'b1;
 +        results_allowed = results_seen + model.expected.size();
 +        given_allowed = model.records_given + model.expected.size();
++        if (landing_stops && model.record_open) begin
++          results_allowed++;
++          given_allowed++;
++        end
 +      end else begin
 +        repeat_landed = 1'b1;
 +      end
-+    end else if (cycle == abort_landing + 1) begin
++    end else if (cycle == abort_landing + 1 && !landing_stops) begin
 +      // The abort edge may lower in_ready, and an abort's drop holds it high from the next edge.
 +      drop_confirmed = model.drop_state == model.DROP_ABORT;
 +    end
-+    if (repeat_landed && res_valid) begin
-+      fail($sformatf("result %s after the repeated abort",
-+                     result_text({res_error, res_pass, res_above, res_center, res_below})));
++
++    // Check the results left to the repeat
++    // Results of records begun before the first abort may still leave after
++    // a repeat sent at once, but none beyond them.
++    if (repeat_landed && res_valid && results_seen >= results_allowed) begin
++      fail($sformatf("result %s after the %s", result_text({res_error, res_pass, res_above, res_center, res_below}),
++                     repeat_name));
++    end
++
++    // Check that a stop holds the drop after a main reset
++    if (landing_stops && starts_barred && cycle > abort_landing && model.drop_state == model.DROP_RESET && in_ready) begin
++      fail("in_ready high in the drop after a main reset with the engine stopped");
 +    end
 +  endtask
 +
    // ALLOW is 0 for the next result
    function automatic logic allow_known_zero();
      return model.allow == '0 && (!allow_pending || allow_next == '0);
-@@ -493,8 +537,10 @@
+@@ -493,8 +569,10 @@
    always @(negedge clk) begin
      cycle = cycle + 1;
      if (offer_taken) begin
@@ -70,7 +102,7 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
      sequence_reset();
      check_result_port();
      check_ready();
-@@ -2985,34 +3031,293 @@
+@@ -2985,34 +3063,406 @@
      check_counters(0, 1);
    endtask
  
@@ -78,15 +110,81 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 -    int watchdog_us;
 -    if (!$value$plusargs("test=%s", test_name)) begin
 -      test_name = "workload";
-+  // Abort whose last request byte the node takes at a given ring edge
-+  task automatic send_abort(input longint last_edge);
++  // CTRL write whose last request byte the node takes at a given ring edge
++  task automatic send_control(input longint last_edge, input logic [63:0] data);
 +    operation_command = REGISTER_WRITE;
 +    operation_address = CTRL;
-+    operation_data = 64'h2;
++    operation_data = data;
 +    operation_check = 1'b1;
 +    operation_expected = OK;
 +    operation_edge = last_edge;
 +    run_operation(DO_ACCESS);
++  endtask
++
++  // Abort timed as send_control, whose response a ring reset cuts
++  // The ring reset falls after the planned landing, so the main domain has
++  // done the abort although the ring master cannot tell. It falls once the
++  // node has sent cut_bytes bytes of the response, before the next byte.
++  task automatic send_abort_cut(input longint last_edge, input int cut_bytes, output int bytes_sent);
++    logic [87:0] request;
++    int waited;
++    request = ring.frame(1'b0, REGISTER_WRITE, node_id, CTRL, CTRL_ABORT);
++    @(negedge ring_clk);
++    while (ring.edges < last_edge - 12) begin
++      @(negedge ring_clk);
+     end
+-    if (!$value$plusargs("seed=%d", seed)) begin
+-      seed = 1;
++    if (ring.edges != last_edge - 12) begin
++      fail("abort to be cut planned too late");
+     end
+-    if (!$value$plusargs("last_seed=%d", last_seed) || last_seed < seed) begin
+-      last_seed = seed;
++    ring.responses_due++;
++    send_bytes({request, 40'h0}, 16'h0001, 11, 1'b0);
++    if (ring.last_byte_edge != last_edge) begin
++      fail($sformatf("abort to be cut ended at ring edge %0d, planned %0d", ring.last_byte_edge, last_edge));
+     end
+-    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+-    ring.random_state = 32'h1234_5678 ^ 32'(seed);
+-    case (test_name)
+-      "reset_ring", "wrap": watchdog_us = 1500;
+-      "random": watchdog_us = 1500 * (last_seed - seed + 1);
+-      "reset_main", "saturation": watchdog_us = 3000;
+-      "framing": watchdog_us = 5000;
+-      default: watchdog_us = 7000;
+-    endcase
+-    $display("mte_tb: test %s seed %0d", test_name, seed);
++
++    // Wait for the landing, then for the response's first bytes
++    // The ring master counts a byte at the falling ring edge after it is
++    // sent, and the reset falls 5 ns later, before the node sends the next.
++    while (cycle <= abort_landing) begin
++      @(posedge clk);
++    end
++    @(negedge ring_clk);
++    #5;
++    waited = 0;
++    while (ring.response_count < cut_bytes && ring.responses.size() == 0 && waited < 100) begin
++      @(negedge ring_clk);
++      #5;
++      waited++;
++    end
++    bytes_sent = ring.response_count;
++    if (bytes_sent != cut_bytes) begin
++      fail($sformatf("the abort's response stood at byte %0d, not %0d, when the ring reset fell", bytes_sent, cut_bytes));
++    end
++
++    // Cut the response and end the ring reset
++    ring_rst_n = 1'b0;
++    #1;
++    if (ring_out_valid) begin
++      fail("ring_out_valid high after ring_rst_n fell");
++    end
++    ring.abandon();
++    repeat (3) @(negedge ring_clk);
++    #5;
++    ring_rst_n = 1'b1;
 +  endtask
 +
 +  // Pick the ring edge for an abort and the clock where it lands
@@ -118,9 +216,7 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +        target = candidate;
 +        landing = base + 1 + longint'($floor(clocks)) + abort_delay;
 +      end
-     end
--    if (!$value$plusargs("seed=%d", seed)) begin
--      seed = 1;
++    end
 +  endtask
 +
 +  // Point the source at the table's start without offering a beat
@@ -137,22 +233,10 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +  task automatic release_at(input longint first_cycle, input int limit);
 +    while (cycle < first_cycle - 2) begin
 +      @(posedge clk);
-     end
--    if (!$value$plusargs("last_seed=%d", last_seed) || last_seed < seed) begin
--      last_seed = seed;
++    end
 +    if (cycle != first_cycle - 2) begin
 +      fail($sformatf("source released at clock %0d, planned for %0d", cycle + 2, first_cycle));
-     end
--    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
--    ring.random_state = 32'h1234_5678 ^ 32'(seed);
--    case (test_name)
--      "reset_ring", "wrap": watchdog_us = 1500;
--      "random": watchdog_us = 1500 * (last_seed - seed + 1);
--      "reset_main", "saturation": watchdog_us = 3000;
--      "framing": watchdog_us = 5000;
--      default: watchdog_us = 7000;
--    endcase
--    $display("mte_tb: test %s seed %0d", test_name, seed);
++    end
 +    source_limit = limit;
 +  endtask
 +
@@ -197,7 +281,7 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +    above = '0;
 +    plan_abort(target, landing);
      fork
-+      send_abort(target);
++      send_control(target, CTRL_ABORT);
 +      release_at(landing - 20, beat_total);
        begin
 -        #(real'(watchdog_us) * 1000.0);
@@ -233,8 +317,11 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +    clear_counters();
 +  endtask
 +
-+  // Abort landing offset clocks after a boundary's last beat, then again while the next record would stream
-+  task automatic boundary_trial(input string boundary, input int offset);
++  // Abort or stop landing offset clocks after a boundary's last beat
++  // A plain abort is repeated as a second write once the results of the
++  // records begun before it are in. An abort whose response a ring reset cuts
++  // is repeated as soon as the ring reset ends. A stop is not repeated.
++  task automatic boundary_trial(input string boundary, input int offset, input string mode);
 +    // Beats that stream before the boundary's last beat with the source released
 +    localparam int LEAD = 12;
 +    longint target;
@@ -242,7 +329,11 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +    logic [63:0] value;
 +    int last;
 +    int waited;
++    int cut_bytes;
++    int bytes_sent;
 +    longint results_before;
++    string written;
++    string cut_text;
 +
 +    // Boundary record, a long record behind it, and records for the restart
 +    begin_table();
@@ -280,65 +371,114 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +    clear_sticky(4'hF);
 +    results_before = results_seen;
 +
-+    // Abort on the planned clock with the source streaming back to back
++    // Write on the planned clock with the source streaming back to back
++    // The ring reset cuts the response before its first byte or after 4 or 8.
++    cut_bytes = 4 * ((offset + 8) % 3);
++    bytes_sent = 0;
++    landing_stops = mode == "stop";
++    written = landing_stops ? "stop" : "abort";
++    repeat_name = (mode == "ring") ? "abort repeated after a ring reset" : "repeated abort";
++    if (mode == "ring") begin
++      $display("mte_tb: %s boundary, abort %0d clocks after the last beat, its answer cut by a ring reset", boundary,
++               offset);
++    end else begin
++      $display("mte_tb: %s boundary, %s %0d clocks after the last beat", boundary, written, offset);
++    end
 +    plan_abort(target, landing);
 +    abort_landing = landing;
 +    fork
-+      send_abort(target);
++      case (mode)
++        "stop": send_control(target, CTRL_STOP);
++        "ring": send_abort_cut(target, cut_bytes, bytes_sent);
++        default: send_control(target, CTRL_ABORT);
++      endcase
 +      release_at(landing - offset - LEAD, beat_total);
 +    join
 +    if (source_index <= last + offset || beat_cycles[last + offset] != landing) begin
-+      fail($sformatf("beat %0d not accepted in clock %0d, where the abort lands", last + offset, landing));
++      fail($sformatf("beat %0d not accepted in clock %0d, where the %s lands", last + offset, landing, written));
 +    end
++
++    // Repeat the abort at once after the ring reset, while the next record would stream
++    if (mode == "ring") begin
++      plan_abort(target, landing);
++      abort_landing = landing;
++      send_control(target, CTRL_ABORT);
++    end
++
++    // Wait for the results of the records begun before the first write
 +    waited = 0;
-+    while (model.expected.size() > 0 && waited < 2000) begin
++    while ((model.expected.size() > 0 || (landing_stops && model.record_open)) && waited < 4000) begin
 +      @(posedge clk);
 +      waited++;
 +    end
 +    check_status(-1);
-+    $display("mte_tb: %s boundary, abort %0d clocks after the last beat: %0d records begun before it, ABORT_CUT %b",
-+             boundary, offset, results_allowed - results_before, model.abort_cut);
 +
-+    // Repeat the abort while the next record would stream
-+    clear_sticky(4'b0010);
-+    plan_abort(target, landing);
-+    abort_landing = landing;
-+    send_abort(target);
++    // Report what the write found
++    cut_text = "";
++    if (mode == "ring") begin
++      cut_text = $sformatf(", its answer cut after %0d bytes", bytes_sent);
++    end
++    if (landing_stops) begin
++      $display("mte_tb: %0d records begun before the stop", results_allowed - results_before);
++    end else begin
++      $display("mte_tb: %0d records begun before the abort%s, ABORT_CUT %b", results_allowed - results_before, cut_text,
++               model.abort_cut);
++    end
++
++    // Repeat a plain abort while the next record would stream
++    if (mode == "plain") begin
++      clear_sticky(4'b0010);
++      plan_abort(target, landing);
++      abort_landing = landing;
++      send_control(target, CTRL_ABORT);
++    end
++
++    // Nothing may begin after the first write
 +    wait_stopped(40, 4000);
 +    wait_clocks(60);
 +    if (results_seen != results_allowed) begin
-+      fail($sformatf("%0d results in all after the aborts, where the records begun before the first allow %0d",
-+                     results_seen, results_allowed));
++      fail($sformatf("%0d results in all after the %s, where the records begun before it allow %0d",
++                     results_seen, written, results_allowed));
 +    end
 +    read_register(RECORDS, value);
 +    if (value[31:0] != given_allowed) begin
-+      fail($sformatf("RECORDS gives %0d records after the aborts, where the records begun before the first allow %0d",
-+                     value[31:0], given_allowed));
++      fail($sformatf("RECORDS gives %0d records after the %s, where the records begun before it allow %0d",
++                     value[31:0], written, given_allowed));
 +    end
-+    read_register(STATUS, value);
-+    if (value[9]) begin
-+      fail("ABORT_CUT set again by the repeated abort");
++    if (mode == "plain") begin
++      read_register(STATUS, value);
++      if (value[9]) begin
++        fail("ABORT_CUT set again by the repeated abort");
++      end
 +    end
 +    wait_idle();
 +
 +    // Restart, with ALIGNED where the source waits at a record boundary
 +    starts_barred = 1'b0;
 +    repeat_landed = 1'b0;
++    landing_stops = 1'b0;
 +    abort_landing = -1;
 +    start_engine(beats[source_index - 1][193]);
 +    wait_results(40 * beat_total + 4000);
 +    check_records();
 +  endtask
 +
-+  // Aborts swept across record boundaries of every kind
++  // Aborts and stops swept across record boundaries of every kind
++  // Each clock takes a stop, an abort repeated after a ring reset that cut
++  // its response, and an abort repeated by a plain second write.
 +  task automatic test_abort_boundary();
 +    localparam int SWEEP = 4;
 +    string boundaries [5] = '{"kept", "column", "abort", "cut", "reset"};
 +    string names [5] = '{"a kept last beat", "a cut column's dropped last beat", "an abort's drop",
 +                         "a record cut's drop", "the drop after a main reset"};
++    string modes [3] = '{"stop", "ring", "plain"};
 +    string only;
++    string only_mode;
 +    if (!$value$plusargs("boundary=%s", only)) begin
 +      only = "";
++    end
++    if (!$value$plusargs("mode=%s", only_mode)) begin
++      only_mode = "";
 +    end
 +    bring_up();
 +
@@ -357,9 +497,14 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
 +    // Sweep each boundary
 +    foreach (boundaries[index]) begin
 +      if (only == "" || only == boundaries[index]) begin
-+        $display("mte_tb: aborts from %0d clocks before to %0d after the end of %s", SWEEP, SWEEP, names[index]);
++        $display("mte_tb: aborts and stops from %0d clocks before to %0d after the end of %s", SWEEP, SWEEP,
++                 names[index]);
 +        for (int offset = -SWEEP; offset <= SWEEP; offset++) begin
-+          boundary_trial(boundaries[index], offset);
++          foreach (modes[mode]) begin
++            if (only_mode == "" || only_mode == modes[mode]) begin
++              boundary_trial(boundaries[index], offset, modes[mode]);
++            end
++          end
 +        end
 +      end
 +    end
@@ -386,7 +531,7 @@ diff -ru a/tb/mte_tb.sv b/tb/mte_tb.sv
      case (test_name)
        "workload": test_workload();
        "random": test_random();
-@@ -3027,8 +3332,48 @@
+@@ -3027,8 +3477,48 @@
        "stall": test_stall();
        "wrap": test_wrap();
        "allow": test_allow();

@@ -78,9 +78,11 @@ release 1.4: an abort that took effect in the clock whose registered beat
 ended a record left `in_ready` high for one more clock, so the next record
 began with `RUN` at 0, and a repeated abort cut it. With ECO 2, `in_ready`
 falls at the edge that clears `RUN`. The RTL change and the testbench's
-`abort_boundary` run are patches in `eco/eco2`. The run fails on release
-1.4's RTL (`make eco2-bench-bad`) and passes on ECO 2's copy, whose whole
-bench passes (16 of 16 items), with mutants 29 of 30 and 20 of 20 and
+`abort_boundary` run are patches in `eco/eco2`. The run sweeps a plain stop
+as well as the abort across record boundaries, and repeats the abort as a
+plain second write and after a ring reset that cut its answer. It fails on
+release 1.4's RTL (`make eco2-bench-bad`) and passes on ECO 2's copy, whose
+whole bench passes (16 of 16 items), with mutants 29 of 30 and 20 of 20 and
 coverage 100% of lines and 98.08% of branches. Run 034 made ECO 2 on release
 1.4's rebuilt final database (two gates added, two pins moved to them, 2,119
 nets routed again) and signed it off: `signoff run signoff/mte_eco2.toml`
@@ -340,11 +342,14 @@ project's own, and so do ECO 1's layout of run 033 and ECO 2's of run 034;
 - ECO 1 with ECO 2 has not been built to GDS. Release 1.5 waits for one
   clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` that builds ECO 1
   with ECO 2 and signs it off, and `--release` on it.
-- ECO 2's test repeats the abort as a plain second write, not after a ring
-  reset that cut the first answer, and sweeps only the abort: a plain stop
-  (`RUN` cleared without `ABORT`) at a streaming record boundary, which
-  ECO 2 also changes, is not swept. The sweep rests on a measured crossing
-  delay of 7 clocks; a drift there fails loudly rather than passing.
+- ECO 2's test repeats the abort after a ring reset only where the ring
+  reset falls after the abort has taken effect. A ring reset that withdraws
+  the request before the main domain takes it leaves the abort done or not
+  at a clock the bench cannot plan, and is not reached. A stop in the drop
+  after a main reset is held to a low `in_ready` from the clock after the
+  edge that clears `RUN`, since the interface names that edge only where no
+  beats are dropped. The sweep rests on a measured crossing delay of 7
+  clocks; a drift there fails loudly rather than passing.
 - The testbench's model sets `COLUMN_CUT` at a column's 16th beat, where the
   RTL and the interface find the cut at the 17th, and its start with
   `ALIGNED` does not cancel a drop after a main reset that has already
