@@ -226,7 +226,7 @@ faults that held for that plan. Figures are from run 032 (trial d) and, for row 
        inputs. Should it fail, the result can be registered one edge later,
        within the 34-edge bound.
      - ECO sign-off, setup at the slow corner; bench directed field tests
-     - passes in run 033: a comparison after the sum was about 3.2 ns short at the clock tree stage (run 032); the judgement from registered terms was 0.125 ns short after two sizing rounds (run 032); with buffers at its weak gates on long wires it holds +0.126 ns at sign-off
+     - passes in runs 033 and 035: a comparison after the sum was about 3.2 ns short at the clock tree stage (run 032); the judgement from registered terms was 0.125 ns short after two sizing rounds (run 032); with buffers at its weak gates on long wires it holds +0.126 ns at sign-off, and +0.124 ns with ECO 2 (run 035)
    * - E2
      - A new leaf hung below a clock gate would clock ``ALLOW`` only while
        that gate is open, so a write while the engine is idle would be lost.

@@ -807,9 +807,11 @@ verdict on its build is ``SIGNOFF PASS mte: 30 passed``. The figures of this
 document are read from it.
 
 ECO 1 (*Mask-test engine ECO 1: allowed violations*), which adds the
-``ALLOW`` register, is not part of release 1.4 and has no release yet: its
-layout of run 033 passes its own sign-off, but does not come from one clean
-run (see the README).
+``ALLOW`` register, and ECO 2 (*Mask-test engine ECO 2: in_ready after an
+abort*), which mends how ``in_ready`` falls after an abort or a stop at a
+record boundary, are not part of release 1.4 and have no release yet. ECO 1
+takes ECO 2 as well. Their layouts of run 035 pass their own sign-off (see
+the README).
 
 Release 1.3 (run 021, commit ``a09625c``) also passed sign-off but missed
 the skew (0.620 ns); release 1.4's views replace its views. Release 1.2 (run 018, commit

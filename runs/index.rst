@@ -332,6 +332,18 @@ the clock tree, clocks are ideal.
      - 0
      - 0 (sign-off routing, ECO 2)
      - 36,810 placed, final
+   * - 035
+     - ``c9b35f1`` clean clone, release 1.4's stages from run 034; ECO 1's
+       sign-off again on ``bad9a51``
+     - ECO 1 with ECO 2 and ECO 2 to GDS; one ``make signoff`` of all
+       three lists: release 1.4 PASS (29), ECO 2 PASS (30), ECO 1 failed one
+       frozen exception, then ECO 1 PASS (30) on ``bad9a51``; every own check passes
+     - +0.124 (sign-off, both ECOs)
+     - 0.000
+     - +0.025 (ECO 1), +0.023 (ECO 2)
+     - 0
+     - 0 (sign-off)
+     - 38,012 (ECO 1) and 36,810 (ECO 2) placed, final
 
 Releases
 --------

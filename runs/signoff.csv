@@ -16,19 +16,19 @@ mte,timed_endpoints,28570
 mte,wire_length_um,2.78082e+06
 mte_eco1,bench_result_latency_clocks,29
 mte_eco1,bench_samples_per_clock,16
-mte_eco1,cell_area_um2,770897
+mte_eco1,cell_area_um2,770917
 mte_eco1,core_area_um2,3.74507e+06
 mte_eco1,die_area_um2,3.83114e+06
-mte_eco1,excepted_endpoints,2370
+mte_eco1,excepted_endpoints,2374
 mte_eco1,exceptions,14
-mte_eco1,hold_slack_ns,0.024911
+mte_eco1,hold_slack_ns,0.024876
 mte_eco1,max_delays_ns,8.533
 mte_eco1,period_ns,8.533
-mte_eco1,power_mw,40.9524
-mte_eco1,setup_slack_ns,0.126067
-mte_eco1,synth_cells,26445
+mte_eco1,power_mw,40.9605
+mte_eco1,setup_slack_ns,0.124029
+mte_eco1,synth_cells,26440
 mte_eco1,timed_endpoints,28924
-mte_eco1,wire_length_um,2.93889e+06
+mte_eco1,wire_length_um,2.93954e+06
 mte_eco2,bench_result_latency_clocks,29
 mte_eco2,bench_samples_per_clock,16
 mte_eco2,cell_area_um2,754525

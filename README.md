@@ -45,56 +45,60 @@ from run 033. Run 034 built release 1.4 once more from a clean clone
 (`make finish NUM_CORES=8`), byte for byte again, and made ECO 2 on it.
 
 ECO 1 adds the `ALLOW` register (*Mask-test engine ECO 1: allowed
-violations*), made as patches in `eco/eco1` and a script on release 1.4's
-final database. Its layout passes its sign-off, but release 1.5 has not been
-made, since that layout does not come from one clean run. The patched RTL
-passes the ECO configuration's bench (12 runs, 16.00 samples per clock and a
-29-clock result latency with `ALLOW` at 0 and nonzero), mutants (30 of 30
-and 20 of 20 caught) and coverage (99.66% of lines, 97.79% of branches). In
-run 032 the change on release 1.4's rebuilt database missed setup by
-0.125 ns on the new judgement path to `u_result.res_pass`. In run 033 the
-repair rounds put a buffer at each weak judgement gate that drives a long
-wire (29 buffers), and `signoff run signoff/mte_eco1.toml` on that layout
-gave `SIGNOFF PASS mte_eco1: 30 passed; not applicable: rebuilt, levels,
-faults, record` (with `--release`, 31 passed): setup +0.126 ns, hold
-+0.025 ns, 40.95 mW, and the frozen
-check's figures of 1,205 cells added (at most 1,274), 17 removed (the
-replaced `record_violated` flop and 16 gates of the old pass rule, all
-listed), none moved or resized, and 2,645 nets routed again. The project's
-own checks pass on it with their twins failing: clock report 2.449 ns and
-0.491 ns, trunk report, all ten chains shift (chain 3 now 787 flops),
-four-state check of the patched RTL, views and views check; 38,013 cells
-placed. That layout comes from a second build of the ECO in run 033's clone
-after a script error stopped the first (*Run 033: release 1.4 rebuilt, and
-ECO 1's fourth attempt*). ECO 1 now takes ECO 2 as well: its copy takes
-ECO 2's patches after its own, and its script makes ECO 2's edit. Every
-figure of ECO 1 above is of ECO 1 alone; ECO 1 with ECO 2 passes its bench
-(16 of 16 items), mutants (30 of 30 and 20 of 20) and coverage (100% of
-lines, 98.10% of branches), but it has not been built to GDS. The hand-off
-views are still release 1.4's.
+violations*), and ECO 2 mends a fault of release 1.4 (*Mask-test engine
+ECO 2: in_ready after an abort*). Each is made as patches in `eco/` and a
+script on release 1.4's final database. ECO 1 takes ECO 2 as well: its copy
+takes ECO 2's patches after its own, and its script makes ECO 2's edit. ECO 2
+on its own is the same change on release 1.4 alone. Release 1.5 has not been
+made: its hand-off views would be ECO 1's, which takes `signoff run
+--release` on both ECO configurations and the integration notes moved to
+those views.
 
-ECO 2 (*Mask-test engine ECO 2: in_ready after an abort*) mends a fault of
-release 1.4: an abort that took effect in the clock whose registered beat
+ECO 2's fault: an abort that took effect in the clock whose registered beat
 ended a record left `in_ready` high for one more clock, so the next record
 began with `RUN` at 0, and a repeated abort cut it. With ECO 2, `in_ready`
-falls at the edge that clears `RUN`. The RTL change and the testbench's
-`abort_boundary` run are patches in `eco/eco2`. The run sweeps a plain stop
-as well as the abort across record boundaries, and repeats the abort as a
-plain second write and after a ring reset that cut its answer. It fails on
-release 1.4's RTL (`make eco2-bench-bad`) and passes on ECO 2's copy, whose
-whole bench passes (16 of 16 items), with mutants 29 of 30 and 20 of 20 and
-coverage 100% of lines and 98.08% of branches. Run 034 made ECO 2 on release
-1.4's rebuilt final database (two gates added, two pins moved to them, 2,119
-nets routed again) and signed it off: `signoff run signoff/mte_eco2.toml`
-gave `SIGNOFF PASS mte_eco2: 30 passed; not applicable: rebuilt, levels,
-faults, record`, with setup +0.124 ns, hold +0.023 ns, 40.38 mW, and the
-frozen check's 2 cells added, none moved or removed. Its own checks pass with
-their twins failing: clock report 2.442 ns and 0.485 ns, trunk report, scan
-shift of all ten chains, four-state check of the patched RTL, views and views check;
-36,810 cells placed. The layout was built in one `make signoff
-SIGNOFF_CONFIGS=eco2` run of `3d42c8a`, but its sign-off and own checks ran
-as single make steps after a change of the sign-off configuration alone
-(*Run 034: release 1.4 rebuilt, and ECO 2*).
+falls at the edge that clears `RUN`. The testbench's `abort_boundary` run
+sweeps a plain stop as well as the abort across record boundaries, and
+repeats the abort as a plain second write and after a ring reset that cut
+its answer. It fails on release 1.4's RTL (`make eco2-bench-bad`) and passes
+on both ECO copies.
+
+Run 035 (*Run 035: ECO 1 with ECO 2, and the three configurations in one
+sign-off*) built both ECOs on release 1.4's final database and ran the step
+lists of release 1.4, ECO 1 and ECO 2 side by side in one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`. Release 1.4's stages came from run
+034's build folder (the same SHA-1 prefixes), and the ECO folders started
+empty. Release 1.4 gave `SIGNOFF PASS mte: 29 passed` and ECO 2 `SIGNOFF
+PASS mte_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`,
+each with every own check passing and every twin failing. ECO 1's frozen
+check failed on an exception that matched no change; `bad9a51` took it out
+of the configuration, which no stage key reads, and `make signoff
+SIGNOFF_CONFIGS=eco1` on the same layout gave
+`SIGNOFF PASS mte_eco1: 30 passed; not applicable: rebuilt, levels,
+faults, record`, with every own check passing and every twin failing.
+
+| figure | release 1.4 | ECO 2 | ECO 1 with ECO 2 |
+|---|---|---|---|
+| setup, slow corner | +0.130 ns | +0.124 ns | +0.124 ns |
+| hold, fast corner | +0.023 ns | +0.023 ns | +0.025 ns |
+| workload power | 40.38 mW | 40.38 mW | 40.96 mW |
+| frozen check: cells added, removed, moved | (start) | 2, 0, 0 (at most 4) | 1,209, 17, 0 (at most 1,264) |
+| nets routed again (frozen check) | (start) | 284 | 2,635 |
+| clock report, insertion and skew | 2.442 ns, 0.485 ns | 2.442 ns, 0.485 ns | 2.453 ns, 0.494 ns |
+| scan chains | ten, at their listed lengths | ten | ten (chain 3 787 flops) |
+| cells placed | 36,808 | 36,810 | 38,012 |
+| bench items | 16 of 16 | 16 of 16 | 16 of 16 |
+| mutants caught, all and control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| lines and branches covered | 99.66%, 97.76% | 100%, 98.08% | 100%, 98.10% |
+
+ECO 1 removes 17 cells, the replaced `record_violated` flop and 16 gates of
+the old pass rule, all listed in its configuration. Its judgement path to
+`u_result.res_pass` is the block's worst path, which the repair rounds meet
+with a buffer at each weak judgement gate that drives a long wire (31
+buffers in run 035). The layouts were built on `c9b35f1`; `2e78a96` then
+changed only the abort test's patches, and the bench, gate-level, coverage
+and mutant checks of both ECOs ran with them on run 035's layouts (figures
+above). The hand-off views are still release 1.4's.
 
 What changed in the clock since release 1.3, each with its cause in the
 records of runs 022 to 028: each SRAM's read clock pin shares a buffer with
@@ -318,10 +322,9 @@ and skew, so the project's own scripts do, each seen to fail on a bad input
 (`make scan-shift-bad`, `trunk-report-bad`, `clock-report-bad`,
 `fourstate-bad`, `check-floorplan-bad`, `views-check-bad`). Their results in
 runs 021 and 031 are in the table above, those of runs 024, 025 and 028 in
-their records, and any miss goes in `signoff/pending`. On ECO 1's layout
-of run 033 the same checks pass with their twins failing: clock report
-2.449 ns and 0.491 ns, trunk report PASS, all ten chains shift (chain 3 now
-787 flops), the four-state check of the patched RTL, and the views check.
+their records, and any miss goes in `signoff/pending`. On the layouts of
+ECO 1 with ECO 2 and of ECO 2 in run 035 the same checks pass with their
+twins failing (figures under Status).
 
 Trunk report verdict on the final layout of run 031 (release 1.4): PASS, 80
 segments on Metal4 and Metal5 at double width and spacing, and 6 pin escapes
@@ -335,21 +338,30 @@ that a trim round's route left at an antenna diode (their records).
 
 ## Open items and known weaknesses
 
-Release 1.4 (runs 031 and 033) passes sign-off and every check of the
-project's own, and so do ECO 1's layout of run 033 and ECO 2's of run 034;
-`signoff/pending` holds no row.
+Release 1.4 (runs 031, 033 and 035), ECO 2 and ECO 1 with ECO 2 (run 035)
+pass sign-off and every check of the project's own; `signoff/pending` holds
+no row.
 
-- ECO 1 with ECO 2 has not been built to GDS. Release 1.5 waits for one
-  clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` that builds ECO 1
-  with ECO 2 and signs it off, and `--release` on it.
+- Release 1.5 has not been made. It takes `signoff run --release` on both
+  ECO configurations, with ECO 1's views as the hand-off and the
+  integration notes moved to them.
+- Run 035 did not rebuild release 1.4: its stages came from run 034's
+  build folder, whose final database, netlist and clock tree database are
+  byte for byte runs 031 to 034's. The ECO layouts were built on
+  `c9b35f1`, before `2e78a96` changed the abort test's patches. Those
+  patches enter both ECOs' stage keys, so `make signoff` on `2e78a96`
+  builds both ECOs again, and that run has not been made. The new test ran
+  on run 035's layouts in the bench, gate-level, coverage and mutant checks.
 - ECO 2's test repeats the abort after a ring reset only where the ring
   reset falls after the abort has taken effect. A ring reset that withdraws
   the request before the main domain takes it leaves the abort done or not
-  at a clock the bench cannot plan, and is not reached. A stop in the drop
-  after a main reset is held to a low `in_ready` from the clock after the
-  edge that clears `RUN`, since the interface names that edge only where no
-  beats are dropped. The sweep rests on a measured crossing delay of 7
-  clocks; a drift there fails loudly rather than passing.
+  at a clock the bench cannot plan, and is not reached. A stop is never
+  repeated. A stop in the drop after a main reset is held to a low
+  `in_ready` from the clock after the edge that clears `RUN`, since the
+  interface names that edge only where no beats are dropped. The sweep uses
+  one ring reset length (3 ring clocks), one phase between the two clocks
+  and a source that streams back to back, and rests on a measured crossing
+  delay of 7 clocks; a drift there fails loudly rather than passing.
 - The testbench's model sets `COLUMN_CUT` at a column's 16th beat, where the
   RTL and the interface find the cut at the 17th, and its start with
   `ALIGNED` does not cancel a drop after a main reset that has already
@@ -360,18 +372,10 @@ project's own, and so do ECO 1's layout of run 033 and ECO 2's of run 034;
   reset of `u_counter_bank.banks[0].update_valid`. Sign-off proved the same
   mutant to change no output on ECO 1's copy, whose counter bank is the
   same, and left it undecided on the other two, so no test can catch it.
-
-- ECO 1 has no clean run: in run 033 the ECO's first build stopped on a
-  script error in its first repair round, mended in `ded184f`, and the
-  layout that passes sign-off comes from a second build in the same clone
-  with its stage stamps renamed to the mended script's keys. Release 1.5
-  waits for one clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of
-  `ded184f` or later and `--release` on both configurations; the
-  integration notes then move to the ECO's views.
 - ECO 1 timing margin: the judgement's path to `u_result.res_pass` holds
-  +0.126 ns at the slow corner, the block's worst, after four attempts
-  (run 032's records and run 033's). Its gates stand at the middle of their
-  pins between total flops up to 900 um apart.
+  +0.124 ns at the slow corner in run 035, the block's worst, after four
+  attempts (the records of runs 032 and 033). Its gates stand at the middle
+  of their pins between total flops up to 900 um apart.
 
 - Read paths: the capture flops of the SRAM read data stand 450 to 500 um
   from their `DOUT` pins, not within the plan's 50 um, and the wire with the
